@@ -1,0 +1,120 @@
+Port partition boundary
+=======================
+
+The port partition ``pce_port`` is hardened once and placed four times. Its
+ports are listed below. Every input is taken into a register inside the
+partition before any logic, and every output is driven straight from a
+register, so that each crossing of the partition edge costs one cycle and the
+top can add its own pipeline register in the band beside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronized core reset from the top, a timed input
+   * - ``mac_valid``, ``mac_sof``, ``mac_eof``, ``mac_bytes``, ``mac_error``, ``mac_data``
+     - in
+     - 1, 1, 1, 2, 1, 32
+     - MAC word, straight from the block's ``macN_*`` pins
+   * - ``time_now``
+     - in
+     - 64
+     - Time base, from the top's pipeline register for this port
+   * - ``port_enable``
+     - in
+     - 1
+     - ``CTRL`` bit N
+   * - ``data_base``, ``data_pages``, ``data_read``
+     - in
+     - 28, 12, 20
+     - Data ring base (address bits 39:12), size in pages, host read line
+   * - ``record_base``, ``record_slots``, ``record_read``
+     - in
+     - 28, 16, 16
+     - Record ring base (address bits 39:12), size in slots, host read slot
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - Configuration access to a port register, one cycle
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - Answer to the access, one cycle, with read data for a read
+   * - ``req_valid``, ``req_post``, ``req_addr``, ``req_len``
+     - out
+     - 1, 1, 36, 4
+     - Main request: a data burst or a record post, address bits 39:4, beats
+       minus one
+   * - ``req_grant``
+     - in
+     - 1
+     - The merge has reserved buffer space for the main request
+   * - ``rw_valid``, ``rw_addr``
+     - out
+     - 1, 36
+     - Rewrite request from the port's holding slot
+   * - ``rw_grant``
+     - in
+     - 1
+     - The merge has reserved a buffer beat for the rewrite
+   * - ``beat_token``
+     - in
+     - 1
+     - The merge asks for the next beat of the port's granted stream
+   * - ``beat_valid``, ``beat_data``
+     - out
+     - 1, 128
+     - The answer to a token, ``BEAT_LATENCY`` cycles later
+   * - ``bresp_valid``, ``bresp_error``
+     - in
+     - 1, 1
+     - Write response for the port's oldest outstanding grant
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - Scan
+
+The configuration address ``cfg_addr`` is the word index of a port register
+counted from offset 0x100 of the port's register window, so ``MAX_LENGTH`` is
+0 and ``RULE_CTRL`` of rule r is 0x40 + 8r. The ring set-up registers at
+offsets 0x000 to 0x014 are held in the top and arrive as static inputs. The
+top issues one configuration access to a port at a time and waits for its
+``cfg_ack``. A write to a rule register is acknowledged once it has been
+applied between frames.
+
+Merge handshake
+---------------
+
+The port has one stream at a time towards the merge. A stream is a data burst
+or a post from the main request, or a rewrite from the holding slot.
+
+#. The port raises ``req_valid`` or ``rw_valid`` with stable fields and holds
+   them until the matching grant, a one-cycle pulse. It lowers the request in
+   the cycle after it sees the grant.
+#. After a grant, the merge sends one ``beat_token`` pulse for each beat it
+   wants, at most one a cycle, starting no earlier than the cycle after the
+   grant.
+#. For each token seen at its input in cycle c, the port drives
+   ``beat_valid`` and ``beat_data`` in cycle c + ``BEAT_LATENCY``
+   (``BEAT_LATENCY`` is 5). ``beat_valid`` high carries the stream's next
+   beat. ``beat_valid`` low means that the port could not read staging in
+   that slot, because a MAC word was written, and the merge sends another
+   token. The port never sends more beats than the stream holds.
+#. The merge grants a port nothing new until it has received every beat of
+   that port's current stream.
+#. Write responses come back to each port in the order of its grants, one
+   ``bresp_valid`` pulse each, with ``bresp_error`` high for a response
+   other than OKAY.
+
+Beats of a post or rewrite come from a register in the completion builder,
+delayed to the same ``BEAT_LATENCY``, so the merge treats every stream alike.

@@ -1,0 +1,56 @@
+// Matamata-PCE block top
+module pce_top (
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  logic         ring_clk,
+    input  logic         ring_rst_n,
+
+    input  logic         mac0_valid,
+    input  logic         mac0_sof,
+    input  logic         mac0_eof,
+    input  logic [1:0]   mac0_bytes,
+    input  logic         mac0_error,
+    input  logic [31:0]  mac0_data,
+    input  logic         mac1_valid,
+    input  logic         mac1_sof,
+    input  logic         mac1_eof,
+    input  logic [1:0]   mac1_bytes,
+    input  logic         mac1_error,
+    input  logic [31:0]  mac1_data,
+    input  logic         mac2_valid,
+    input  logic         mac2_sof,
+    input  logic         mac2_eof,
+    input  logic [1:0]   mac2_bytes,
+    input  logic         mac2_error,
+    input  logic [31:0]  mac2_data,
+    input  logic         mac3_valid,
+    input  logic         mac3_sof,
+    input  logic         mac3_eof,
+    input  logic [1:0]   mac3_bytes,
+    input  logic         mac3_error,
+    input  logic [31:0]  mac3_data,
+
+    output logic         axi_awvalid,
+    input  logic         axi_awready,
+    output logic [39:0]  axi_awaddr,
+    output logic [3:0]   axi_awlen,
+    output logic         axi_wvalid,
+    input  logic         axi_wready,
+    output logic [127:0] axi_wdata,
+    output logic         axi_wlast,
+    input  logic         axi_bvalid,
+    output logic         axi_bready,
+    input  logic [1:0]   axi_bresp,
+
+    input  logic         ring_in_valid,
+    input  logic [7:0]   ring_in_data,
+    output logic         ring_out_valid,
+    output logic [7:0]   ring_out_data,
+
+    input  logic         scan_en,
+    input  logic         scan_mode,
+    input  logic [19:0]  scan_in,
+    output logic [19:0]  scan_out
+);
+
+endmodule
