@@ -242,8 +242,9 @@ truncated. Bytes beyond ``MAX_LENGTH`` are not stored either, and the frame is
 flagged truncated.
 
 A frame that is accepted is written to the port's host data ring in bursts of
-up to 16 beats (256 bytes). A frame that finds no free slot in the port's host
-record ring when its first burst is due is dropped whole and counts in
+up to 16 beats (256 bytes). Its first burst is due once the data ring has room
+for it. A frame that finds no free slot in the port's host record ring at that
+moment is dropped whole, takes no line of the data ring, and counts in
 ``FRAMES_NO_SLOT``. The port never writes a data line or a record slot that
 the host has not yet released with its read pointers (see `Host memory`_).
 While the host data ring has no room, the port waits, its staging fills, and
