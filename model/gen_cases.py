@@ -566,7 +566,9 @@ CASE_BUILDERS = (
 
 
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
+    # Write to another folder when asked, to compare with the committed cases
+    cases = Path(sys.argv[sys.argv.index("--out") + 1]) if "--out" in sys.argv else CASES
+    cases.mkdir(parents=True, exist_ok=True)
     names = []
     total = 0
 
@@ -577,8 +579,8 @@ def main():
         block = model.run_case(text, case.name + ".frames")
         case.check_intents(block)
         expect = [BANNER] + block.expect_lines()
-        (CASES / (case.name + ".frames")).write_text(text)
-        (CASES / (case.name + ".expect")).write_text("\n".join(expect) + "\n")
+        (cases / (case.name + ".frames")).write_text(text)
+        (cases / (case.name + ".expect")).write_text("\n".join(expect) + "\n")
         frames = len(case.intents)
         total += frames
         names.append(case.name + ".frames")
@@ -586,14 +588,14 @@ def main():
               % (case.name, frames, max(case.cycles)))
 
     # Remove cases that are no longer generated
-    for path in sorted(CASES.glob("*")):
+    for path in sorted(cases.glob("*")):
         if path.suffix in (".frames", ".expect") and \
                 path.with_suffix(".frames").name not in names and \
                 path.read_text().startswith(BANNER):
             path.unlink()
             print("removed %s" % path.name)
 
-    (CASES / "index.txt").write_text("\n".join([BANNER] + names) + "\n")
+    (cases / "index.txt").write_text("\n".join([BANNER] + names) + "\n")
     print("wrote index.txt, %d cases, %d frames" % (len(names), total))
 
 

@@ -1,0 +1,44 @@
+# Matamata-PCE build
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+PYTHON ?= python3
+
+.PHONY: all check model model-check cases bench reset-capture latency
+.PHONY: signoff-function signoff-early signoff
+
+all: check
+
+include flow/flow.mk
+
+# Reference model, its unit tests and its cases
+model-check:
+	$(PYTHON) -m unittest discover -s tests/model
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -x __pycache__ tests/cases build/cases
+	$(PYTHON) model/pce_model.py --check tests/cases/*.frames
+
+# Protocol models, outside CI
+model:
+	sh model/run_models.sh
+
+# Sign-off bench on the RTL, for quick work
+bench:
+	sh tb/run_bench.sh
+
+# Reset synchronizer capture test
+reset-capture:
+	sh scripts/reset_capture.sh
+
+# Function checks of both levels
+signoff-function:
+	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pce_port.function
+	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pce_top.function
+
+# Constraints and taps before routing
+signoff-early: ci-place-port synth-top
+	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES) --early $(PCE_PORT_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES) --early $(PCE_TOP_RESULTS)/1_synth.v
+
+# The CI suite
+check: model-check reset-capture signoff-function ci-place-port check-floorplan-port check-withdrawn-port signoff-early
