@@ -236,7 +236,9 @@ Frame storage and drop rules
 Each port stages frames in a 4 KB ring of 256 lines of 16 bytes. Every frame
 starts on a new line. A frame is dropped whole, with no data and no record,
 and counts in ``FRAMES_OVERFLOW``, when its first word finds no free staging
-line or no free entry in the port's queue of 128 records. When staging fills
+line or no free entry in the port's queue of 128 records. The check is made
+after the previous frame's verdict has been applied, so lines that a dropped
+frame frees are available to the next one. When staging fills
 later in a frame, the rest of the frame is lost and the frame is flagged
 truncated. Bytes beyond ``MAX_LENGTH`` are not stored either, and the frame is
 flagged truncated.
@@ -549,7 +551,8 @@ Port registers
 ~~~~~~~~~~~~~~
 
 Port N's registers lie at 0x1000 + N x 0x400 plus the offsets below. Change
-the ring set-up only while the port is disabled.
+the ring set-up only while the port is disabled, and enable a port only once
+``DATA_PAGES`` and ``RECORD_SLOTS`` hold legal sizes.
 
 .. list-table::
    :header-rows: 1
@@ -694,15 +697,19 @@ synchronizer. Hold a reset low for at least three cycles of its clock.
 No port accepts a transfer while the logic behind it is in reset: the MAC
 words and write responses are ignored during a core reset, and ring bytes
 during a ring reset. Reset the AXI fabric together with the core, since
-bursts in flight are abandoned. In the first cycle after a core reset ends,
-a SOF word on a MAC port is taken, and in the first ring cycle after a ring
-reset ends, a packet's first byte is taken.
+bursts in flight are abandoned. A reset ends when the internal reset is
+released, at the second rising edge of its clock after the pin rises. In the
+first ring cycle after a ring reset ends, a packet's first byte is taken. In
+the first core cycle after a core reset ends, the ring node's core side takes
+an access, and a port takes a SOF word in the first cycle after it is
+enabled.
 
 Scan
 ----
 
-``scan_mode`` high puts the block in test mode. The internal resets then
-follow ``core_rst_n`` and ``ring_rst_n`` directly, bypassing their
+``scan_mode`` high puts the block in test mode. Hold it high through load,
+capture and unload, with ``core_rst_n`` and ``ring_rst_n`` high. The internal
+resets then follow ``core_rst_n`` and ``ring_rst_n`` directly, bypassing their
 synchronizers, so a capture cycle keeps the loaded state. ``scan_en`` high
 shifts the chains, with the clock gates open. Chains 0 to 15 lie in the ports
 (four a port, port N on chains 4N to 4N+3), chains 16 to 18 in the top's core

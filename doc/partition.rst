@@ -2,9 +2,9 @@ Port partition boundary
 =======================
 
 The port partition ``pce_port`` is hardened once and placed four times. Its
-ports are listed below. Every input is taken into a register inside the
-partition before any logic, and every output is driven straight from a
-register, so that each crossing of the partition edge costs one cycle and the
+ports are listed below. Every input but the clock, the reset and the scan
+pins is taken into a register inside the partition before any logic, and
+every output is driven straight from a register, so that each crossing of the partition edge costs one cycle and the
 top can add its own pipeline register in the band beside the partition.
 
 .. list-table::

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan in *Matamata-PCE specification* was reviewed against the
+requirements before any design work. Each finding below was shown with a
+concrete failing case, and the plan was then fixed. The last column names the
+bench run or the sign-off run that covers the case. Bench runs are run by
+``signoff run signoff/pce_top.toml`` and ``signoff run signoff/pce_port.toml``
+in their bench check, and the partition is tested where it stands in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 1,518-byte frame is posted at its first burst, when at most 256 bytes
+       have arrived. Only the status word was rewritten at EOF, so the host saw
+       ``done`` set beside a wrong length. Truncated frames were wrong the
+       same way.
+     - high
+     - The rewrite writes the whole 128-bit record with the final length and
+       status.
+     - ``long``, ``overload``
+   * - R2
+     - A 64-byte frame that the filter drops reaches EOF before its verdict.
+       Its rewrite was queued at EOF and waited for a post that never came,
+       and every later rewrite waited behind it.
+     - high
+     - A rewrite is made at the later of the frame's end and its post, and
+       only for a posted record. Frames dropped by the filter or for want of a
+       record slot make neither.
+     - ``filter``, ``ring_full``
+   * - R3
+     - A frame of five words is followed by a SOF with no EOF. The verdict was
+       defined only after word 15 or EOF, so the frame never got one, staging
+       held it, and the port stopped until reset.
+     - high
+     - A SOF inside an open frame ends it for the filter as an EOF does, so
+       every frame gets exactly one verdict.
+     - ``sof_abort``
+   * - R4
+     - Port 0's host data ring is full, and its rewrite heads the one rewrite
+       queue of all ports. Port 1's finished frame stays with ``done`` clear
+       behind it, and an analyzer that reads in stamp order never frees port
+       0's ring.
+     - high
+     - A rewrite enters arbitration only once its frame's write responses are
+       back, and it waits in a holding slot of its own port.
+     - ``ring_full``, and the deadlock check of the message model
+   * - R5
+     - A dropped 64-byte frame is followed by a SOF in the next cycle. The new
+       frame's first half was written after the old frame's lines before the
+       drop verdict arrived, and the rewind then put the rest of it elsewhere.
+     - medium
+     - A frame's first half waits until the previous verdict has been applied,
+       at most two cycles, and takes its start line after any rewind.
+     - ``filter`` (back-to-back drops at one word a cycle, data checked byte
+       for byte)
+   * - R6
+     - With 32-bit word offsets a 48-bit field starts at byte 0, 4, 8 and so
+       on, so the source address (bytes 6 to 11) cannot be matched whole.
+     - medium
+     - 16-bit word offsets from 0 to 29, comparing bytes 2k to 2k+5, which
+       still lie in two consecutive MAC words.
+     - ``filter``
+   * - R7
+     - With the four burst buffer macros as one 256-bit memory, a one-beat
+       post or rewrite costs a full entry write and read. Four ports of
+       65-byte frames then need 110% of the buffer's cycles.
+     - medium
+     - Two 128-bit banks, with consecutive beats alternating between them, so
+       every beat costs one write and one read of one bank.
+     - ``workload`` (merge load at 64-byte frames). The 65-byte case at line
+       rate is not yet driven by any run.
+   * - R8
+     - A SLVERR on a frame's second data burst still let the rewrite mark the
+       frame done and clean. A SLVERR on the post left the previous lap's
+       record in the slot, which the rewrite then made look valid.
+     - medium
+     - A host write error flag in the status word, set by any non-OKAY
+       response to the frame's post or data, and the full-record rewrite of
+       R1.
+     - ``errors``
+   * - R9
+     - The ring reset cleared the request's address and data just after the
+       core's synchronizer caught the request, so the core wrote zero to
+       register 0 while traffic ran.
+     - medium
+     - The ring side's address and data registers have no reset and load only
+       when a request starts. After a ring reset no request starts until the
+       synchronized acknowledge is low.
+     - ``ring_reset``
+   * - R10
+     - Four ports of 17-byte frames at line rate need 101% of the merge's
+       beats, and 1-byte frames 134%.
+     - medium
+     - None to the datapath. Every frame keeps its post and rewrite, the
+       budget is stated for frames of 64 bytes and more, and a runt storm
+       overflows staging into counted truncations without a stall or a loss
+       of order.
+     - ``runts``
+   * - R11
+     - Advancing the macro clocks by 0.4 ns leaves 0.2 ns of the 0.6 ns skew
+       limit for every flop of the block, less than the 5% derating alone
+       spreads across the tree.
+     - medium
+     - The macro clocks are advanced by at most 0.1 ns, and the macro input
+       hold is closed with two delay cells on each driven input.
+     - Sign-off ``slack`` (hold at both corners on every macro pin) and
+       ``clocks`` at both levels, and the project's skew and insertion script
+       on the flattened routed block
+
+A second review of the revised plan found two more cases, which the plan now
+handles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A frame that starts while staging is full gets a record that can never
+       be posted, and every later record of the port waits behind it.
+     - high
+     - The frame is dropped whole, counted in ``FRAMES_OVERFLOW``, and gets no
+       record. A frame that runs out of staging later keeps its record and is
+       flagged truncated.
+     - ``ring_full``
+   * - S2
+     - Scan capture can reset the design, because the reset override ends with
+       shift and a synchronizer loaded with zeros then asserts its reset.
+     - medium
+     - A ``scan_mode`` pin, held high through load, capture and unload,
+       bypasses both reset synchronizers, so the internal resets follow the
+       reset pins.
+     - The reset capture simulation (``tb/pce_reset_capture_tb.sv``), and the
+       scan shift simulation once the chains exist

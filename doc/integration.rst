@@ -1,0 +1,213 @@
+Matamata-PCE integration notes
+==============================
+
+Matamata-PCE is delivered as one hard block, ``pce_top``, about
+1,830 x 2,740 um, with its four port partitions already placed inside it. You
+connect four MAC receive ports on its west edge, an AXI4 write master on its
+east edge and the register ring on its north edge. The scan ports are on the
+south edge. The block's behaviour at these pins is given in *Matamata-PCE
+interface*, and its design in *Matamata-PCE specification*.
+
+Hand-off views
+--------------
+
+Run ``make handoff`` in a clean checkout. It builds both levels to GDS, or uses
+the databases of an earlier ``make signoff``, and writes the views below into
+``build/handoff/``. None of these files is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``pce_top.gds``
+     - The routed block with the partitions and SRAM macros merged in
+   * - LEF
+     - ``pce_top.lef``
+     - Abstract with pins, routing obstructions and supply pins
+   * - Liberty
+     - ``pce_top_slow.lib``, ``pce_top_typ.lib``, ``pce_top_fast.lib``
+     - Timing model of the routed block, one corner a file (slow 1.08 V
+       125 C, typical 1.2 V 25 C, fast 1.32 V)
+   * - Netlist
+     - ``pce_top.v``
+     - Final netlist of the top, with ``pce_port`` and the SRAMs as cells
+   * - Netlist
+     - ``pce_port.v``
+     - Final netlist of the port partition
+   * - SPEF
+     - ``pce_top_slow.spef``, ``pce_port_slow.spef`` and the same for
+       ``typ`` and ``fast``
+     - Extracted parasitics of each level at each corner
+   * - SDC
+     - ``pce_top_func.sdc``, ``pce_top_shift.sdc``
+     - The block's constraints in each mode
+
+The Liberty view models the block at its pins. Every MAC input ends at a
+partition's input register, and every AXI and ring port starts or ends at a
+register of the top, so the view holds all of the block's interface timing. For
+a flat timing run at chip level, read both netlists and the SPEF files of one
+corner, the partition's once for each of ``u_port0`` to ``u_port3``.
+
+Pins
+----
+
+The LEF gives the position of every pin. The pins are placed in the order
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Pins
+   * - West
+     - South to north
+     - ``mac0_*``, ``mac1_*``, ``mac2_*``, ``mac3_*``, each group beside its
+       partition and in the order ``valid``, ``sof``, ``eof``,
+       ``bytes[1:0]``, ``error``, ``data[31:0]``
+   * - East
+     - South to north, in the middle of the edge
+     - ``axi_bvalid``, ``axi_bresp[1:0]``, ``axi_bready``, ``axi_wvalid``,
+       ``axi_wready``, ``axi_wlast``, ``axi_wdata[127:0]``, ``core_clk``,
+       ``core_rst_n``, ``axi_awvalid``, ``axi_awready``, ``axi_awlen[3:0]``,
+       ``axi_awaddr[39:0]``
+   * - North
+     - West to east, above the top's strip
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data[7:0]``
+   * - South
+     - West to east
+     - ``scan_en``, ``scan_mode``, then ``scan_in[n]`` and ``scan_out[n]`` for
+       each chain n from 0 to 19
+
+Each MAC group sits beside the partition that serves it, port 0 at the south,
+so place each MAC next to its group. The AXI pins are in the middle of the east
+edge, where the merge's interface registers are placed.
+
+On the register ring the block is node 1. It forwards every byte from
+``ring_in`` to ``ring_out`` two ring cycles later, so it counts as two cycles
+of the ring's delay.
+
+The block drives only part of the AXI4 write channels. Tie ``AWLEN[7:4]``,
+``AWSIZE``, ``AWBURST``, ``AWID``, ``AWLOCK``, ``AWCACHE``, ``AWPROT``,
+``AWQOS`` and ``WSTRB`` at the fabric to the values given in *Matamata-PCE
+interface*, section Ports. The block has no read channels.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Relation
+   * - ``core_clk``
+     - 133 MHz (7.5 ns)
+     - 25 MHz (40 ns)
+     - Clocks the MAC and AXI ports
+   * - ``ring_clk``
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+     - Asynchronous to ``core_clk``, clocks the ring ports
+
+From its clock pin to any flop or macro clock pin, the block presents an
+insertion delay of at most 5.1 ns and a skew of at most 0.6 ns. The port
+budgets count from the mean clock arrival at the block's port registers, so
+balance the clocks of the MACs and of the AXI fabric to the block's insertion
+delay. The part of each port path that the block leaves to its neighbours is
+given in *Matamata-PCE specification*, section Timing budgets.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted low asynchronously and released
+inside the block through a two-flop synchronizer on their own clock. Hold each
+reset low for at least three cycles of its clock. The two resets are
+independent, and what each one does alone is given in *Matamata-PCE
+interface*, section Resets.
+
+Reset the AXI fabric together with the core. A core reset abandons the bursts
+in flight and drops ``axi_bready``, so a fabric that keeps running would wait
+for beats and response handshakes that never come.
+
+After a core reset every port is disabled. Write the ring set-up registers of a
+port and then enable it in ``CTRL`` before its frames are captured.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground ``VSS``. The SRAM array
+supply (``VDDARRAY!``) is joined to ``VDD`` inside the block. The supply pins
+are the block's TopMetal2 straps, which run east and west across the block,
+and the LEF gives their positions. Connect the chip grid to them.
+
+The block routes its signals on Metal1 to TopMetal1 and its power on TopMetal2.
+Route nothing of the chip over the block. The LEF obstructs every layer up to
+TopMetal1, and TopMetal2 carries the block's own straps.
+
+The block's static IR drop, from its supply pins to any cell at the workload's
+power, is within 3% a rail: 1.5% in the top's grid and 1.5% in a partition's
+grid. The drop of the chip grid up to the block's pins comes on top of this,
+and you must budget it at chip level.
+
+Scan
+----
+
+The block has 20 scan chains, each with its own ``scan_in`` and ``scan_out``
+bit. Every chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Logic
+   * - 0 to 15
+     - ``core_clk``
+     - Port N on chains 4N to 4N+3
+   * - 16 to 18
+     - ``core_clk``
+     - Block top
+   * - 19
+     - ``ring_clk``
+     - Ring side of the ring node
+
+Hold ``scan_mode`` high through load, capture and unload. The internal resets
+then follow ``core_rst_n`` and ``ring_rst_n`` directly, bypassing the
+synchronizers, so hold both reset pins high unless a reset is being tested.
+``scan_en`` high shifts the chains and opens every clock gate. Shift at 25 MHz
+on both clocks. In functional operation hold ``scan_en`` and ``scan_mode``
+low.
+
+Staging rebank
+--------------
+
+The memory release in use withdraws ``RM_IHPSG13_1P_512x64_c2_bm_bist``, on
+which each port's staging was first planned. Each port's staging is rebanked on
+two ``RM_IHPSG13_1P_256x64_c2_bm_bist``. Bank A holds bytes 0 to 7 and bank B
+bytes 8 to 15 of each 16-byte line, the same split as the old macro's even and
+odd words. The drain reads both banks in one cycle, so the rebank adds no bank
+multiplexer to the read path and changes nothing at the block's pins. No
+netlist or DEF of the block contains the withdrawn macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Planned
+     - Measured
+   * - Stamp, time base register to stamp register
+     - 3 cycles at every port
+     - See the latency bench's run record in ``runs/``
+   * - Drain, staging read address register to partition output register
+     - 3 cycles
+     - See the latency bench's run record in ``runs/``
+
+Both figures are measured by the project's partition latency bench, and its
+run record holds the measured values. The limits they are held to are in
+*Matamata-PCE specification*, section Verification.
