@@ -438,7 +438,7 @@ opcodes also the data bytes.
      - 
      - None, and the status byte is replaced with 0
 
-A write or read is started when its last data byte passes, if no access of
+A write or read is started when its status byte arrives, if no access of
 this node is in progress and the core is out of reset. One access is in
 progress at a time. The held read data are the result of the last read that
 completed. A read completes a few core and ring cycles after it starts, so
@@ -461,12 +461,14 @@ fetch its result with a later packet.
      - Not started, because the core is in reset
    * - 3
      - ``data_valid``
-     - The last read started has completed, and the data bytes hold its result
+     - For read and fetch packets: the last read started has completed, and
+       the data bytes hold its result. Always 0 for a write.
    * - 7:4
      - 
      - Zero
 
-A write completes when the core has applied it. An access that is in progress
+Both ``busy`` and ``not_ready`` are set when an access is in progress and
+the core is in reset. A write completes when the core has applied it. An access that is in progress
 when the core reset is asserted completes after the core reset ends, in the
 order of the core's first cycles: it lands on the reset value and is applied
 like any later write. A ring reset ends the ring side's part of the access.
@@ -542,7 +544,8 @@ Block registers
      - RW
      - 0
      - Count of non-OKAY write responses, held at 0xFFFFFFFF; a write of any
-       value clears it
+       value clears it, and a response in the same cycle as the write counts
+       as the first after it
 
 ``TIME_NOW_FRAC`` and ``TIME_NOW_NS`` are read in separate accesses, so a
 carry between them can fall between your two reads.

@@ -110,8 +110,12 @@ or a post from the main request, or a rewrite from the holding slot.
    beat. ``beat_valid`` low means that the port could not read staging in
    that slot, because a MAC word was written, and the merge sends another
    token. The port never sends more beats than the stream holds.
-#. The merge grants a port nothing new until it has received every beat of
-   that port's current stream.
+#. The port may raise its next request as soon as it has seen the grant of
+   its current stream. The merge can then reserve the next stream early, but
+   it sends its grant only in the cycle after the current stream's last beat
+   has left the port's pins, so a port never has two streams granted at once.
+#. Every configuration access is answered, an address that the port does
+   not decode with read data 0.
 #. Write responses come back to each port in the order of its grants, one
    ``bresp_valid`` pulse each, with ``bresp_error`` high for a response
    other than OKAY.

@@ -1,0 +1,129 @@
+// Burst buffer
+module pce_burst_buffer (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         write_valid,
+    input  logic [8:0]   write_slot,
+    input  logic [127:0] write_data,
+
+    input  logic         read_valid,
+    input  logic [8:0]   read_slot,
+    input  logic         read_last,
+
+    output logic         read_data_valid,
+    output logic         read_data_last,
+    output logic [127:0] read_data
+);
+
+    logic [1:0]       bank_enable;
+    logic [1:0]       bank_write;
+    logic [1:0][7:0]  bank_addr;
+    logic [127:0]     bank_wdata;
+    logic [1:0][127:0] bank_rdata;
+    logic [1:0][127:0] rdata_q;
+
+    logic [1:0] tag_valid;
+    logic [1:0] tag_bank;
+    logic [1:0] tag_last;
+    logic       out_valid;
+    logic       out_bank;
+    logic       out_last;
+
+    // Register the macro inputs, a write always taking its bank
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_enable <= '0;
+            bank_write  <= '0;
+            bank_addr   <= '0;
+        end else begin
+            for (int bank = 0; bank < 2; bank++) begin
+                if (write_valid && write_slot[0] == bank[0]) begin
+                    bank_enable[bank] <= 1'b1;
+                    bank_write[bank]  <= 1'b1;
+                    bank_addr[bank]   <= write_slot[8:1];
+                end else if (read_valid && read_slot[0] == bank[0]) begin
+                    bank_enable[bank] <= 1'b1;
+                    bank_write[bank]  <= 1'b0;
+                    bank_addr[bank]   <= read_slot[8:1];
+                end else begin
+                    bank_enable[bank] <= 1'b0;
+                    bank_write[bank]  <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bank_wdata <= write_data;
+    end
+
+    // Macros, even beats in bank 0 and odd beats in bank 1
+    pce_sram_256x64 u_bank0_low (
+        .clk    (clk),
+        .enable (bank_enable[0]),
+        .write  (bank_write[0]),
+        .addr   (bank_addr[0]),
+        .wdata  (bank_wdata[63:0]),
+        .rdata  (bank_rdata[0][63:0])
+    );
+
+    pce_sram_256x64 u_bank0_high (
+        .clk    (clk),
+        .enable (bank_enable[0]),
+        .write  (bank_write[0]),
+        .addr   (bank_addr[0]),
+        .wdata  (bank_wdata[127:64]),
+        .rdata  (bank_rdata[0][127:64])
+    );
+
+    pce_sram_256x64 u_bank1_low (
+        .clk    (clk),
+        .enable (bank_enable[1]),
+        .write  (bank_write[1]),
+        .addr   (bank_addr[1]),
+        .wdata  (bank_wdata[63:0]),
+        .rdata  (bank_rdata[1][63:0])
+    );
+
+    pce_sram_256x64 u_bank1_high (
+        .clk    (clk),
+        .enable (bank_enable[1]),
+        .write  (bank_write[1]),
+        .addr   (bank_addr[1]),
+        .wdata  (bank_wdata[127:64]),
+        .rdata  (bank_rdata[1][127:64])
+    );
+
+    // Capture read data at the macro pins
+    always_ff @(posedge clk) begin
+        rdata_q <= bank_rdata;
+    end
+
+    // Track each read to its data register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= '0;
+            tag_bank  <= '0;
+            tag_last  <= '0;
+            out_valid <= 1'b0;
+            out_bank  <= 1'b0;
+            out_last  <= 1'b0;
+        end else begin
+            tag_valid[0] <= read_valid;
+            tag_bank[0]  <= read_slot[0];
+            tag_last[0]  <= read_last;
+            tag_valid[1] <= tag_valid[0];
+            tag_bank[1]  <= tag_bank[0];
+            tag_last[1]  <= tag_last[0];
+            out_valid    <= tag_valid[1];
+            out_bank     <= tag_bank[1];
+            out_last     <= tag_last[1];
+        end
+    end
+
+    assign read_data_valid = out_valid;
+    assign read_data_last  = out_last;
+    assign read_data       = out_bank ? rdata_q[1] : rdata_q[0];
+
+endmodule
