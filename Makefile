@@ -42,3 +42,7 @@ signoff-early: ci-place-port synth-top
 
 # The CI suite
 check: model-check reset-capture signoff-function ci-place-port check-floorplan-port check-withdrawn-port signoff-early
+
+# Stamp and drain latency of the partitions
+latency:
+	sh scripts/latency.sh
