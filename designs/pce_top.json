@@ -26,16 +26,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pce_tb",
-    "files": ["tb/pce_tb_pkg.sv", "tb/pce_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/pce_tb_pkg.sv",
+      "tb/pce_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,9 +80,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pce_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "pce_port"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/pce_top/config.mk", "sdc": ["flow/constraints/pce_top.sdc"]},
-  "goal": {"figure": "bench_merge_load_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pce_top/config.mk",
+    "sdc": [
+      "flow/constraints/pce_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_merge_load_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

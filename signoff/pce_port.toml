@@ -1,0 +1,36 @@
+# Port partition sign-off
+include = "signoff/pce_port.limits.toml"
+design = "designs/pce_port.json"
+patience = 3
+
+[files]
+synth = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/1_synth.v"
+odb = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/6_final.odb"
+gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pce_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pce_port.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# MAC receive word, straight from the block's pins
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Band registers of the top and the scan pins
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,32 @@
+# Block top sign-off
+include = "signoff/pce_top.limits.toml"
+design = "designs/pce_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/1_synth.v"
+odb = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/6_final.odb"
+gds = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pce_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pce_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "pce_port"
+lef = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port.lef"
+gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/6_final.gds"
+lib = { slow = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port_slow.lib", typical = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port_typ.lib", fast = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port_fast.lib" }
+
+# Raw resets, released through synchronizers on their own clocks
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins"
