@@ -19,15 +19,28 @@ sdc = ["flow/constraints/pce_port.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Core clock from the top's tree
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_8"
+load_ff = 20
+
 # MAC receive word, straight from the block's pins
 [[timing.port]]
 name = "mac_*"
-modes = ["func"]
 input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# Band registers of the top and the scan pins
+# Scan chains, joined at the top
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Band registers of the top
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 3.75]
