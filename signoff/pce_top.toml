@@ -30,3 +30,50 @@ lib = { slow = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port_sl
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins"
+
+# Clock and reset pins
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
+# Functional pins in shift mode, with the same budgets as in functional mode
+[[timing.port]]
+name = "mac*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Scan pins, from and to the tester, 40% of the period on each side
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
