@@ -75,8 +75,8 @@ in their bench check, and the partition is tested where it stands in the top.
      - medium
      - Two 128-bit banks, with consecutive beats alternating between them, so
        every beat costs one write and one read of one bank.
-     - ``workload`` (merge load at 64-byte frames). The 65-byte case at line
-       rate is not yet driven by any run.
+     - ``workload`` (merge load at 64-byte frames) and ``overload`` (four
+       ports of 65-byte frames at line rate, no backlog growth)
    * - R8
      - A SLVERR on a frame's second data burst still let the rewrite mark the
        frame done and clean. A SLVERR on the post left the previous lap's
