@@ -15,7 +15,7 @@ include flow/flow.mk
 model-check:
 	$(PYTHON) -m unittest discover -s tests/model
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -x __pycache__ tests/cases build/cases
+	diff -r -x __pycache__ -x "*.v" tests/cases build/cases
 	$(PYTHON) model/pce_model.py --check tests/cases/*.frames
 
 # Protocol models, outside CI

@@ -1,0 +1,69 @@
+# Block top flow settings
+
+PCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+PCE_FLOW := $(PCE_ROOT)/flow
+include $(PCE_FLOW)/common/outline.mk
+
+export DESIGN_NAME = pce_top
+export DESIGN_NICKNAME = pce_top
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(PCE_ROOT)/build/platform/ihp-sg13g2
+
+# Design
+PCE_TOP_FILES ?= $(shell python3 $(PCE_FLOW)/common/design_files.py $(PCE_ROOT) top)
+export VERILOG_FILES = $(PCE_TOP_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PCE_FLOW)/constraints/pce_top.sdc
+export PCE_SDC = $(SDC_FILE)
+export PCE_FLOW
+
+# Memory and the placed partition
+include $(PLATFORM_DIR)/memories.mk
+export PCE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+ifeq ($(filter $(PCE_SRAM),$(PCE_MEMORIES)),)
+  $(error $(PCE_SRAM) is not in the platform's memory list)
+endif
+PCE_PARTITION = $(PCE_ROOT)/build/flow/pce_port/results/ihp-sg13g2/pce_port/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(PCE_SRAM).lef $(PCE_PARTITION)/pce_port.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(PCE_SRAM).gds
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(PCE_SRAM)_slow_1p08V_125C.lib $(PCE_PARTITION)/pce_port_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(PCE_SRAM)_slow_1p08V_125C.lib $(PCE_PARTITION)/pce_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(PCE_SRAM)_fast_1p32V_m55C.lib $(PCE_PARTITION)/pce_port_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(PCE_SRAM)_typ_1p20V_25C.lib $(PCE_PARTITION)/pce_port_typ.lib
+export SYNTH_BLACKBOXES = pce_port
+
+# Time the flow at the slow corner
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Floorplan
+export PCE_UTILIZATION = 0.54
+export PCE_BAND_WIDTH = 100
+export PCE_PAIR_CHANNEL = 120
+export PRE_FLOORPLAN_TCL = $(PCE_FLOW)/pce_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PCE_FLOW)/pce_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PCE_FLOW)/pce_top/pins.tcl
+export PCE_MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(PCE_MACRO_HALO) $(PCE_MACRO_HALO)
+export TAPCELL_TCL = $(PCE_FLOW)/common/tapcell.tcl
+export PDN_TCL = $(PCE_FLOW)/pce_top/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+# The placement checks report what the stock metrics would.
+export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_TCL = $(PCE_FLOW)/common/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PCE_FLOW)/common/detail_place.tcl
+export PCE_SCAN_DOMAINS = core_clk {16 17 18} ring_clk {19}
+
+# Checks
+export PCE_LIMITS = $(PCE_ROOT)/signoff/pce_top.limits.toml

@@ -1,0 +1,58 @@
+Checks on bad inputs
+====================
+
+Each check of the flow was run once on an input that it must refuse.
+
+Withdrawn memory
+----------------
+
+``tests/cases/withdrawn_macro_bad.v`` instantiates
+``RM_IHPSG13_1P_512x64_c2_bm_bist``. Given that netlist and a DEF that does not
+exist, the check failed on both and exited with 1::
+
+   FAIL tests/cases/withdrawn_macro_bad.v: 1 mentions of RM_IHPSG13_1P_512x64_c2_bm_bist,
+        first line 9: RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+   FAIL build/nothing.def: missing or unreadable
+   check_withdrawn: 2 failed
+
+Pointed at the kit's own platform folder, which still holds the memory, it
+failed too::
+
+   FAIL /opt/orfs/flow/platforms/ihp-sg13g2 files: 7 files of RM_IHPSG13_1P_512x64_c2_bm_bist
+   FAIL /opt/orfs/flow/platforms/ihp-sg13g2/memories.mk: missing memory list
+
+Floorplan
+---------
+
+A scratch copy of the placed partition had bank A turned from R0 to MX in
+place. The check failed on that item alone and exited with 1::
+
+   FAIL bank_a: top at 669.06 against 669.06, MX, pins face north
+   check_floorplan: 1 failed
+
+Given a database path that does not exist, it failed before reading::
+
+   FAIL read: no database build/flow/scratch/pce_port_bank_a_turned.odb
+
+Placement checks
+----------------
+
+The checks that CI runs after global placement failed on the flow's own
+faults during bring-up (``macros``, ``supply_pins``, ``grid_VDD`` and
+``grid_VSS``), as told in the partition bring-up record.
+
+A scratch copy of the partition's constraints left the input delay off 36 of
+the 38 MAC inputs and added a false path from a port that does not exist. Read
+against the placed partition, it failed two items and exited with 1::
+
+   FAIL sdc: 2 warnings while reading pce_port_bad.sdc {STA-366 port 'no_such_port' not found.}
+        {STA-471 no valid objects specified for -from.}
+   FAIL constrained: Warning: There are 36 input ports missing set_input_delay. | mac_bytes[0] | ...
+
+With that session's log copied among the stage logs, the stage log item failed
+as well::
+
+   FAIL flow_sta: 2 timer warnings in the stage logs {9_scratch_bad_sdc.log: [WARNING STA-0366]
+        port 'no_such_port' not found.} ...
+
+The scratch files were removed afterwards.

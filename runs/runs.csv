@@ -1,0 +1,13 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+port_bringup_1,2026-12-20,pce_port,3_3 global place (stopped),n/a,n/a,n/a,n/a,n/a,n/a,throw-away netlist before the partition RTL; RSZ-0169 on the memories' output load limit
+port_bringup_2,2026-12-20,pce_port,3_3 global place,0.807,0.000,n/a,0.10,n/a,n/a,"throw-away netlist; placement checks fail: macros 0.1 um past the core, 2236 port buffer supply pins loose, grid check on unlegalized cells"
+port_bringup_3,2026-12-20,pce_port,3_5 detailed place,0.078,0.000,n/a,0.10,n/a,n/a,throw-away netlist; all placement checks pass; pins spill out of the C1 mouth on a smaller partition
+top_bringup_1,2026-12-20,pce_top,2_2 macro place (stopped),n/a,n/a,n/a,n/a,n/a,n/a,MPL-0034: place_macro checks a turned memory against its unturned outline
+top_bringup_2,2026-12-20,pce_top,3_5 detailed place,-2.074,-920.5,n/a,n/a,n/a,n/a,top RTL against the throw-away partition's views; all checks pass
+port_place_1,2026-12-20,pce_port,3_5 detailed place,-0.280,-3.815,n/a,0.10,n/a,376484,first partition RTL; 25 endpoints short; GPL-0302 at PLACE_DENSITY 0.62
+top_place_1,2026-12-20,pce_top,3_5 detailed place,-1.326,-173.6,n/a,0.10,n/a,371734,309 endpoints short; repair_design alone leaves weak drivers on long merge nets
+top_place_2,2026-12-20,pce_top,3_5 detailed place,0.040,0.000,n/a,0.10,n/a,n/a,"setup repair after detailed placement: 22 cells resized, 1 buffer"
+port_place_2,2026-12-20,pce_port,3_5 detailed place,0.506,0.000,n/a,0.10,n/a,380931,partition RTL as of this run; 21038 cells; all placement and floorplan checks pass
+top_place_3,2026-12-20,pce_top,3_5 detailed place,0.013,0.000,n/a,0.10,n/a,409953,against port_place_2's views; 20381 cells of its own; all placement and floorplan checks pass
+port_place_3,2026-12-20,pce_port,3_5 detailed place,0.160,0.000,n/a,0.10,n/a,380610,"partition RTL as of this run; 21030 cells; 343593 um2 with scan; die 1389.12 x 680.40 um at 53.9%; all checks pass"
+top_place_4,2026-12-20,pce_top,3_5 detailed place,0.043,0.000,n/a,0.10,n/a,437254,"against port_place_3's views; 22155 cells of its own; -0.198 ns at global placement; all checks pass"
