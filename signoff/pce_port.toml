@@ -47,3 +47,10 @@ input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after global placement"

@@ -77,3 +77,10 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after global placement"
