@@ -29,19 +29,48 @@ base, the host merge with its burst buffer, and the register ring node.
    * - Port partition
      - ``pce_port``
      - ``u_port0`` to ``u_port3``
-     - 16,000 each
+     - 16,000 each (16,057 synthesized)
      - 3 each: staging banks A and B, record queue
    * - Block top
      - ``pce_top``
      - 1
-     - 12,000 of its own
+     - 14,400 of its own (14,393 synthesized)
      - 4: the burst buffer
 
-The block has about 76,000 cells and 16 SRAM macros. The cell counts are the
-plan's estimate, and the figures of the first synthesis replace them. The
-number of filter rules (``NUM_RULES``) sets the size of a partition more than
-anything else. Eight rules are planned, and any number from 4 to 12 is
-accepted after trial synthesis. Throughput does not depend on it.
+The block has about 79,000 logic cells and 16 SRAM macros. The number of
+filter rules (``NUM_RULES``) sets the size of a partition more than anything
+else, and throughput does not depend on it. The first synthesis of each level
+counted logic cells without buffers and tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``NUM_RULES``
+     - Logic cells
+     - Flip-flops
+   * - Port partition
+     - 4
+     - 14,403
+     - 3,159
+   * - Port partition
+     - 8
+     - 16,057
+     - 
+   * - Port partition
+     - 12
+     - 17,842
+     - 4,001
+   * - Block top
+     - 
+     - 14,393
+     - 4,529
+
+A rule costs about 430 cells, so eight rules come nearest the planned 16,000
+cells and ``NUM_RULES`` stays at 8. The top came out about 20% above its
+first estimate of 12,000 cells, mainly in the band registers and the merge,
+so its planned size is 14,400 cells. Scan, tie cells and the repairs of the
+flow come on top of these counts.
 
 A frame enters its partition at the west edge one 32-bit word a cycle. The
 partition checks it, stamps it, filters it on its header and holds it in
@@ -628,7 +657,16 @@ um tall. The block is w + 530 um wide: a 10 um margin on the west edge, the
 partition, 40 um to the top strip and the 480 um strip. Setting 4h + 160 =
 1.5 (w + 530) with w h = 835,100 um2 gives h = 645 um and w = 1,296 um. The plan
 therefore takes a partition of about 1,300 x 645 um and a block of about
-1,830 x 2,740 um. The outline is derived again from the first synthesis.
+1,830 x 2,740 um.
+
+The first synthesis with scan gives 343,593 um2 of cells a partition and
+372,284 um2 in the top. Derived again with 20 um margins at the north and
+south edges of each partition, a 10 um margin on the west edge and 40 um
+channels, a partition is 1,389.12 x 680.40 um at 53.9% utilization, with
+154.5 um for each of channels C1 and C2 and 594 um of logic west of the
+macros. The top's cells need 374 um of strip at 54%, and the burst buffer
+pairs standing on end need 478 um, so the strip stays at 480 um. The block is
+1,919.52 x 2,887.92 um, 1.505 times as tall as it is wide.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
