@@ -24,7 +24,7 @@ model:
 
 # Sign-off bench on the RTL, for quick work
 bench:
-	sh tb/run_bench.sh
+	bash tb/run_bench.sh
 
 # Reset synchronizer capture test
 reset-capture:

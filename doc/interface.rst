@@ -748,7 +748,9 @@ Where requests meet
        that the port makes them.
    * - Burst buffer bank
      - A beat written and a beat read on one bank
-     - The write goes first and the read waits a cycle. Data are unaffected.
+     - The read goes first, and the arriving beat waits one cycle in a
+       holding register, which then has the bank before any read. Data are
+       unaffected.
    * - Staging bank
      - A MAC word written and a drain read
      - The write goes first and the drain waits. Data are unaffected.

@@ -111,7 +111,11 @@ or a post from the main request, or a rewrite from the holding slot.
    that slot, because a MAC word was written, and the merge sends another
    token. The port never sends more beats than the stream holds.
 #. The port may raise its next request as soon as it has seen the grant of
-   its current stream. The merge can then reserve the next stream early, but
+   its current stream. It may keep ``req_valid`` high through a grant and
+   present the next request's fields in the cycle after it sees the grant,
+   with no low cycle between. The merge ignores a granted request for three
+   cycles after a grant that it sends itself, and for two cycles after a
+   grant that the band sends on its behalf, which covers the round trip. The merge can then reserve the next stream early, but
    it sends its grant only in the cycle after the current stream's last beat
    has left the port's pins, so a port never has two streams granted at once.
 #. Every configuration access is answered, an address that the port does

@@ -261,9 +261,12 @@ The burst buffer is the four macros used as two banks of 256 beats of 128 bits.
 Bank 0 (``u_bank0_low`` and ``u_bank0_high``) holds the even beats and bank 1
 (``u_bank1_low`` and ``u_bank1_high``) the odd beats, whatever the burst length.
 Each beat therefore costs one write and one read of one bank, and one beat a
-cycle flows in and out. Beats arrive at a fixed time and cannot wait, so a
-write and a read that meet on one bank let the write go first. The read waits a
-cycle, which leaves the two pointers on opposite banks.
+cycle flows in and out. Buffer slots are reserved per stream, so beats of
+different ports arrive on either bank in any order. A beat that arrives while
+the read side uses its bank waits one cycle in a holding register, which then
+has the bank before any read. Letting arriving beats go first instead blocked
+about 27% of the reads at four ports of 65-byte frames, and the merge fell
+behind (review finding R7).
 
 A burst is written whole into the buffer before its address is sent, so the W
 beats of a burst never stall on a port. Addresses are sent in grant order, and

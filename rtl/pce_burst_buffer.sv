@@ -10,16 +10,18 @@ module pce_burst_buffer (
     input  logic         read_valid,
     input  logic [8:0]   read_slot,
     input  logic         read_last,
+    output logic         hold_valid,
+    output logic         hold_bank,
 
     output logic         read_data_valid,
     output logic         read_data_last,
     output logic [127:0] read_data
 );
 
-    logic [1:0]       bank_enable;
-    logic [1:0]       bank_write;
-    logic [1:0][7:0]  bank_addr;
-    logic [127:0]     bank_wdata;
+    logic [1:0]        bank_enable;
+    logic [1:0]        bank_write;
+    logic [1:0][7:0]   bank_addr;
+    logic [1:0][127:0] bank_wdata;
     logic [1:0][127:0] bank_rdata;
     logic [1:0][127:0] rdata_q;
 
@@ -30,7 +32,32 @@ module pce_burst_buffer (
     logic       out_bank;
     logic       out_last;
 
-    // Register the macro inputs, a write always taking its bank
+    // Hold an arriving beat for a cycle when a read or the held beat takes its
+    // bank. The held beat goes first in the next cycle, when a read that went
+    // ahead has moved on to the other bank, so a read never waits for an
+    // arriving beat and the read pointer keeps alternating between the banks.
+    logic [8:0]   hold_slot;
+    logic [127:0] hold_data;
+    logic         write_waits;
+
+    assign write_waits = write_valid && (hold_valid && hold_bank == write_slot[0]
+                                      || read_valid && read_slot[0] == write_slot[0]);
+    assign hold_bank   = hold_slot[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+        end else begin
+            hold_valid <= write_waits;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        hold_slot <= write_slot;
+        hold_data <= write_data;
+    end
+
+    // Register the macro inputs: the held beat, then a read, then an arriving beat
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_enable <= '0;
@@ -38,14 +65,18 @@ module pce_burst_buffer (
             bank_addr   <= '0;
         end else begin
             for (int bank = 0; bank < 2; bank++) begin
-                if (write_valid && write_slot[0] == bank[0]) begin
+                if (hold_valid && hold_bank == bank[0]) begin
                     bank_enable[bank] <= 1'b1;
                     bank_write[bank]  <= 1'b1;
-                    bank_addr[bank]   <= write_slot[8:1];
+                    bank_addr[bank]   <= hold_slot[8:1];
                 end else if (read_valid && read_slot[0] == bank[0]) begin
                     bank_enable[bank] <= 1'b1;
                     bank_write[bank]  <= 1'b0;
                     bank_addr[bank]   <= read_slot[8:1];
+                end else if (write_valid && write_slot[0] == bank[0]) begin
+                    bank_enable[bank] <= 1'b1;
+                    bank_write[bank]  <= 1'b1;
+                    bank_addr[bank]   <= write_slot[8:1];
                 end else begin
                     bank_enable[bank] <= 1'b0;
                     bank_write[bank]  <= 1'b0;
@@ -55,7 +86,9 @@ module pce_burst_buffer (
     end
 
     always_ff @(posedge clk) begin
-        bank_wdata <= write_data;
+        for (int bank = 0; bank < 2; bank++) begin
+            bank_wdata[bank] <= (hold_valid && hold_bank == bank[0]) ? hold_data : write_data;
+        end
     end
 
     // Macros, even beats in bank 0 and odd beats in bank 1
@@ -64,7 +97,7 @@ module pce_burst_buffer (
         .enable (bank_enable[0]),
         .write  (bank_write[0]),
         .addr   (bank_addr[0]),
-        .wdata  (bank_wdata[63:0]),
+        .wdata  (bank_wdata[0][63:0]),
         .rdata  (bank_rdata[0][63:0])
     );
 
@@ -73,7 +106,7 @@ module pce_burst_buffer (
         .enable (bank_enable[0]),
         .write  (bank_write[0]),
         .addr   (bank_addr[0]),
-        .wdata  (bank_wdata[127:64]),
+        .wdata  (bank_wdata[0][127:64]),
         .rdata  (bank_rdata[0][127:64])
     );
 
@@ -82,7 +115,7 @@ module pce_burst_buffer (
         .enable (bank_enable[1]),
         .write  (bank_write[1]),
         .addr   (bank_addr[1]),
-        .wdata  (bank_wdata[63:0]),
+        .wdata  (bank_wdata[1][63:0]),
         .rdata  (bank_rdata[1][63:0])
     );
 
@@ -91,7 +124,7 @@ module pce_burst_buffer (
         .enable (bank_enable[1]),
         .write  (bank_write[1]),
         .addr   (bank_addr[1]),
-        .wdata  (bank_wdata[127:64]),
+        .wdata  (bank_wdata[1][127:64]),
         .rdata  (bank_rdata[1][127:64])
     );
 

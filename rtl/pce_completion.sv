@@ -31,7 +31,6 @@ module pce_completion (
     output logic         rw_valid,
     output logic [35:0]  rw_addr,
     input  logic         rw_grant,
-    input  logic         rewrite_sent,
     output logic [127:0] hold_record,
 
     input  logic         bresp_valid,
@@ -103,7 +102,10 @@ module pce_completion (
     assign tracking_room = track_used != 4'd8;
 
     // Queue occupancy runs from the oldest record still needed. The room is
-    // registered, so it leaves space for an admission in the cycle it is computed.
+    // registered, so it leaves space for an admission in the cycle it is
+    // computed as well as in the next, and up to 128 records are in use. A
+    // record's written distance then runs from -127 to 128, and 128 counts
+    // as written.
     logic [7:0] oldest;
     logic [7:0] allocated;
 
@@ -166,8 +168,7 @@ module pce_completion (
         HOLD_IDLE,
         HOLD_FETCH,
         HOLD_READY,
-        HOLD_REQUEST,
-        HOLD_SEND
+        HOLD_REQUEST
     } hold_state_t;
 
     hold_state_t  hold_state;
@@ -189,7 +190,7 @@ module pce_completion (
                        && track_complete[track_head]
                        && (track_outstanding[track_head] == 5'd0)
                        && (head_written != 8'd0)
-                       && !head_written[7];
+                       && (!head_written[7] || head_written[6:0] == 7'd0);
 
     // Tracking updates
     always_ff @(posedge clk or negedge rst_n) begin
@@ -339,7 +340,8 @@ module pce_completion (
         end
     end
 
-    // Hold slot sequence
+    // Hold slot sequence. The drain copies the record at the grant, so the
+    // slot fetches the next rewrite at once.
     logic hold_raise_ok;
 
     assign hold_raise_ok = reserved < 5'd16;
@@ -379,7 +381,7 @@ module pce_completion (
                 end
                 HOLD_REQUEST: begin
                     if (rw_grant) begin
-                        hold_state <= HOLD_SEND;
+                        hold_state <= HOLD_IDLE;
                         rw_valid   <= 1'b0;
                         if (rewrite_slot + 16'd1 == record_slots) begin
                             rewrite_slot  <= 16'd0;
@@ -387,11 +389,6 @@ module pce_completion (
                         end else begin
                             rewrite_slot  <= rewrite_slot + 16'd1;
                         end
-                    end
-                end
-                HOLD_SEND: begin
-                    if (rewrite_sent) begin
-                        hold_state <= HOLD_IDLE;
                     end
                 end
                 default: begin

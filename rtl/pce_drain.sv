@@ -40,7 +40,6 @@ module pce_drain (
     input  logic         tracking_room,
     input  logic         main_raise_ok,
     input  logic [127:0] hold_record,
-    output logic         rewrite_sent,
 
     output logic         req_valid,
     output logic         req_post,
@@ -60,8 +59,7 @@ module pce_drain (
 
     localparam logic [1:0] KIND_NONE    = 2'd0;
     localparam logic [1:0] KIND_DATA    = 2'd1;
-    localparam logic [1:0] KIND_POST    = 2'd2;
-    localparam logic [1:0] KIND_REWRITE = 2'd3;
+    localparam logic [1:0] KIND_RECORD  = 2'd2;
 
     // Host ring figures, registered so that each burst decision sees settled values
     logic [19:0] ring_lines;
@@ -111,8 +109,6 @@ module pce_drain (
     logic         frame_live;
     logic [8:0]   frame_end_ptr;
     logic [8:0]   drain_ptr;
-    logic         fetch_stamp_seen;
-    logic         fetch_info_seen;
     logic [63:0]  post_stamp;
     logic         post_rule_hit;
     logic [3:0]   post_rule;
@@ -124,12 +120,14 @@ module pce_drain (
     logic [1:0]   stream_kind;
     logic [4:0]   stream_left;
     logic [7:0]   stream_line;
-    logic         stream_first;
     logic [7:0]   request_line;
 
     logic [7:0]   written_distance;
     logic         record_written;
-    logic         main_free;
+    logic         main_open;
+    logic         main_granted;
+    logic         first_granted;
+    logic         post_granted;
     logic [8:0]   available;
     logic [8:0]   boundary;
     logic [4:0]   full_burst;
@@ -143,20 +141,22 @@ module pce_drain (
     logic         burst_go;
     logic         post_go;
     logic         frame_done;
-    logic         data_out_last;
-    logic         post_out_last;
     logic [8:0]   fetched_lines;
 
     assign written_distance = written_ptr - drain_index;
-    assign record_written   = (written_distance != 8'd0) && !written_distance[7];
-    assign main_free        = !req_valid && !(stream_active && stream_kind != KIND_REWRITE) && (settle == 2'd0);
+    assign record_written   = (written_distance != 8'd0) && (!written_distance[7] || written_distance[6:0] == 7'd0);
+    assign main_granted     = req_valid && req_grant;
+    assign main_open        = (!req_valid || req_grant) && (settle == 2'd0);
+    assign first_granted    = main_granted && (post_state == POST_FIRST);
+    assign post_granted     = (post_state == POST_DONE) || (main_granted && post_state == POST_ASKED);
     assign available        = (frame_live ? complete_ptr : frame_end_ptr) - drain_ptr;
     assign boundary         = 9'd256 - {1'b0, write_line[7:0]};
     assign full_burst       = (boundary < 9'd16) ? boundary[4:0] : 5'd16;
     assign fetched_lines    = fetch_data[12:4] + {8'd0, fetch_data[3:0] != 4'd0};
 
     // Plan the next burst over two register stages. Every change of the
-    // pointers sets the settle count, so that no burst starts on stale figures.
+    // pointers sets the settle count for those two stages, so that no burst
+    // starts on stale figures.
     // Take full bursts from a frame still arriving, and what is left once it has ended.
     logic [4:0] plan_burst;
 
@@ -172,26 +172,29 @@ module pce_drain (
         burst_wraps    <= plan_to_end == {15'd0, plan_burst};
     end
 
-    // Decide nothing for the live frame in a cycle in which any frame ends,
-    // since the writer's own end signal settles late in the cycle
+    // Raise the next main request in the cycle in which the current one is
+    // granted. The post follows the grant of the frame's first burst, and
+    // later bursts follow the grant of the post. Decide nothing for the live
+    // frame in a cycle in which any frame ends, since the writer's own end
+    // signal settles late in the cycle.
     assign burst_go = (frame_state == FRAME_RUN)
                    && !(frame_live && frame_end_any)
-                   && main_free
+                   && main_open
                    && main_raise_ok
                    && burst_ready
                    && (room >= {15'd0, burst})
-                   && ((post_state == POST_NONE && tracking_room) || post_state == POST_DONE);
+                   && ((post_state == POST_NONE && tracking_room) || post_granted);
 
     assign post_go = (frame_state == FRAME_RUN)
-                  && (post_state == POST_DUE)
-                  && main_free
+                  && (post_state == POST_DUE || first_granted)
+                  && main_open
                   && main_raise_ok;
 
     assign frame_done = (frame_state == FRAME_RUN)
                      && !frame_live
                      && (available == 9'd0)
-                     && (post_state == POST_DONE)
-                     && !req_valid;
+                     && post_granted
+                     && main_open;
 
     assign frame_begin   = burst_go && (post_state == POST_NONE) && slot_free;
     assign frame_offset  = write_line;
@@ -211,8 +214,6 @@ module pce_drain (
             frame_end_ptr    <= 9'd0;
             drain_ptr        <= 9'd0;
             drain_index      <= 8'd0;
-            fetch_stamp_seen <= 1'b0;
-            fetch_info_seen  <= 1'b0;
             write_line       <= 20'd0;
             record_write     <= 16'd0;
             write_phase      <= 1'b1;
@@ -231,40 +232,38 @@ module pce_drain (
                 settle <= settle - 2'd1;
             end
 
+            if (main_granted) begin
+                req_valid <= 1'b0;
+            end
+
             case (frame_state)
                 // Attach to the frame still arriving, or fetch the record of an ended one
                 FRAME_IDLE: begin
                     if (drain_index != allocate_ptr) begin
                         if (live_valid && live_index == drain_index && !frame_end_any) begin
                             frame_state   <= FRAME_RUN;
-                            settle        <= 2'd3;
+                            settle        <= 2'd2;
                             frame_live    <= 1'b1;
                             post_state    <= POST_NONE;
                             post_rule_hit <= live_rule_hit;
                             post_rule     <= live_rule;
                         end else if (fetch_start) begin
-                            frame_state      <= FRAME_FETCH;
-                            frame_live       <= 1'b0;
-                            post_state       <= POST_NONE;
-                            fetch_stamp_seen <= 1'b0;
-                            fetch_info_seen  <= 1'b0;
+                            frame_state <= FRAME_FETCH;
+                            frame_live  <= 1'b0;
+                            post_state  <= POST_NONE;
                         end
                     end
                 end
 
+                // The stamp entry is read before the info entry, so the
+                // frame runs as soon as its info arrives
                 FRAME_FETCH: begin
-                    if (fetch_stamp_seen && fetch_info_seen) begin
-                        frame_state <= FRAME_RUN;
-                        settle      <= 2'd3;
-                    end
-                    if (fetch_stamp_valid) begin
-                        fetch_stamp_seen <= 1'b1;
-                    end
                     if (fetch_info_valid) begin
-                        fetch_info_seen <= 1'b1;
-                        post_rule_hit   <= fetch_data[20];
-                        post_rule       <= fetch_data[24:21];
-                        frame_end_ptr   <= drain_ptr + fetched_lines;
+                        frame_state   <= FRAME_RUN;
+                        settle        <= 2'd2;
+                        post_rule_hit <= fetch_data[20];
+                        post_rule     <= fetch_data[24:21];
+                        frame_end_ptr <= drain_ptr + fetched_lines;
                     end
                 end
 
@@ -295,13 +294,13 @@ module pce_drain (
                         end
                     end
 
-                    if (burst_go && (post_state == POST_DONE || slot_free)) begin
+                    if (burst_go && (post_state != POST_NONE || slot_free)) begin
                         req_valid    <= 1'b1;
                         req_post     <= 1'b0;
                         req_len      <= 4'(burst - 5'd1);
                         request_line <= drain_ptr[7:0];
                         drain_ptr    <= drain_ptr + {4'd0, burst};
-                        settle       <= 2'd3;
+                        settle       <= 2'd2;
                         if (burst_wraps) begin
                             write_line <= 20'd0;
                         end else begin
@@ -309,18 +308,18 @@ module pce_drain (
                         end
                     end
 
+                    if (first_granted) begin
+                        post_state <= POST_DUE;
+                    end
+                    if (main_granted && post_state == POST_ASKED) begin
+                        post_state <= POST_DONE;
+                    end
+
                     if (post_go) begin
                         req_valid  <= 1'b1;
                         req_post   <= 1'b1;
                         req_len    <= 4'd0;
                         post_state <= POST_ASKED;
-                    end
-
-                    if (data_out_last && post_state == POST_FIRST) begin
-                        post_state <= POST_DUE;
-                    end
-                    if (post_out_last) begin
-                        post_state <= POST_DONE;
                     end
 
                     if (frame_done) begin
@@ -333,10 +332,6 @@ module pce_drain (
                     frame_state <= FRAME_IDLE;
                 end
             endcase
-
-            if (req_valid && req_grant) begin
-                req_valid <= 1'b0;
-            end
         end
     end
 
@@ -381,18 +376,16 @@ module pce_drain (
             stream_kind   <= KIND_NONE;
             stream_left   <= 5'd0;
             stream_line   <= 8'd0;
-            stream_first  <= 1'b0;
             release_ptr   <= 9'd0;
         end else begin
-            if (req_valid && req_grant) begin
+            if (main_granted) begin
                 stream_active <= 1'b1;
-                stream_kind   <= req_post ? KIND_POST : KIND_DATA;
+                stream_kind   <= req_post ? KIND_RECORD : KIND_DATA;
                 stream_left   <= {1'b0, req_len} + 5'd1;
                 stream_line   <= request_line;
-                stream_first  <= !req_post && (post_state == POST_FIRST);
             end else if (rw_grant) begin
                 stream_active <= 1'b1;
-                stream_kind   <= KIND_REWRITE;
+                stream_kind   <= KIND_RECORD;
                 stream_left   <= 5'd1;
             end else if (slot_kind != KIND_NONE) begin
                 stream_left <= stream_left - 5'd1;
@@ -411,59 +404,46 @@ module pce_drain (
         end
     end
 
+    // Copy the record of a post or rewrite at its grant, so that the post
+    // fields and the hold slot are free for the next frame and rewrite
+    logic [127:0] post_record;
+    logic [127:0] record_beat;
+
+    assign post_record = {4'd0, post_rule, post_rule_hit, 5'd0, post_phase, 1'b0, 8'd0,
+                          post_offset, 4'd0, 16'd0, post_stamp};
+
+    always_ff @(posedge clk) begin
+        if (main_granted && req_post) begin
+            record_beat <= post_record;
+        end else if (rw_grant) begin
+            record_beat <= hold_record;
+        end
+    end
+
     // Beat pipeline to BEAT_LATENCY
     logic [1:0] kind_2;
     logic [1:0] kind_3;
     logic [1:0] kind_4;
-    logic       last_2;
-    logic       last_3;
-    logic       last_4;
-    logic       first_2;
-    logic       first_3;
-    logic       first_4;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             kind_2     <= KIND_NONE;
             kind_3     <= KIND_NONE;
             kind_4     <= KIND_NONE;
-            last_2     <= 1'b0;
-            last_3     <= 1'b0;
-            last_4     <= 1'b0;
-            first_2    <= 1'b0;
-            first_3    <= 1'b0;
-            first_4    <= 1'b0;
             beat_valid <= 1'b0;
         end else begin
             kind_2     <= slot_kind;
             kind_3     <= kind_2;
             kind_4     <= kind_3;
-            last_2     <= slot_last && (slot_kind != KIND_NONE);
-            last_3     <= last_2;
-            last_4     <= last_3;
-            first_2    <= stream_first;
-            first_3    <= first_2;
-            first_4    <= first_3;
             beat_valid <= kind_4 != KIND_NONE;
         end
     end
 
-    assign data_out_last = last_4 && first_4 && (kind_4 == KIND_DATA);
-    assign post_out_last = last_4 && (kind_4 == KIND_POST);
-    assign rewrite_sent  = last_4 && (kind_4 == KIND_REWRITE);
-
-    logic [127:0] post_record;
-
-    assign post_record = {4'd0, post_rule, post_rule_hit, 5'd0, post_phase, 1'b0, 8'd0,
-                          post_offset, 4'd0, 16'd0, post_stamp};
-
     always_ff @(posedge clk) begin
         if (kind_4 == KIND_DATA) begin
             beat_data <= line_data;
-        end else if (kind_4 == KIND_POST) begin
-            beat_data <= post_record;
-        end else if (kind_4 == KIND_REWRITE) begin
-            beat_data <= hold_record;
+        end else if (kind_4 == KIND_RECORD) begin
+            beat_data <= record_beat;
         end
     end
 

@@ -48,7 +48,7 @@ module pce_merge (
     logic [3:0]       busy;
     logic [3:0][8:0]  stream_slot;
     logic [3:0][4:0]  remaining;
-    logic [3:0][3:0]  in_flight;
+    logic [3:0][4:0]  owed;
     logic [3:0][3:0]  stream_entry;
 
     // Next stream of each port, reserved while the current one streams
@@ -57,6 +57,7 @@ module pce_merge (
     logic [3:0][3:0]  armed_len;
     logic [3:0][3:0]  armed_entry;
     logic [3:0][1:0]  settle;
+    logic [3:0]       open;
 
     // Buffer and descriptor pointers
     logic [9:0]       reserve_slot;
@@ -111,7 +112,7 @@ module pce_merge (
         assign armed_two[port] = armed[port] && remaining[port] == 5'd2;
     end
 
-    // Find the requests that the buffer and the response queue can take. A
+    // Find the requests that the buffer and the descriptors can take. A
     // port that is free now is granted at once, and a streaming port gets
     // its next grant armed. A request just granted stays visible for a few
     // cycles after its grant, so a port is left alone while it settles.
@@ -128,7 +129,8 @@ module pce_merge (
     logic [1:0]  reserve_port;
     logic        reserve_rewrite;
     logic [3:0]  reserve_len;
-    logic [35:0] reserve_addr;
+    logic [4:0]  reserve_beats;
+    logic [9:0]  reserve_next;
     logic        reserve_now;
 
     assign desc_full = tail[4] != read_ptr[4] && tail[3:0] == read_ptr[3:0];
@@ -136,14 +138,21 @@ module pce_merge (
     // Alternate between the channels of a port when both wait, so that
     // rewrites keep pace with a main channel that always has work
     for (genvar port = 0; port < 4; port++) begin : g_eligible
-        logic open;
-
         assign free_now[port]     = !busy[port] || stream_end[port];
-        assign open               = !armed[port] && settle[port] == 2'd0;
-        assign main_ok[port]      = req_valid[port] && open;
-        assign rewrite_ok[port]   = rw_valid[port] && open;
+        assign main_ok[port]      = req_valid[port] && open[port];
+        assign rewrite_ok[port]   = rw_valid[port] && open[port];
         assign port_ok[port]      = main_ok[port] || rewrite_ok[port];
         assign pick_rewrite[port] = rewrite_ok[port] && (!main_ok[port] || !last_rewrite[port]);
+    end
+
+    // Size each port's candidate stream and the slot after it ahead of the
+    // arbiter, which then only selects
+    logic [3:0][4:0] stream_beats;
+    logic [3:0][9:0] slot_after;
+
+    for (genvar port = 0; port < 4; port++) begin : g_size
+        assign stream_beats[port] = pick_rewrite[port] ? 5'd1 : 5'(req_len[port]) + 5'd1;
+        assign slot_after[port]   = reserve_slot + 10'(stream_beats[port]);
     end
 
     // Pick the next port after the last reservation
@@ -156,14 +165,15 @@ module pce_merge (
                 reserve_port = 2'(reserve_last + 2'(step));
             end
         end
-        if (route_full || desc_full || !roomy) begin
+        if (desc_full || !roomy) begin
             reserve = 1'b0;
         end
     end
 
     assign reserve_rewrite = pick_rewrite[reserve_port];
     assign reserve_len     = reserve_rewrite ? 4'd0 : req_len[reserve_port];
-    assign reserve_addr    = reserve_rewrite ? rw_addr[reserve_port] : req_addr[reserve_port];
+    assign reserve_beats   = stream_beats[reserve_port];
+    assign reserve_next    = slot_after[reserve_port];
     assign reserve_now     = reserve && free_now[reserve_port];
 
     // Grant a free port now, or an armed grant that the band could not send
@@ -188,9 +198,13 @@ module pce_merge (
     logic            token_found;
     logic [1:0]      token_port;
 
+    // Count a slot wasted in this cycle as owed again at once
     for (genvar port = 0; port < 4; port++) begin : g_token
-        assign wants_token[port] = sent_armed[port] || busy[port] && (remaining[port] != 5'(in_flight[port]) || wasted[port]);
-        assign last_token[port]  = sent_armed[port] ? armed_len[port] == 4'd0 : remaining[port] == 5'(in_flight[port]) + 5'd1 && !wasted[port];
+        logic owes_one;
+
+        assign owes_one          = wasted[port] ? owed[port] == 5'd0 : owed[port] == 5'd1;
+        assign wants_token[port] = sent_armed[port] || busy[port] && (wasted[port] || owed[port] != 5'd0);
+        assign last_token[port]  = sent_armed[port] ? armed_len[port] == 4'd0 : busy[port] && owes_one;
     end
 
     assign first_choice = (|(wants_token & last_token)) ? (wants_token & last_token) : wants_token;
@@ -214,6 +228,8 @@ module pce_merge (
     // Read complete bursts whose address has been accepted
     logic [3:0]  read_len;
     logic        read_credit;
+    logic        hold_valid;
+    logic        hold_bank;
     logic        read_issue;
     logic        read_last;
     logic        aw_free;
@@ -221,10 +237,11 @@ module pce_merge (
     logic        aw_load;
     logic [35:0] aw_addr;
     logic [3:0]  aw_len;
+    logic [1:0]  aw_port;
 
     assign read_last  = read_beat == read_len;
-    assign read_issue = read_ptr != aw_done && read_credit && !(write_valid && write_slot[0] == read_slot[0]);
-    assign aw_load    = aw_ptr != tail && complete[aw_ptr[3:0]] && aw_free;
+    assign read_issue = read_ptr != aw_done && read_credit && !(hold_valid && hold_bank == read_slot[0]);
+    assign aw_load    = aw_ptr != tail && complete[aw_ptr[3:0]] && aw_free && !route_full;
 
     // Keep a burst of room in hand. One reservation takes at most 16 slots a
     // cycle, so a buffer with 32 free slots a cycle ago still has 16 now, and
@@ -285,17 +302,41 @@ module pce_merge (
     end
 
     // Update each port's stream
-    for (genvar port = 0; port < 4; port++) begin : g_stream
-        logic reserved;
+    logic [3:0][4:0] owed_keep;
+    logic [3:0][4:0] owed_take;
 
-        assign reserved = reserve && reserve_port == 2'(port);
+    for (genvar port = 0; port < 4; port++) begin : g_stream
+        logic       reserved;
+        logic       armed_next;
+        logic [1:0] settle_next;
+
+        assign reserved        = reserve && reserve_port == 2'(port);
+        assign owed_keep[port] = owed[port] + 5'(wasted[port]);
+        assign owed_take[port] = owed[port] + 5'(wasted[port]) - 5'd1;
+
+        // Ignore a granted request until the port has lowered it: three
+        // cycles for a grant from the merge, two for an armed grant that the
+        // band sent with the last beat
+        always_comb begin
+            if (grant_now[port] || grant_late[port]) begin
+                settle_next = 2'd3;
+            end else if (sent_armed[port]) begin
+                settle_next = 2'd2;
+            end else if (settle[port] != 2'd0) begin
+                settle_next = settle[port] - 2'd1;
+            end else begin
+                settle_next = 2'd0;
+            end
+        end
+
+        assign armed_next = (reserved && !reserve_now) || (armed[port] && !switch_armed[port]);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 busy[port]          <= 1'b0;
                 stream_slot[port]   <= '0;
                 remaining[port]     <= '0;
-                in_flight[port]     <= '0;
+                owed[port]          <= '0;
                 stream_entry[port]  <= '0;
                 armed[port]         <= 1'b0;
                 armed_rewrite[port] <= 1'b0;
@@ -303,11 +344,12 @@ module pce_merge (
                 armed_len[port]     <= '0;
                 armed_entry[port]   <= '0;
                 settle[port]        <= '0;
+                open[port]          <= 1'b0;
             end else begin
                 if (grant_now[port]) begin
                     busy[port]         <= 1'b1;
                     stream_slot[port]  <= reserve_slot[8:0];
-                    remaining[port]    <= 5'(reserve_len) + 5'd1;
+                    remaining[port]    <= reserve_beats;
                     stream_entry[port] <= tail[3:0];
                 end else if (switch_armed[port]) begin
                     stream_slot[port]  <= armed_slot[port];
@@ -318,7 +360,16 @@ module pce_merge (
                     stream_slot[port]  <= stream_slot[port] + 9'd1;
                     remaining[port]    <= remaining[port] - 5'd1;
                 end
-                in_flight[port] <= in_flight[port] + 4'(beat_token[port]) - 4'(arrival[port]);
+
+                // Count the tokens still owed, with both outcomes of the token
+                // choice ready before it settles
+                if (grant_now[port]) begin
+                    owed[port] <= reserve_beats;
+                end else if (switch_armed[port]) begin
+                    owed[port] <= beat_token[port] ? 5'(armed_len[port]) : 5'(armed_len[port]) + 5'd1;
+                end else begin
+                    owed[port] <= beat_token[port] ? owed_take[port] : owed_keep[port];
+                end
 
                 if (reserved && !reserve_now) begin
                     armed[port]         <= 1'b1;
@@ -330,11 +381,8 @@ module pce_merge (
                     armed[port] <= 1'b0;
                 end
 
-                if (grant_now[port] || grant_late[port] || sent_armed[port]) begin
-                    settle[port] <= 2'd3;
-                end else if (settle[port] != 2'd0) begin
-                    settle[port] <= settle[port] - 2'd1;
-                end
+                settle[port] <= settle_next;
+                open[port]   <= !armed_next && settle_next == 2'd0;
             end
         end
     end
@@ -352,7 +400,7 @@ module pce_merge (
             complete     <= '0;
         end else begin
             if (reserve) begin
-                reserve_slot <= reserve_slot + 10'(reserve_len) + 10'd1;
+                reserve_slot <= reserve_next;
                 tail         <= tail + 5'd1;
             end
             for (int entry = 0; entry < DEPTH; entry++) begin
@@ -383,34 +431,66 @@ module pce_merge (
         end
     end
 
+    // Write the descriptor in the cycle after the reservation, from the
+    // request that the port still holds, to keep the arbiter off the 16
+    // entries' inputs
+    logic        desc_write;
+    logic [3:0]  desc_entry;
+    logic [1:0]  desc_port;
+    logic        desc_rewrite;
+    logic [35:0] desc_addr_in;
+    logic [3:0]  desc_len_in;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_write <= 1'b0;
+        end else begin
+            desc_write <= reserve;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        desc_entry   <= tail[3:0];
+        desc_port    <= reserve_port;
+        desc_rewrite <= reserve_rewrite;
+    end
+
+    assign desc_addr_in = desc_rewrite ? rw_addr[desc_port] : req_addr[desc_port];
+    assign desc_len_in  = desc_rewrite ? 4'd0 : req_len[desc_port];
+
     // Descriptors, one clock gate per entry
     logic [DEPTH-1:0][35:0] desc_addr;
     logic [DEPTH-1:0][3:0]  desc_len;
+    logic [DEPTH-1:0][1:0]  desc_owner;
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_desc
         logic entry_clk;
 
         pce_clock_gate u_gate (
             .clk         (clk),
-            .enable      (reserve && tail[3:0] == 4'(entry)),
+            .enable      (desc_write && desc_entry == 4'(entry)),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
 
         logic [35:0] entry_addr;
         logic [3:0]  entry_len;
+        logic [1:0]  entry_owner;
 
         always_ff @(posedge entry_clk) begin
-            entry_addr <= reserve_addr;
-            entry_len  <= reserve_len;
+            entry_addr  <= desc_addr_in;
+            entry_len   <= desc_len_in;
+            entry_owner <= desc_port;
         end
 
-        assign desc_addr[entry] = entry_addr;
-        assign desc_len[entry]  = entry_len;
+        assign desc_addr[entry]  = entry_addr;
+        assign desc_len[entry]   = entry_len;
+        assign desc_owner[entry] = entry_owner;
     end
 
     assign aw_addr  = desc_addr[aw_ptr[3:0]];
     assign aw_len   = desc_len[aw_ptr[3:0]];
+    assign aw_port  = desc_owner[aw_ptr[3:0]];
     assign read_len = desc_len[read_ptr[3:0]];
 
     logic         read_data_valid;
@@ -426,6 +506,8 @@ module pce_merge (
         .read_valid      (read_issue),
         .read_slot       (read_slot[8:0]),
         .read_last       (read_last),
+        .hold_valid      (hold_valid),
+        .hold_bank       (hold_bank),
         .read_data_valid (read_data_valid),
         .read_data_last  (read_data_last),
         .read_data       (read_data)
@@ -445,8 +527,8 @@ module pce_merge (
         .read_data_valid (read_data_valid),
         .read_data_last  (read_data_last),
         .read_data       (read_data),
-        .route_push      (reserve),
-        .route_port      (reserve_port),
+        .route_push      (aw_load),
+        .route_port      (aw_port),
         .route_full      (route_full),
         .bresp_valid     (bresp_valid),
         .bresp_error     (bresp_error),

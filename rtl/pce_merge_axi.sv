@@ -50,8 +50,10 @@ module pce_merge_axi (
         end
     end
 
+    // Load the address register whenever it is free, so that axi_awready
+    // drives only its enable. The address is held while axi_awvalid waits.
     always_ff @(posedge clk) begin
-        if (aw_load && aw_free) begin
+        if (aw_free) begin
             axi_awaddr <= {aw_addr, 4'b0000};
             axi_awlen  <= aw_len;
         end
@@ -121,7 +123,12 @@ module pce_merge_axi (
         end
     end
 
-    // Write data output register
+    // Write data output register. The next beat is chosen from registers
+    // alone, so that axi_wready drives only the load enable.
+    logic [128:0] next_beat;
+
+    assign next_beat = (queue_count != 3'd0) ? queue[queue_head] : {read_data_last, read_data};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             axi_wvalid <= 1'b0;
@@ -131,10 +138,8 @@ module pce_merge_axi (
     end
 
     always_ff @(posedge clk) begin
-        if (queue_pop) begin
-            {axi_wlast, axi_wdata} <= queue[queue_head];
-        end else if (out_take && read_data_valid) begin
-            {axi_wlast, axi_wdata} <= {read_data_last, read_data};
+        if (out_take) begin
+            {axi_wlast, axi_wdata} <= next_beat;
         end
     end
 
@@ -155,14 +160,17 @@ module pce_merge_axi (
         end
     end
 
-    // Route each response to the port of its grant
+    // Route each response to the port of its burst. A burst is counted from
+    // the load of its address, so that at most 32 wait for their responses.
     logic [31:0][1:0] route;
     logic [4:0]       route_head;
     logic [4:0]       route_tail;
     logic [5:0]       outstanding;
 
+    // Write the free entry at the tail in every cycle, which a push then
+    // keeps. With 32 responses due the tail entry is the head, so it is left.
     always_ff @(posedge clk) begin
-        if (route_push) begin
+        if (!route_full) begin
             route[route_tail] <= route_port;
         end
     end

@@ -265,7 +265,6 @@ module pce_port #(
     logic         tracking_room;
     logic         main_raise_ok;
     logic [127:0] hold_record;
-    logic         rewrite_sent;
     logic [19:0]  write_line;
     logic [15:0]  record_write;
     logic         write_phase;
@@ -309,7 +308,6 @@ module pce_port #(
         .tracking_room     (tracking_room),
         .main_raise_ok     (main_raise_ok),
         .hold_record       (hold_record),
-        .rewrite_sent      (rewrite_sent),
         .req_valid         (req_valid),
         .req_post          (req_post),
         .req_addr          (req_addr),
@@ -357,7 +355,6 @@ module pce_port #(
         .rw_valid          (rw_valid),
         .rw_addr           (rw_addr),
         .rw_grant          (rw_grant_q && rw_valid),
-        .rewrite_sent      (rewrite_sent),
         .hold_record       (hold_record),
         .bresp_valid       (bresp_valid_q),
         .bresp_error       (bresp_error_q),

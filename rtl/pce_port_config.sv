@@ -67,7 +67,14 @@ module pce_port_config #(
     assign rule_read_rule  = rule_number[3:0];
     assign rule_read_field = cfg_addr_q[2:0];
 
-    // Counters
+    // Counters, a cycle behind their events so that the event logic does not
+    // reach the incrementers
+    logic        seen_q;
+    logic        filtered_q;
+    logic        no_slot_q;
+    logic        overflow_q;
+    logic        truncated_q;
+    logic        done_q;
     logic [31:0] frames_seen;
     logic [31:0] frames_filtered;
     logic [31:0] frames_no_slot;
@@ -77,6 +84,12 @@ module pce_port_config #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            seen_q           <= 1'b0;
+            filtered_q       <= 1'b0;
+            no_slot_q        <= 1'b0;
+            overflow_q       <= 1'b0;
+            truncated_q      <= 1'b0;
+            done_q           <= 1'b0;
             frames_seen      <= 32'd0;
             frames_filtered  <= 32'd0;
             frames_no_slot   <= 32'd0;
@@ -84,12 +97,18 @@ module pce_port_config #(
             frames_truncated <= 32'd0;
             frames_done      <= 32'd0;
         end else begin
-            frames_seen      <= frames_seen + {31'd0, count_seen};
-            frames_filtered  <= frames_filtered + {31'd0, count_filtered};
-            frames_no_slot   <= frames_no_slot + {31'd0, count_no_slot};
-            frames_overflow  <= frames_overflow + {31'd0, count_overflow};
-            frames_truncated <= frames_truncated + {31'd0, count_truncated};
-            frames_done      <= frames_done + {31'd0, count_done};
+            seen_q           <= count_seen;
+            filtered_q       <= count_filtered;
+            no_slot_q        <= count_no_slot;
+            overflow_q       <= count_overflow;
+            truncated_q      <= count_truncated;
+            done_q           <= count_done;
+            frames_seen      <= frames_seen + {31'd0, seen_q};
+            frames_filtered  <= frames_filtered + {31'd0, filtered_q};
+            frames_no_slot   <= frames_no_slot + {31'd0, no_slot_q};
+            frames_overflow  <= frames_overflow + {31'd0, overflow_q};
+            frames_truncated <= frames_truncated + {31'd0, truncated_q};
+            frames_done      <= frames_done + {31'd0, done_q};
         end
     end
 
