@@ -10,6 +10,7 @@ PYTHON ?= python3
 all: check
 
 include flow/flow.mk
+include scripts/cross_level.mk
 
 # Reference model, its unit tests and its cases
 model-check:
