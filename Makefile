@@ -11,6 +11,7 @@ all: check
 
 include flow/flow.mk
 include scripts/cross_level.mk
+include scripts/checks.mk
 
 # Reference model, its unit tests and its cases
 model-check:

@@ -132,14 +132,16 @@ module pce_merge_axi (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             axi_wvalid <= 1'b0;
+            axi_wlast  <= 1'b0;
         end else if (out_take) begin
             axi_wvalid <= queue_count != 3'd0 || read_data_valid;
+            axi_wlast  <= next_beat[128];
         end
     end
 
     always_ff @(posedge clk) begin
         if (out_take) begin
-            {axi_wlast, axi_wdata} <= next_beat;
+            axi_wdata <= next_beat[127:0];
         end
     end
 
