@@ -8,6 +8,7 @@ module pce_completion (
     input  logic [63:0]  record_stamp,
     input  logic [24:0]  record_info,
     input  logic [7:0]   allocate_ptr,
+    input  logic         admit,
     input  logic [7:0]   drain_index,
     output logic         queue_room,
     output logic [7:0]   written_ptr,
@@ -102,8 +103,8 @@ module pce_completion (
     assign tracking_room = track_used != 4'd8;
 
     // Queue occupancy runs from the oldest record still needed. The room is
-    // registered, so it leaves space for an admission in the cycle it is
-    // computed as well as in the next, and up to 128 records are in use. A
+    // registered, so an admission in the cycle it is computed counts against
+    // it, and up to 128 records are in use. A
     // record's written distance then runs from -127 to 128, and 128 counts
     // as written.
     logic [7:0] oldest;
@@ -116,7 +117,7 @@ module pce_completion (
         if (!rst_n) begin
             queue_room <= 1'b0;
         end else begin
-            queue_room <= (allocated < 8'd127) && (pending_next != 2'd2);
+            queue_room <= (admit ? (allocated < 8'd127) : (allocated < 8'd128)) && (pending_next != 2'd2);
         end
     end
 

@@ -202,6 +202,7 @@ module pce_port #(
     logic         live_end;
     logic [8:0]   live_end_ptr;
     logic         record_push;
+    logic         admit;
     logic [7:0]   record_index;
     logic [63:0]  record_stamp;
     logic [24:0]  record_info;
@@ -245,6 +246,7 @@ module pce_port #(
         .live_end         (live_end),
         .live_end_ptr     (live_end_ptr),
         .record_push      (record_push),
+        .admit            (admit),
         .record_index     (record_index),
         .record_stamp     (record_stamp),
         .record_info      (record_info),
@@ -335,6 +337,7 @@ module pce_port #(
         .record_stamp      (record_stamp),
         .record_info       (record_info),
         .allocate_ptr      (allocate_ptr),
+        .admit             (admit),
         .drain_index       (drain_index),
         .queue_room        (queue_room),
         .written_ptr       (written_ptr),

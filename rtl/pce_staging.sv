@@ -43,6 +43,7 @@ module pce_staging (
     output logic [8:0]   live_end_ptr,
 
     output logic         record_push,
+    output logic         admit,
     output logic [7:0]   record_index,
     output logic [63:0]  record_stamp,
     output logic [24:0]  record_info,
@@ -251,6 +252,7 @@ module pce_staging (
 
     // Completed record
     assign record_push  = end_now && next_accepted;
+    assign admit        = store_valid && store_sof && !full && queue_room;
     assign record_index = next_index;
     assign record_stamp = frame_stamp;
     assign record_info  = {next_rule, next_rule_hit, end_mac_error, end_truncated || next_lost, end_runt, end_fcs_error, next_stored};

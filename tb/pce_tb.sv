@@ -412,9 +412,9 @@ module pce_tb;
     f.runt = f.rx_length < 64;
     f.mac_error = f.error_word >= 0;
     f.truncated = f.no_eof || f.rx_length > f.max_length;
-    f.may_overflow = may_overflow[p];
-    f.may_no_slot = may_no_slot[p];
-    f.may_truncate = may_truncate[p];
+    f.may_overflow |= may_overflow[p];
+    f.may_no_slot |= may_no_slot[p];
+    f.may_truncate |= may_truncate[p];
     f.lost = in_core_reset || !port_enabled[p];
     sent[p].push_back(f);
     if (!f.lost)
@@ -1576,8 +1576,14 @@ module pce_tb;
       longint beats_start;
       real load;
       int lost;
+      int slots [NUM_PORTS] = '{133, 120, 101, 250};
       set_host(85, 90, 2, 30);
-      setup_all(2, 120);
+
+      // Record rings of different sizes, each of which wraps during the run
+      for (int p = 0; p < NUM_PORTS; p++)
+        setup_port(p, 2, slots[p]);
+      reg_write(REG_CTRL, 4'hF);
+      reg_expect(REG_CTRL, 4'hF);
       host_run = 1'b1;
       calibrate_run();
 
@@ -1785,6 +1791,48 @@ module pce_tb;
       $display("filter: ports drop %0d %0d %0d %0d frames", filtered_count[0], filtered_count[1], filtered_count[2], filtered_count[3]);
       if (filtered_count[0] != 24 || filtered_count[1] != 24)
         fail("back-to-back ports did not drop every other frame");
+      run_field_end();
+    endtask
+
+    // Rules whose field ends in the frame's last word, with offsets of both parities, and frames that end from
+    // three bytes before to two bytes after the field. Odd rules leave byte 2k+5 out of the mask, so only the
+    // frame's length decides whether it holds that byte.
+    task automatic run_field_end();
+      int starts [NUM_RULES] = '{0, 2, 3, 5, 8, 10, 12, 14};
+      int offset [NUM_PORTS][NUM_RULES];
+      bit [47:0] value [NUM_PORTS][NUM_RULES];
+      $display("filter: fields that end in the frame's last word, on every rule of every port");
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        reg_write(port_reg(p, P_FILTER_DEFAULT), 0);
+        for (int r = 0; r < NUM_RULES; r++) begin
+          bit [47:0] mask = r % 2 == 0 ? 48'hFFFF_FFFF_FFFF : 48'hFFFF_FFFF_FF00;
+          offset[p][r] = 2 * starts[r] + (r + p) % 2;
+          value[p][r] = {16'($urandom), 32'($urandom)};
+          reg_write(rule_reg(p, r, P_RULE_VALUE_HI), value[p][r][47:32]);
+          reg_write(rule_reg(p, r, P_RULE_VALUE_LO), value[p][r][31:0]);
+          reg_write(rule_reg(p, r, P_RULE_MASK_HI), mask[47:32]);
+          reg_write(rule_reg(p, r, P_RULE_MASK_LO), mask[31:0]);
+          reg_write(rule_reg(p, r, P_RULE_CTRL), {19'h0, 5'(offset[p][r]), 6'h0, 1'b1, 1'b1});
+        end
+      end
+
+      // Read back once, so that every rule write is known to be applied before the frames
+      reg_expect(rule_reg(3, NUM_RULES - 1, P_RULE_CTRL), {19'h0, 5'(offset[3][NUM_RULES - 1]), 8'h03});
+
+      for (int p = 0; p < NUM_PORTS; p++)
+        pace_restart(p);
+      for (int r = 0; r < NUM_RULES; r++)
+        for (int extra = -3; extra <= 2; extra++)
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            int length = 2 * offset[p][r] + 6 + extra;
+            pce_tb_frame f = new_frame(p, length, 1'b0);
+            for (int i = 0; i < 6 && 2 * offset[p][r] + i < length; i++)
+              f.bytes[2 * offset[p][r] + i] = value[p][r][47 - 8*i -: 8];
+            f.gap = 30;
+            send(f, 1'b0);
+          end
+      wait_quiet();
+      account();
     endtask
 
     // Long frames, frames longer than staging, and MAX_LENGTH truncation
@@ -1810,6 +1858,13 @@ module pce_tb;
           f.spread = p % 2 == 1;
           send(f);
         end
+      end
+
+      // Port 0 also at line rate, where its drain catches up with a frame that is still arriving
+      for (int i = 0; i < 2; i++) begin
+        pce_tb_frame f = new_frame(0, 3000);
+        f.spread = 1'b1;
+        send(f);
       end
       wait_quiet();
       account();
@@ -1960,6 +2015,79 @@ module pce_tb;
         fail("port 3 never counted FRAMES_NO_SLOT while its record ring was held");
       if (overflow_counter[3] != 0 || no_slot_counter[0] != 0)
         fail("drops counted under the wrong cause");
+      run_queue_fill(110, 15, 0);
+      run_queue_fill(129, 0, 1);
+    endtask
+
+    // Fill every host data ring exactly, so that the drains wait, then send one-line frames that wait with their
+    // records in the queue of 128, and frames of ten lines that fill staging. The last frame of ten lines finds
+    // staging full after its first lines and is cut, and the one-line frames beyond 128 find the queue full and are
+    // dropped. Port 3's record ring of 8 slots drops frames for want of a slot once the host releases the data
+    // rings, which FRAMES_NO_SLOT tells apart from drops at a frame's start.
+    task automatic run_queue_fill(int one_line, int ten_line, int dropped);
+      pce_tb_frame cut [NUM_PORTS];
+      int overflow_before [NUM_PORTS];
+      int lines_left = 256 - one_line - 10 * (ten_line - 1);
+      $display("ring_full: host data rings full, %0d one-line frames and %0d of ten lines on every port", one_line, ten_line);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int fill_frames = data_lines[p] == 256 ? 3 : 11;
+        int fill_length = data_lines[p] == 256 ? 1360 : 1488;
+        if (fill_frames * fill_length / 16 != data_lines[p] - 1)
+          fail($sformatf("port %0d: fill frames of %0d lines do not match a ring of %0d lines", p,
+                         fill_frames * fill_length / 16, data_lines[p]));
+        if (data_consumed_abs[p] != data_release_abs[p] || data_next_abs[p] != data_release_abs[p])
+          fail($sformatf("port %0d host data ring not empty before the fill", p));
+        overflow_before[p] = overflow_counter[p];
+        allow_losses(p, 1'b0, record_slots[p] < 16, 1'b0);
+        hold_data[p] = 1'b1;
+        pace_restart(p);
+        for (int i = 0; i < fill_frames; i++)
+          send(new_frame(p, fill_length));
+      end
+      wait_quiet();
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        pace_restart(p);
+        for (int i = 0; i < one_line; i++) begin
+          pce_tb_frame f = new_frame(p, 16);
+          f.gap = 4;
+          f.may_overflow = i >= one_line - dropped;
+          send(f, 1'b0);
+        end
+        for (int i = 0; i < ten_line; i++) begin
+          pce_tb_frame f = new_frame(p, 160);
+          f.gap = 4;
+          f.may_truncate = i == ten_line - 1;
+          send(f, 1'b0);
+          cut[p] = f;
+        end
+      end
+      wait_drivers();
+      wait_cycles(200);
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (data_next_abs[p] != data_release_abs[p] + data_lines[p] - 1)
+          fail($sformatf("port %0d wrote %0d lines into a host data ring that had room for %0d", p,
+                         data_next_abs[p] - data_release_abs[p], data_lines[p] - 1));
+
+      $display("ring_full: host releases the data rings");
+      for (int p = 0; p < NUM_PORTS; p++)
+        hold_data[p] = 1'b0;
+      wait_quiet();
+      account();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (overflow_counter[p] - overflow_before[p] != dropped)
+          fail($sformatf("port %0d dropped %0d frames at their start, expected %0d with a record queue of 128", p,
+                         overflow_counter[p] - overflow_before[p], dropped));
+        if (ten_line == 0)
+          ;
+        else if ((!cut[p].done && !cut[p].may_no_slot) || (cut[p].done && !cut[p].done_beat[116]))
+          fail($sformatf("port %0d frame %0d, which found staging full after its first line, is not flagged truncated",
+                         p, cut[p].index));
+        else if (cut[p].done && int'(cut[p].done_beat[79:64]) != 16 * lines_left)
+          fail($sformatf("port %0d frame %0d stored %0d bytes in the %0d staging lines left, not all of them", p,
+                         cut[p].index, cut[p].done_beat[79:64], lines_left));
+        allow_losses(p, 1'b0, 1'b0, 1'b0);
+      end
     endtask
 
     task automatic set_known_values();
@@ -2005,14 +2133,41 @@ module pce_tb;
           wait_cycles(200);
         end else
           wait_cycles(1200);
-        assert_core_reset();
+
+        // In the first round a read of ID is in progress when the reset comes. Assert the reset one ring cycle
+        // after its status byte, so that it has started and cannot complete before the reset ends.
+        if (round == 0) begin
+          reg_expect(REG_TIME_LOAD_NS, 32'h0246_8ACE);
+          fork
+            ring_access(OP_READ, REG_ID, 32'h0, status, data);
+            begin
+              wait (ring_byte_index == 7);
+              repeat (2) @(posedge ring_clk);
+              assert_core_reset();
+            end
+          join
+          if (!status[ST_ACCEPTED])
+            fail($sformatf("read just before the core reset answered %0h, expected accepted", status));
+        end else
+          assert_core_reset();
         for (int p = 0; p < NUM_PORTS; p++)
           send_queue[p].delete();
 
         // The ring keeps forwarding and refuses accesses
         ring_access(OP_READ, REG_ID, 32'h0, status, data);
-        if (status[ST_ACCEPTED] || (round == 0 && !status[ST_NOT_READY]) || (round == 1 && !status[ST_NOT_READY] && !status[ST_BUSY]))
-          fail($sformatf("read during core reset answered %0h, expected not_ready", status));
+        if (status[ST_ACCEPTED] || (round == 0 && !(status[ST_NOT_READY] && status[ST_BUSY])) ||
+            (round == 1 && !status[ST_NOT_READY] && !status[ST_BUSY]))
+          fail($sformatf("read during core reset answered %0h, expected not_ready%s", status, round == 0 ? " and busy" : ""));
+
+        // The read in progress has not completed, so nothing may return the earlier read's data as its result
+        if (round == 0) begin
+          if (status[ST_DATA_VALID])
+            fail($sformatf("read during core reset answered %0h with data_valid, before the read in progress completed", status));
+          ring_access(OP_FETCH, REG_ID, 32'h0, status, data);
+          if (status[ST_DATA_VALID])
+            fail($sformatf("fetch during core reset answered %0h with data %0h, before the read in progress completed",
+                           status, data));
+        end
         wait_cycles(5);
 
         // End the reset with a SOF on port 0 in the first cycle after the synchronized reset ends, and a
@@ -2222,6 +2377,16 @@ module pce_tb;
       host_run = 1'b1;
       line_rate_traffic(6, 64, 4'h3);
       wait_quiet();
+
+      // Stamp frames of mixed length with an increment that uses the whole fraction, so that every fraction
+      // bit of the stamps takes both values
+      reg_write(REG_TIME_INC_FRAC, 32'h9B3D_5F71);
+      for (int p = 0; p < 2; p++)
+        pace_restart(p);
+      for (int i = 0; i < 10; i++)
+        for (int p = 0; p < 2; p++)
+          send(new_frame(p, random_length(64, 200)));
+      wait_quiet();
       reg_write(REG_TIME_INC_NS, 7);
       reg_write(REG_TIME_INC_FRAC, 32'h8000_0000);
       line_rate_traffic(6, 64, 4'h3);
@@ -2229,7 +2394,7 @@ module pce_tb;
 
       // BUS_ERRORS counts a bad response and clears on a write
       $display("registers: BUS_ERRORS");
-      injections.push_back('{port: 1, kind: KIND_POST, line: 12, skip: 0, resp: 2'b10});
+      injections.push_back('{port: 1, kind: KIND_POST, line: int'(post_next_abs[1] % record_slots[1]), skip: 0, resp: 2'b10});
       line_rate_traffic(2, 64, 4'h2);
       wait_quiet();
       reg_expect(REG_BUS_ERRORS, 1);
@@ -2275,6 +2440,27 @@ module pce_tb;
       wait_drivers();
       reg_expect(rule_reg(0, 5, P_RULE_CTRL), 32'h0502);
       reg_expect(REG_TIME_LOAD_NS, 32'h4000_0000, " after a busy write");
+
+      // One idle MAC cycle between 64-byte frames brings each SOF into the filter in the cycle of the previous
+      // frame's verdict, so the filter is never between frames and a rule write waits for the last frame
+      host_run = 1'b1;
+      wait_quiet();
+      host_pause();
+      pace_restart(0);
+      for (int i = 0; i < 60; i++) begin
+        pce_tb_frame f = new_frame(0, 64);
+        f.gap = 1;
+        send(f, 1'b0);
+      end
+      wait_cycles(100);
+      reg_write(rule_reg(0, 5, P_RULE_VALUE_LO), 32'h1234_5678);
+      ring_access(OP_READ, REG_ID, 32'h0, status, data);
+      if (status[ST_ACCEPTED] || !status[ST_BUSY])
+        fail($sformatf("read while a rule write waits behind frames one idle cycle apart answered %0h, expected busy", status));
+      if (drivers_idle())
+        fail("the frames one idle cycle apart ended before the read that had to find the rule write waiting");
+      wait_drivers();
+      reg_expect(rule_reg(0, 5, P_RULE_VALUE_LO), 32'h1234_5678);
 
       // Fetch starts nothing and returns the held data
       reg_read(REG_ID, data);

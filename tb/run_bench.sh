@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 all_runs=(workload overload runts filter long sof_abort errors ring_full core_reset ring_reset registers cases)
