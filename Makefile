@@ -34,8 +34,8 @@ reset-capture:
 
 # Function checks of both levels
 signoff-function:
-	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pce_port.function
-	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pce_top.function
+	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/pce_port.function
+	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/pce_top.function
 
 # Constraints and taps before routing
 signoff-early: ci-place-port synth-top
