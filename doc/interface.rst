@@ -238,7 +238,11 @@ starts on a new line. A frame is dropped whole, with no data and no record,
 and counts in ``FRAMES_OVERFLOW``, when its first word finds no free staging
 line or no free entry in the port's queue of 128 records. The check is made
 after the previous frame's verdict has been applied, so lines that a dropped
-frame frees are available to the next one. When staging fills
+frame frees are available to the next one. The record of each frame takes two
+cycles to enter the record queue, which holds two records waiting. Frames that
+end in consecutive cycles (one-word frames back to back) can therefore find
+no room and are dropped whole in the same way. A port keeps every frame when
+its frames end at least two cycles apart. When staging fills
 later in a frame, the rest of the frame is lost and the frame is flagged
 truncated. Bytes beyond ``MAX_LENGTH`` are not stored either, and the frame is
 flagged truncated.

@@ -2048,9 +2048,11 @@ module pce_tb;
 
       for (int p = 0; p < NUM_PORTS; p++) begin
         pace_restart(p);
+        // Pair a one-word frame with a frame whose first word follows in the
+        // next cycle, so that records are admitted in consecutive cycles
         for (int i = 0; i < one_line; i++) begin
-          pce_tb_frame f = new_frame(p, 16);
-          f.gap = 4;
+          pce_tb_frame f = new_frame(p, (i % 2 == 0) ? 4 : 16);
+          f.gap = (i % 2 == 0) ? 4 : 0;
           f.may_overflow = i >= one_line - dropped;
           send(f, 1'b0);
         end
