@@ -22,7 +22,7 @@ model-check:
 
 # Protocol models, outside CI
 model:
-	sh model/run_models.sh
+	bash model/run_models.sh
 
 # Sign-off bench on the RTL, for quick work
 bench:

@@ -295,6 +295,14 @@ one slot free, so a ring of S lines holds at most S - 1 lines of frames, and a
 record ring of S slots holds at most S - 1 records. Write the read pointers
 only forward, in ring order.
 
+A frame is complete in host memory only once its record is done, so the data
+ring must hold the longest frame: give every port a data ring of more than
+``MAX_LENGTH`` + 16 bytes. A port whose ring is smaller can wait for good on
+a frame that does not fit. After power-up and after every core reset the port
+starts again at record slot 0 with phase 1, so clear the record ring (or at
+least its ``done`` bits) before you enable the port, because a done record of
+an earlier lap would otherwise look current.
+
 Each accepted frame that has a record slot gets two writes of its record to
 that slot, in this order on the AXI bus:
 
@@ -380,13 +388,17 @@ or rewrite is a burst of one beat. The master follows these rules.
   handshake. W beats follow the AW order.
 * ``axi_awvalid`` and ``axi_wvalid``, once high, stay high with stable
   address and data until their handshakes.
-* At most 32 bursts wait for their write responses at any time.
+* At most 32 bursts wait for their write responses at any time. An address
+  is issued only while fewer than 32 bursts wait.
 * ``axi_bready`` is high whenever the core is out of reset.
 
 A write response other than OKAY (SLVERR or DECERR) sets ``host_error`` in the
 record of the frame whose post or data burst it answers, and increments
 ``BUS_ERRORS``. A non-OKAY response to a rewrite only increments
-``BUS_ERRORS``. The block retries nothing.
+``BUS_ERRORS``, and the slot keeps what the fabric left in it, usually the
+posted record with ``done`` clear. The block retries nothing. A host that
+reads records in order treats such a slot as lost once ``BUS_ERRORS`` has
+grown and a later slot of the same port holds a done record.
 
 Time base
 ---------

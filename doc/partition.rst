@@ -99,11 +99,13 @@ The port has one stream at a time towards the merge. A stream is a data burst
 or a post from the main request, or a rewrite from the holding slot.
 
 #. The port raises ``req_valid`` or ``rw_valid`` with stable fields and holds
-   them until the matching grant, a one-cycle pulse. It lowers the request in
-   the cycle after it sees the grant.
+   them until the matching grant, a one-cycle pulse. In the cycle after it
+   sees the grant, it lowers the request or presents its next request (see
+   below).
 #. After a grant, the merge sends one ``beat_token`` pulse for each beat it
-   wants, at most one a cycle, starting no earlier than the cycle after the
-   grant.
+   wants, starting no earlier than the cycle after the grant. It sends at most
+   one token a cycle over all ports, and never more than the beats that the
+   stream still owes.
 #. For each token seen at its input in cycle c, the port drives
    ``beat_valid`` and ``beat_data`` in cycle c + ``BEAT_LATENCY``
    (``BEAT_LATENCY`` is 5). ``beat_valid`` high carries the stream's next

@@ -33,9 +33,8 @@ module pce_burst_buffer (
     logic       out_last;
 
     // Hold an arriving beat for a cycle when a read or the held beat takes its
-    // bank. The held beat goes first in the next cycle, when a read that went
-    // ahead has moved on to the other bank, so a read never waits for an
-    // arriving beat and the read pointer keeps alternating between the banks.
+    // bank. The held beat goes first in the next cycle, so a read waits at
+    // most one cycle for it and never two in a row.
     logic [8:0]   hold_slot;
     logic [127:0] hold_data;
     logic         write_waits;
