@@ -29,6 +29,8 @@ models.
 | Starting utilization | 54% in each partition | 53.9% | `port_place_3` |
 | Block outline | 1.5:1 tall | 1,919.52 x 2,887.92 um (1.505:1) | `top_place_4` |
 | Withdrawn 512x64 memory | none in any netlist or DEF | none | `make check-withdrawn` |
+| Bench mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 and 16, partition 27 and 19 | `signoff run --only mutants` |
+| Bench coverage | 90% of lines and branches | top 99.7% and 99.1%, partition 99.5% and 98.7% | `signoff run --only coverage` |
 
 ## Status
 
