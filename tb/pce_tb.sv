@@ -578,6 +578,7 @@ module pce_tb;
   inject_t    injections [$];
   int         injected = 0;
   bit         reset_outputs_checked = 1'b0;
+  int         reset_low_edges = 0;
 
   // Check a burst's address when its AW is taken, and find its ring
   function automatic void classify(pce_tb_burst b);
@@ -631,7 +632,11 @@ module pce_tb;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (!reset_outputs_checked && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0)) begin
+      // Judge the outputs from the second edge in reset, since a reset that is
+      // low from time zero has acted only once a clock edge has come
+      reset_low_edges++;
+      if (reset_low_edges > 1 && !reset_outputs_checked &&
+          (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0)) begin
         fail($sformatf("AXI outputs during core reset: awvalid=%b wvalid=%b bready=%b", axi_awvalid, axi_wvalid, axi_bready));
         reset_outputs_checked = 1'b1;
       end
@@ -649,6 +654,7 @@ module pce_tb;
       pce_tb_burst b;
       automatic bit presenting = axi_bvalid;
       reset_outputs_checked = 1'b0;
+      reset_low_edges = 0;
 
       // Check valid and payload held under back-pressure
       if (aw_hold && (axi_awvalid !== 1'b1 || axi_awaddr !== aw_hold_addr || axi_awlen !== aw_hold_len))
