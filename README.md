@@ -38,7 +38,7 @@ The design is not signed off. Both levels are placed at 7.5 ns. The clock
 trees, routing, GDS and the whole sign-off run of each level are not yet
 complete, and the figures above that need them (insertion delay, skew, hold,
 IR drop, DRC and LVS) are not yet measured. Open items stand in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Tools
 
