@@ -1,7 +1,8 @@
 # Physical flow rules
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Eight threads for every run, so that the long steps repeat
+NUM_CORES ?= 8
 
 PCE_STAMP := bash flow/common/stamp.sh
 PCE_PLATFORM := build/platform/ihp-sg13g2
@@ -17,21 +18,28 @@ PCE_ORFS = env PDK=ihp-sg13g2 $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 PCE_ORFS_PORT = $(PCE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_port/config.mk WORK_HOME=$(CURDIR)/$(PCE_PORT_WORK) \
 	$(if $(PCE_PORT_FILES),PCE_PORT_FILES="$(PCE_PORT_FILES)")
-PCE_ORFS_TOP = $(PCE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_top/config.mk WORK_HOME=$(CURDIR)/$(PCE_TOP_WORK)
+PCE_ORFS_TOP = $(PCE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_top/config.mk WORK_HOME=$(CURDIR)/$(PCE_TOP_WORK) \
+	$(if $(PCE_TOP_FILES),PCE_TOP_FILES="$(PCE_TOP_FILES)")
+
+# From the clock tree on, both corners are repaired in one session.
+PCE_CORNERS = CORNERS="slow fast"
 
 .PHONY: platform synth-port floorplan-port ci-place-port place-port abstract-port
 .PHONY: synth-top floorplan-top place-top check-withdrawn check-withdrawn-port
 .PHONY: check-floorplan-port check-floorplan-top pce-flow-force
+.PHONY: cts-port grt-port route-port final-port views-port cts-top grt-top route-top final-top
+.PHONY: views-top signoff-port signoff-top handoff timing-port timing-top repair-port
 
 pce-flow-force:
 
 # Inputs of each stage
 PCE_PORT_RTL = $(or $(PCE_PORT_FILES),$(shell python3 flow/common/design_files.py $(CURDIR) port))
-PCE_TOP_RTL = $(shell python3 flow/common/design_files.py $(CURDIR) top)
+PCE_TOP_RTL = $(or $(PCE_TOP_FILES),$(shell python3 flow/common/design_files.py $(CURDIR) top))
 PCE_COMMON = flow/common/outline.mk flow/common/stamp.sh
 PCE_PORT_SYNTH_IN = flow/pce_port/config.mk flow/constraints/pce_port.sdc $(PCE_PORT_RTL)
 PCE_PORT_FLOORPLAN_IN = flow/pce_port/floorplan.tcl flow/pce_port/macros.tcl flow/pce_port/pins.tcl \
 	flow/pce_port/pdn.tcl flow/common/outline.tcl flow/common/pins.tcl flow/common/tapcell.tcl
+PCE_ROUTE_IN =
 PCE_PORT_PLACE_IN = flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/common/detail_place.tcl flow/common/place_checks.tcl
 PCE_TOP_SYNTH_IN = flow/pce_top/config.mk flow/constraints/pce_top.sdc $(PCE_TOP_RTL)
 PCE_TOP_FLOORPLAN_IN = flow/pce_top/floorplan.tcl flow/pce_top/macros.tcl flow/pce_top/pins.tcl \
@@ -55,6 +63,7 @@ $(PCE_PORT_WORK)/synth.key: $(PCE_PLATFORM).key pce-flow-force
 
 $(PCE_PORT_WORK)/synth.done: $(PCE_PORT_WORK)/synth.key $(PCE_PLATFORM)/memories.mk
 	@rm -f $@
+	md5sum $(PCE_PORT_RTL) > $(PCE_PORT_WORK)/rtl.md5
 	$(PCE_ORFS_PORT) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(PCE_PORT_RESULTS)/1_2_yosys.v $(PCE_PORT_RESULTS)/1_synth.v
 	@touch $@
@@ -107,6 +116,97 @@ $(PCE_PORT_WORK)/abstract.done: $(PCE_PORT_WORK)/abstract.key $(PCE_PORT_WORK)/p
 	done
 	@touch $@
 
+# Partition clock tree, with setup and hold repair on the built tree
+PCE_CLOCK_IN = flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl flow/common/parasitics.tcl
+
+cts-port: $(PCE_PORT_WORK)/cts.done
+
+$(PCE_PORT_WORK)/cts.key: $(PCE_PORT_WORK)/global_place.key pce-flow-force
+	@$(PCE_STAMP) $@ $< $(PCE_CLOCK_IN)
+
+$(PCE_PORT_WORK)/cts.done: $(PCE_PORT_WORK)/cts.key $(PCE_PORT_WORK)/place.done
+	@rm -f $@
+	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-4_1_cts do-4_cts
+	@touch $@
+
+# Partition global route, which a detailed route must not start without
+grt-port: $(PCE_PORT_WORK)/grt.done
+
+$(PCE_PORT_WORK)/grt.key: $(PCE_PORT_WORK)/cts.key pce-flow-force
+	@$(PCE_STAMP) $@ $< $(PCE_ROUTE_IN)
+
+$(PCE_PORT_WORK)/grt.done: $(PCE_PORT_WORK)/grt.key $(PCE_PORT_WORK)/cts.done
+	@rm -f $@
+	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-5_1_grt
+	@touch $@
+
+# Partition detailed route, antenna repair and fill
+route-port: $(PCE_PORT_WORK)/route.done
+
+$(PCE_PORT_WORK)/route.done: $(PCE_PORT_WORK)/grt.done
+	@rm -f $@
+	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Partition database, extraction and GDS
+final-port: $(PCE_PORT_WORK)/final.done
+
+$(PCE_PORT_WORK)/final.done: $(PCE_PORT_WORK)/route.done
+	@rm -f $@
+	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+# Partition repair on the routed database
+# Routed nets came out longer than their global routes, so load, slew and
+# setup are repaired once more against the extraction of the routed database,
+# and the changed nets are routed again, in the flow variant "repair". Sign-off's
+# own extraction of the unrepaired database can be given as PCE_REPAIR_SPEF.
+# The views and sign-off still take the unrepaired database.
+PCE_PORT_REPAIRED := $(PCE_PORT_WORK)/results/ihp-sg13g2/pce_port/repair
+PCE_ORFS_PORT_REPAIR = $(PCE_ORFS_PORT) $(PCE_CORNERS) FLOW_VARIANT=repair \
+	$(if $(PCE_REPAIR_SPEF),PCE_REPAIR_SPEF=$(PCE_REPAIR_SPEF))
+
+repair-port: $(PCE_PORT_WORK)/repair.done
+
+$(PCE_PORT_WORK)/repair.key: $(PCE_PORT_WORK)/grt.key pce-flow-force
+	@$(PCE_STAMP) $@ $< flow/common/route_repair.tcl
+
+$(PCE_PORT_WORK)/repair.done: $(PCE_PORT_WORK)/repair.key $(PCE_PORT_WORK)/final.done
+	@rm -f $@
+	mkdir -p $(PCE_PORT_REPAIRED)
+	cp $(PCE_PORT_RESULTS)/5_route.sdc $(PCE_PORT_REPAIRED)/5_route.sdc
+	cp $(PCE_PORT_RESULTS)/5_route.sdc $(PCE_PORT_REPAIRED)/6_1_fill.sdc
+	$(PCE_ORFS_PORT_REPAIR) PCE_REPAIR_SOURCE=$(CURDIR)/$(PCE_PORT_RESULTS)/6_final.odb \
+		RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair run
+	$(PCE_ORFS_PORT_REPAIR) do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+# Partition timing in both modes at both corners, one session each
+timing-port: $(PCE_PORT_WORK)/final.done
+	for mode in func shift; do for corner in slow fast; do \
+		$(PCE_ORFS_PORT) SIGNOFF_MODE=$$mode CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/final_timing.tcl \
+			RUN_LOG_NAME_STEM=final_timing_$${mode}_$$corner run > /dev/null || exit 1; \
+		grep '^timing:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/base/final_timing_$${mode}_$$corner.log || exit 1; \
+	done; done
+
+# Routed partition views for the top, one corner a session
+PCE_PORT_VIEWS := $(PCE_PORT_WORK)/views
+
+views-port: $(PCE_PORT_WORK)/views.done
+
+$(PCE_PORT_WORK)/views.key: $(PCE_PORT_WORK)/grt.key pce-flow-force
+	@$(PCE_STAMP) $@ $< flow/common/abstract.tcl
+
+$(PCE_PORT_WORK)/views.done: $(PCE_PORT_WORK)/views.key $(PCE_PORT_WORK)/final.done
+	@rm -f $@
+	mkdir -p $(PCE_PORT_VIEWS)
+	for corner in slow typ fast; do \
+		$(PCE_ORFS_PORT) ABSTRACT_SOURCE=6_final PCE_VIEWS_DIR=$(CURDIR)/$(PCE_PORT_VIEWS) CORNERS=$$corner \
+			RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	cp $(PCE_PORT_RESULTS)/6_final.gds $(PCE_PORT_VIEWS)/pce_port.gds
+	@touch $@
+
 # Top synthesis against the partition's views
 synth-top: $(PCE_TOP_WORK)/synth.done
 
@@ -115,19 +215,23 @@ $(PCE_TOP_WORK)/synth.key: $(PCE_PORT_WORK)/abstract.key pce-flow-force
 
 $(PCE_TOP_WORK)/synth.done: $(PCE_TOP_WORK)/synth.key $(PCE_PORT_WORK)/abstract.done
 	@rm -f $@
+	md5sum $(PCE_TOP_RTL) > $(PCE_TOP_WORK)/rtl.md5
 	$(PCE_ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(PCE_TOP_RESULTS)/1_2_yosys.v $(PCE_TOP_RESULTS)/1_synth.v
 	@touch $@
 
-# Top floorplan and placement
+# Top floorplan and placement against the routed partition's views
+# The synthesized database is written again with the routed partition's LEF.
+PCE_ORFS_TOP_ROUTED = $(PCE_ORFS_TOP) PCE_PARTITION=$(CURDIR)/$(PCE_PORT_VIEWS)
+
 floorplan-top: $(PCE_TOP_WORK)/floorplan.done
 
-$(PCE_TOP_WORK)/floorplan.key: $(PCE_TOP_WORK)/synth.key pce-flow-force
-	@$(PCE_STAMP) $@ $< $(PCE_TOP_FLOORPLAN_IN)
+$(PCE_TOP_WORK)/floorplan.key: $(PCE_TOP_WORK)/synth.key $(PCE_PORT_WORK)/views.key pce-flow-force
+	@$(PCE_STAMP) $@ $< $(PCE_PORT_WORK)/views.key $(PCE_TOP_FLOORPLAN_IN)
 
-$(PCE_TOP_WORK)/floorplan.done: $(PCE_TOP_WORK)/floorplan.key $(PCE_TOP_WORK)/synth.done
+$(PCE_TOP_WORK)/floorplan.done: $(PCE_TOP_WORK)/floorplan.key $(PCE_TOP_WORK)/synth.done $(PCE_PORT_WORK)/views.done
 	@rm -f $@
-	$(PCE_ORFS_TOP) do-floorplan
+	$(PCE_ORFS_TOP_ROUTED) do-1_synth do-floorplan
 	@touch $@
 
 place-top: $(PCE_TOP_WORK)/place.done
@@ -137,13 +241,98 @@ $(PCE_TOP_WORK)/place.key: $(PCE_TOP_WORK)/floorplan.key pce-flow-force
 
 $(PCE_TOP_WORK)/place.done: $(PCE_TOP_WORK)/place.key $(PCE_TOP_WORK)/floorplan.done
 	@rm -f $@
-	$(PCE_ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(PCE_ORFS_TOP) PCE_CHECK_STAGE=3_3_place_gp RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl \
+	$(PCE_ORFS_TOP_ROUTED) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(PCE_ORFS_TOP_ROUTED) PCE_CHECK_STAGE=3_3_place_gp RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl \
 		RUN_LOG_NAME_STEM=3_3_place_checks run
-	$(PCE_ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(PCE_ORFS_TOP) PCE_CHECK_STAGE=3_place RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl \
+	$(PCE_ORFS_TOP_ROUTED) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(PCE_ORFS_TOP_ROUTED) PCE_CHECK_STAGE=3_place RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl \
 		RUN_LOG_NAME_STEM=3_6_place_checks run
 	@touch $@
+
+# Top clock tree, balanced to the partitions' insertion from their views
+cts-top: $(PCE_TOP_WORK)/cts.done
+
+$(PCE_TOP_WORK)/cts.key: $(PCE_TOP_WORK)/place.key pce-flow-force
+	@$(PCE_STAMP) $@ $< $(PCE_CLOCK_IN) flow/pce_top/clock_tree_post.tcl
+
+$(PCE_TOP_WORK)/cts.done: $(PCE_TOP_WORK)/cts.key $(PCE_TOP_WORK)/place.done
+	@rm -f $@
+	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-4_1_cts do-4_cts
+	@touch $@
+
+# Top global route, with antenna cells at the partitions' pins
+grt-top: $(PCE_TOP_WORK)/grt.done
+
+$(PCE_TOP_WORK)/grt.key: $(PCE_TOP_WORK)/cts.key pce-flow-force
+	@$(PCE_STAMP) $@ $< flow/pce_top/global_route.tcl flow/pce_top/antenna.tcl flow/pce_top/fastroute.tcl $(PCE_ROUTE_IN)
+
+$(PCE_TOP_WORK)/grt.done: $(PCE_TOP_WORK)/grt.key $(PCE_TOP_WORK)/cts.done
+	@rm -f $@
+	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-5_1_grt
+	@touch $@
+
+# Top detailed route, antenna repair and fill
+route-top: $(PCE_TOP_WORK)/route.done
+
+$(PCE_TOP_WORK)/route.done: $(PCE_TOP_WORK)/grt.done
+	@rm -f $@
+	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Top database, extraction and GDS with the partitions merged in
+final-top: $(PCE_TOP_WORK)/final.done
+
+$(PCE_TOP_WORK)/final.done: $(PCE_TOP_WORK)/route.done
+	@rm -f $@
+	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+# Top timing in both modes at both corners, one session each
+timing-top: $(PCE_TOP_WORK)/final.done
+	for mode in func shift; do for corner in slow fast; do \
+		$(PCE_ORFS_TOP_ROUTED) SIGNOFF_MODE=$$mode CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/final_timing.tcl \
+			RUN_LOG_NAME_STEM=final_timing_$${mode}_$$corner run > /dev/null || exit 1; \
+		grep '^timing:' $(PCE_TOP_WORK)/logs/ihp-sg13g2/pce_top/base/final_timing_$${mode}_$$corner.log || exit 1; \
+	done; done
+
+# Top views for the chip, one corner a session
+PCE_TOP_VIEWS := $(PCE_TOP_WORK)/views
+
+views-top: $(PCE_TOP_WORK)/views.done
+
+$(PCE_TOP_WORK)/views.key: $(PCE_TOP_WORK)/grt.key pce-flow-force
+	@$(PCE_STAMP) $@ $< flow/common/abstract.tcl
+
+$(PCE_TOP_WORK)/views.done: $(PCE_TOP_WORK)/views.key $(PCE_TOP_WORK)/final.done
+	@rm -f $@
+	mkdir -p $(PCE_TOP_VIEWS)
+	for corner in slow typ fast; do \
+		$(PCE_ORFS_TOP_ROUTED) ABSTRACT_SOURCE=6_final PCE_VIEWS_DIR=$(CURDIR)/$(PCE_TOP_VIEWS) CORNERS=$$corner \
+			RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	@touch $@
+
+# Sign-off of each level on its final database
+signoff-port: $(PCE_PORT_WORK)/final.done
+	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(PCE_TOP_WORK)/final.done signoff-port
+	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES)
+
+# Hand-off views of the block
+PCE_HANDOFF := build/handoff
+
+handoff: $(PCE_TOP_WORK)/final.done $(PCE_TOP_WORK)/views.done
+	rm -rf $(PCE_HANDOFF)
+	mkdir -p $(PCE_HANDOFF)
+	cp $(PCE_TOP_RESULTS)/6_final.gds $(PCE_HANDOFF)/pce_top.gds
+	cp $(PCE_TOP_VIEWS)/pce_top.lef $(PCE_HANDOFF)/pce_top.lef
+	for corner in slow typ fast; do cp $(PCE_TOP_VIEWS)/pce_top_$$corner.lib $(PCE_HANDOFF)/ || exit 1; done
+	cp $(PCE_TOP_RESULTS)/6_final.v $(PCE_HANDOFF)/pce_top.v
+	cp $(PCE_TOP_RESULTS)/6_final.spef $(PCE_HANDOFF)/pce_top.spef
+	cp flow/constraints/pce_top.sdc $(PCE_HANDOFF)/pce_top.sdc
+	cd $(PCE_HANDOFF) && sha256sum * > manifest.sha256
+	@echo "handoff: `ls $(PCE_HANDOFF) | wc -l` files in $(PCE_HANDOFF)"
 
 # No instance or file of the withdrawn memory
 PCE_PORT_CHECKED = $(PCE_PORT_RESULTS)/1_2_yosys.v $(PCE_PORT_RESULTS)/3_place.def $(PCE_PORT_RESULTS)/3_place.v
@@ -162,7 +351,7 @@ check-floorplan-port: $(PCE_PORT_WORK)/place.done
 		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
 
 check-floorplan-top: $(PCE_TOP_WORK)/place.done
-	$(PCE_ORFS_TOP) PCE_CHECK_ODB=$(CURDIR)/$(PCE_TOP_RESULTS)/3_place.odb PCE_CHECK_LEVEL=top \
+	$(PCE_ORFS_TOP_ROUTED) PCE_CHECK_ODB=$(CURDIR)/$(PCE_TOP_RESULTS)/3_place.odb PCE_CHECK_LEVEL=top \
 		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
 
 # Placement pictures for the records
@@ -173,3 +362,12 @@ runs/pce_port_place.png: $(PCE_PORT_WORK)/place.done
 
 runs/pce_top_place.png: $(PCE_TOP_WORK)/place.done
 	PCE_IMAGE_ODB=$(PCE_TOP_RESULTS)/3_place.odb PCE_IMAGE_PNG=$@ PCE_IMAGE_PIXELS=800 $(PCE_IMAGE)
+
+# Routed pictures for the records, reduced to 64 colours
+runs/pce_port_route.png: $(PCE_PORT_WORK)/final.done
+	PCE_IMAGE_ODB=$(PCE_PORT_RESULTS)/6_final.odb PCE_IMAGE_PNG=build/flow/pce_port_route.png PCE_IMAGE_PIXELS=360 $(PCE_IMAGE)
+	convert build/flow/pce_port_route.png -colors 64 PNG8:$@
+
+runs/pce_top_route.png: $(PCE_TOP_WORK)/final.done
+	PCE_IMAGE_ODB=$(PCE_TOP_RESULTS)/6_final.odb PCE_IMAGE_PNG=build/flow/pce_top_route.png PCE_IMAGE_PIXELS=700 $(PCE_IMAGE)
+	convert build/flow/pce_top_route.png -colors 64 PNG8:$@

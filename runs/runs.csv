@@ -11,3 +11,11 @@ port_place_2,2026-12-20,pce_port,3_5 detailed place,0.506,0.000,n/a,0.10,n/a,380
 top_place_3,2026-12-20,pce_top,3_5 detailed place,0.013,0.000,n/a,0.10,n/a,409953,against port_place_2's views; 20381 cells of its own; all placement and floorplan checks pass
 port_place_3,2026-12-20,pce_port,3_5 detailed place,0.160,0.000,n/a,0.10,n/a,380610,"partition RTL as of this run; 21030 cells; 343593 um2 with scan; die 1389.12 x 680.40 um at 53.9%; all checks pass"
 top_place_4,2026-12-20,pce_top,3_5 detailed place,0.043,0.000,n/a,0.10,n/a,437254,"against port_place_3's views; 22155 cells of its own; -0.198 ns at global placement; all checks pass"
+port_route_1,2026-12-20,pce_port,6 GDS,-0.609,-5.044,0.033,0.00,0,416466,"sign-off slack at slow max RC; flow's own -0.084; 14 nets over 300 fF around bank B; scan ports unbuffered; insertion 1.285 to 1.541 ns slow, skew 0.256 ns"
+port_route_2,2026-12-20,pce_port,6 GDS,-0.807,-1.703,0.045,0.00,0,417239,"scan ports buffered, estimates scaled by corner, 15% load and slew margins; 4 endpoints and 36 slew pins still over at slow max RC; insertion 1.240 to 1.608 ns slow"
+top_route_1,2026-12-20,pce_top,5_1 global route (stopped),-0.098,n/a,0.050,not cleared,n/a,n/a,"against port_route_1's bloated LEF; 43 rounds without clearing overflow; top registers 3.0 to 3.5 ns against partition pins 1.25 to 1.5 ns"
+top_route_2,2026-12-20,pce_top,5_1 global route (stopped),-0.722,-13.8,0.051,26149,n/a,371811,"against port_route_2; gate enables after 55 gate moves; one routing pass overflows 10738 gcells, vertical in the strip, band and over the partitions; block skew about 1.1 ns"
+top_route_3,2026-12-20,pce_top,5_1 global route (stopped),-0.722,-13.8,0.051,not cleared,n/a,371811,"top_route_2's tree with the 152 MAC port buffers removed and top layer reserves of 0.3; 36 rounds without clearing the overflow"
+port_repair_1,2026-12-20,pce_port,5 detailed route of the repair round,0.051 (estimate),0.000,0.063,n/a,0,n/a,"port_route_2 repaired against sign-off's extraction: 7 buffers, 28 cells resized, 175 nets routed again to 0 markers; stopped before extraction and GDS"
+port_place_fix,2026-12-20,pce_port,3_5 detailed place,0.451,0.000,n/a,n/a,n/a,n/a,"partition RTL after the throughput and timing fixes, flow of 17:38; worst is the core_rst_n recovery, worst data path +0.614"
+top_place_fix,2026-12-20,pce_top,3_5 detailed place,0.069,0.000,n/a,n/a,n/a,n/a,"top RTL after the merge pipelining and the AW, W and time base fixes; worst is SRAM read data to rdata_q, worst logic path +0.156"

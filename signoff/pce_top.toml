@@ -3,6 +3,11 @@ include = "signoff/pce_top.limits.toml"
 design = "designs/pce_top.json"
 patience = 4
 
+# The routed partition's views; an early run can take the placed ones
+# with -D partition_views=build/flow/pce_port/results/ihp-sg13g2/pce_port/base
+[vars]
+partition_views = "build/flow/pce_port/views"
+
 [files]
 synth = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/1_synth.v"
 odb = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/6_final.odb"
@@ -21,9 +26,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "pce_port"
-lef = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port.lef"
+lef = "$partition_views/pce_port.lef"
 gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/6_final.gds"
-lib = { slow = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port_slow.lib", typical = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port_typ.lib", fast = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/pce_port_fast.lib" }
+lib = { slow = "$partition_views/pce_port_slow.lib", typical = "$partition_views/pce_port_typ.lib", fast = "$partition_views/pce_port_fast.lib" }
 
 # Raw resets, released through synchronizers on their own clocks
 [[crossing]]

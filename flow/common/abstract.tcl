@@ -6,17 +6,45 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
-read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+set source $::env(ABSTRACT_SOURCE)
+set out [expr {[info exists ::env(PCE_VIEWS_DIR)] ? $::env(PCE_VIEWS_DIR) : $::env(RESULTS_DIR)}]
+read_db $::env(RESULTS_DIR)/$source.odb
+
+# Time the routed partition on its built tree and extracted wires
 set ::env(PCE_ABSTRACT) 1
-read_sdc $::env(PCE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+    set ::clock_tree_built 1
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
+read_sdc $::env(PCE_SDC)
+
+# Read the wires again, since a load set after them is timed wrongly
+if {$source eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 # Leave the source latency out of the model
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# Record the clock insertion that the view carries
+if {$source eq "6_final"} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] core_clk] {
+        lappend times {*}[dict values $corners]
+    }
+    puts [format "views: %s insertion %.3f to %.3f ns over %d clock pins" $corner \
+        [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] [sta::time_sta_ui [tcl::mathfunc::max {*}$times]] [llength $times]]
+}
+
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
+
+# Write the LEF with the shapes as they are
+# With the occupied layers bloated, a partition blocked every layer up to
+# TopMetal1 to the top's routing. Drawn as it is, it leaves the top the
+# tracks that its own wires do not use.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef $out/$::env(DESIGN_NAME).lef
 }

@@ -69,12 +69,16 @@ set ring_scan_input [get_ports {scan_in[19]}]
 set ring_scan_output [get_ports {scan_out[19]}]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk ring_clk}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $mac_inputs
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $axi_inputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $ring_inputs
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $resets
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $scan_controls $core_scan_inputs $ring_scan_input]
+# The views for the chip are written without drivers, because the timing
+# model would count the clock driver into every arc.
+if {![info exists ::env(PCE_ABSTRACT)] || $::env(PCE_ABSTRACT) ne "1"} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk ring_clk}]
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X $mac_inputs
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $axi_inputs
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X $ring_inputs
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $resets
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $scan_controls $core_scan_inputs $ring_scan_input]
+}
 set_load 0.020 $axi_outputs
 set_load 0.010 $ring_outputs
 set_load 0.010 [concat $core_scan_outputs $ring_scan_output]

@@ -66,3 +66,30 @@ export PCE_SCAN_DOMAINS = core_clk {0 1 2 3}
 
 # Checks
 export PCE_LIMITS = $(PCE_ROOT)/signoff/pce_port.limits.toml
+
+# Clock tree
+# The memories are taken off the clock net before the tree is built and hung
+# on the leaf nets of their read data registers after it (clock_tree_pre.tcl,
+# clock_tree_post.tcl). Leaves and the root keep to the fanout limit of 8.
+export PCE_CLOCK_MACROS = $(PCE_SRAM)
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PCE_FLOW)/common/clock_tree_pre.tcl
+export POST_CTS_TCL = $(PCE_FLOW)/common/clock_tree_post.tcl
+export PCE_DELAY_CELL = sg13g2_dlygate4sd3_1
+export HOLD_SLACK_MARGIN = 0.05
+
+# Repair margins
+# Routed nets came out longer than their global routes, and sign-off adds
+# 12% to the capacitance at the slow corner (parasitics.tcl), so repair
+# keeps a margin on load, slew and setup.
+export LAYER_PARASITICS_FILE = $(PCE_FLOW)/common/parasitics.tcl
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

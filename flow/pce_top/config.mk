@@ -23,9 +23,11 @@ export PCE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 ifeq ($(filter $(PCE_SRAM),$(PCE_MEMORIES)),)
   $(error $(PCE_SRAM) is not in the platform's memory list)
 endif
-PCE_PARTITION = $(PCE_ROOT)/build/flow/pce_port/results/ihp-sg13g2/pce_port/base
+# Synthesis takes the placed partition's views, and the later stages those
+# of the routed partition (PCE_PARTITION given by the flow).
+PCE_PARTITION ?= $(PCE_ROOT)/build/flow/pce_port/results/ihp-sg13g2/pce_port/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(PCE_SRAM).lef $(PCE_PARTITION)/pce_port.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(PCE_SRAM).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(PCE_SRAM).gds $(PCE_PARTITION)/pce_port.gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(PCE_SRAM)_slow_1p08V_125C.lib $(PCE_PARTITION)/pce_port_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(PCE_SRAM)_slow_1p08V_125C.lib $(PCE_PARTITION)/pce_port_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(PCE_SRAM)_fast_1p32V_m55C.lib $(PCE_PARTITION)/pce_port_fast.lib
@@ -64,6 +66,37 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(PCE_FLOW)/common/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PCE_FLOW)/common/detail_place.tcl
 export PCE_SCAN_DOMAINS = core_clk {16 17 18} ring_clk {19}
+
+# Clock tree
+# The memories are hung on the leaves of their read data registers, as in the
+# partition. The partitions stay on the tree builder's macro tree, which
+# balances them by the insertion delay that their views carry, and the
+# clock gates whose registers arrive late are moved up the tree
+# (clock_tree_post.tcl of the top).
+export PCE_CLOCK_MACROS = $(PCE_SRAM)
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PCE_FLOW)/common/clock_tree_pre.tcl
+export POST_CTS_TCL = $(PCE_FLOW)/pce_top/clock_tree_post.tcl
+export PCE_DELAY_CELL = sg13g2_dlygate4sd3_1
+export HOLD_SLACK_MARGIN = 0.05
+
+# Repair margins
+# Routed nets came out longer than their global routes, and sign-off adds
+# 12% to the capacitance at the slow corner (parasitics.tcl), so repair
+# keeps a margin on load, slew and setup.
+export LAYER_PARASITICS_FILE = $(PCE_FLOW)/common/parasitics.tcl
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+# The hook sets the top's own layer reserves and adds the antenna cells.
+export PRE_GLOBAL_ROUTE_TCL = $(PCE_FLOW)/pce_top/global_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Checks
 export PCE_LIMITS = $(PCE_ROOT)/signoff/pce_top.limits.toml

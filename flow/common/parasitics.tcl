@@ -1,0 +1,28 @@
+# Wire parasitics by corner
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Scale the estimates as sign-off extracts each corner
+# Sign-off times the slow corner with 1.12 times the nominal capacitance and
+# the fast corner with 0.88 times it, and a net that the router lengthened
+# then broke the load limit at the slow corner only.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach corner $::env(CORNERS) {
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+                continue
+            }
+            set words [string trim $line]
+            set index [lsearch $words -capacitance]
+            if {$index >= 0} {
+                lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+            }
+            {*}$words -corner $corner
+        }
+    }
+    puts "parasitics: capacitance scaled by corner for $::env(CORNERS)"
+}
