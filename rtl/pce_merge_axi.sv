@@ -88,12 +88,16 @@ module pce_merge_axi (
     assign queue_pop  = out_take && queue_count != 3'd0;
     assign queue_push = read_data_valid && !(out_take && queue_count == 3'd0);
 
+    // Each arriving beat is written at the tail, also when it passes
+    // straight to the output register and the tail stays. The read credit
+    // keeps that entry free, and the gate enable then does not wait for
+    // axi_wready, which arrives late in the cycle.
     for (genvar entry = 0; entry < 4; entry++) begin : g_queue
         logic entry_clk;
 
         pce_clock_gate u_gate (
             .clk         (clk),
-            .enable      (queue_push && queue_tail == 2'(entry)),
+            .enable      (read_data_valid && queue_tail == 2'(entry)),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -135,7 +139,8 @@ module pce_merge_axi (
             axi_wlast  <= 1'b0;
         end else if (out_take) begin
             axi_wvalid <= queue_count != 3'd0 || read_data_valid;
-            axi_wlast  <= next_beat[128];
+            // Keep wlast low between beats, where the idle read data is unknown
+            axi_wlast  <= next_beat[128] && (queue_count != 3'd0 || read_data_valid);
         end
     end
 
