@@ -55,8 +55,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after global placement"
 
-# The scan mode pin serves the top's reset bypass only
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition takes its synchronized reset from the top, which applies the scan-mode bypass, so scan_mode drives nothing here and is kept for the common scan port list"

@@ -49,6 +49,9 @@ proc net_of_port {name} {
     if {$bterm eq "NULL"} {
         utl::error FLW 920 "no port $name"
     }
+    if {[$bterm getNet] eq "NULL"} {
+        $bterm connect [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    }
     return [$bterm getNet]
 }
 
@@ -121,6 +124,9 @@ foreach inst [$block getInsts] {
         $sce connect $enable_net
     }
 }
+
+set mode_net [net_of_port scan_mode]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach {clock chains} $::env(PCE_SCAN_DOMAINS) {
@@ -195,11 +201,23 @@ foreach {clock chains} $::env(PCE_SCAN_DOMAINS) {
             set previous [$q getNet]
         }
 
-        # Move scan_out from its tie cell to the last flop
+        # Move scan_out from its tie cell to the last flop, through an AND
+        # with scan_mode
+        # In functional mode the last flop follows its functional input,
+        # which can stay unknown long after reset, so scan_out is held low
+        # there as the RTL ties it.
         set out [$block findBTerm "scan_out\[$number\]"]
         set old [$out getNet]
+        set gate [odb::dbInst_create $block $and_master "scan_out_gate_$number"]
+        lassign [[lindex $chain end] getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        set gated [odb::dbNet_create $block "scan_out_gated_$number"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $mode_net
+        [$gate findITerm X] connect $gated
         $out disconnect
-        $out connect $previous
+        $out connect $gated
         if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
             foreach iterm [$old getITerms] {
                 set inst [$iterm getInst]

@@ -31,14 +31,18 @@ set_timing_derate -late 1.05 -net_delay
 # Electrical limits
 set_max_fanout 8 [current_design]
 
-# Scan enable
-# The partition does not use scan_mode, whose reset bypass is in the top, so
-# only scan_en is held.
+# Scan mode and enable
 if {$mode eq "func"} {
+    # Hold the test mode low, as in functional operation, so that every
+    # scan_out stays low as the RTL ties it.
+    set_case_analysis 0 [get_ports scan_mode]
     # Hold the shift enable low, as in functional operation, so that every
     # flop takes its functional input and the clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
 } else {
+    # Hold the test mode high, as through load, capture and unload, so that
+    # each scan_out follows the last flop of its chain.
+    set_case_analysis 1 [get_ports scan_mode]
     # Hold the shift enable high, as during shift, so that every flop takes its
     # scan input and every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
