@@ -664,12 +664,18 @@ therefore takes a partition of about 1,300 x 645 um and a block of about
 
 The first synthesis with scan gives 343,593 um2 of cells a partition and
 372,284 um2 in the top. Derived again with 20 um margins at the north and
-south edges of each partition, a 10 um margin on the west edge and 40 um
-channels, a partition is 1,389.12 x 680.40 um at 53.9% utilization, with
-154.5 um for each of channels C1 and C2 and 594 um of logic west of the
-macros. The top's cells need 374 um of strip at 54%, and the burst buffer
-pairs standing on end need 478 um, so the strip stays at 480 um. The block is
-1,919.52 x 2,887.92 um, 1.505 times as tall as it is wide.
+south edges of each partition, a 10 um margin on the west edge, 40 um
+channels and the 600 um strip below, a partition is 1,338.72 x 706.86 um at
+53.9% utilization. The top's cells need 373 um of strip at 54%, and the band,
+the burst buffer pairs standing on end and their channel need 598 um, so the
+strip is 600 um. The block is 1,988.72 x 2,987.44 um, 1.502 times as tall as
+it is wide.
+
+The first outline had a 100 um band and a 480 um strip, which gave a
+partition of 1,389.12 x 680.40 um and a block of 1,919.52 x 2,887.92 um. Its
+top did not clear global routing, because the buses of ports 0 and 3 and of
+the memory pairs had too few vertical tracks beside the memories (see the
+run record of the top's floorplan).
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -700,25 +706,28 @@ them.
 Top strip
 ~~~~~~~~~
 
-The top fills the strip east of the partitions. A band of about 100 um along
+The top fills the strip east of the partitions. A band of about 220 um along
 the partitions holds the per-port pipeline registers and the vertical buses.
 The burst buffer macros stand on end (R90 and its mirror) in two pairs, one at
 the north and one at the south, and each pair is turned to face a common
 channel between its two macros. Between the pairs, the middle of the strip,
-about 1,130 um tall, holds the merge, the time base and the AXI interface at the
+about 1,380 um tall, holds the merge, the time base and the AXI interface at the
 east edge. The ring node is placed at the north edge, next to the ring pins.
 
-The strip width follows from the macros and the band: 100 um of band, two
+The strip width follows from the macros and the band: 220 um of band, two
 macros of 118.78 um, about 120 um of common channel and about 20 um to the east
-edge make about 480 um. Outside its macros, the strip has about 940,000 um2.
-The top's 12,000 cells at the partition's estimate of 18.75 um2 a cell need
-about 225,000 um2, so the top is not tight on area.
+edge make about 600 um. The top's 12,000 cells at the partition's estimate of
+18.75 um2 a cell need about 225,000 um2, so the top is not tight on area.
 
-A partition connects to the top by 473 signals. Across the 100 um band,
-Metal2 and Metal4 offer about 208 vertical tracks each and TopMetal1 about 44.
-Ports 1 and 2 face the middle of the strip directly. The buses of ports 0 and
-3, which run past a macro pair to reach the middle, use the band and that
-pair's common channel together.
+A partition connects to the top by 473 signals, and the configuration bus,
+the time bus and the memories' data add to them. On the placed top of the
+first outline, 1,000 to 1,250 nets crossed the strip between the middle and
+the north pair, and about 900 between the middle and the south pair. Across
+a 220 um band, Metal2 and Metal4 offer about 458 vertical tracks each and
+TopMetal1 about 96. Ports 1 and 2 face the middle of the strip directly. The
+buses of ports 0 and 3, which run past a macro pair to reach the middle, use
+the band, that pair's common channel and TopMetal1 over the memories, whose
+supply straps are 30 um apart for that reason.
 
 Pin sides
 ~~~~~~~~~

@@ -2,7 +2,7 @@
 
 # Top strip east of the partitions: band, two macros on end, their common
 # channel and the east margin
-export PCE_TOP_STRIP = 480
+export PCE_TOP_STRIP = 600
 # Gap between the partitions and the strip
 export PCE_STRIP_GAP = 40
 # Channel between stacked partitions

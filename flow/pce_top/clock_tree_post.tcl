@@ -1,11 +1,13 @@
 # After the top's clock tree
 
-# Pull the gated branches forward
-# The tree builder put the band and merge registers behind clock gates
-# 0.4 to 0.5 ns after the free registers, which took the block past its skew
-# limit against the partitions' flops. Each gate whose registers arrive late
-# is moved up the tree, one buffer stage at a time, while that brings its
-# registers nearer the free ones and the new net keeps the fanout limit.
+# Hang the clock gates on the register tree
+# The tree builder puts the clock gates on the tree of the partitions, about
+# 1.4 ns ahead of the registers, so their enables from axi_wready and the
+# queues missed setup by up to 0.94 ns after repair. Moving the gates up
+# that tree only made them earlier (top_route_2). Each gate is therefore
+# hung on the net of the register tree, near its registers, whose arrival
+# is nearest to the free registers' mean less the gate's own delay to its
+# registers, within the fanout limit of 8.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -80,37 +82,112 @@ foreach net [$block getNets] {
 set target [mean_arrival $free]
 puts [format "clock: %d free registers at %.3f ns mean, %d gates" [llength $free] [sta::time_sta_ui $target] [llength $gates]]
 
-set moves 0
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Collect the nets of the register tree with their drivers' places
+set tree_nets {}
+foreach net [$block getNets] {
+    if {![string match *core_clk_regs* [$net getName]]} {
+        continue
+    }
+    set driver [net_driver_pin $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend tree_nets [list $net $driver $x $y]
+}
+
+set reach [ord::microns_to_dbu 150.0]
+set moved 0
 foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     set registers [gated_registers [[$gate findITerm GCLK] getNet]]
     if {$registers eq {}} {
         continue
     }
-    for {set step 0} {$step < 6} {incr step} {
-        set late [expr {[mean_arrival $registers] - $target}]
-        set net [$clock_pin getNet]
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
+    set own_delay [expr {[mean_arrival $registers] - [slow_arrival $clock_pin]}]
+    set wanted [expr {$target - $own_delay}]
+    lassign [centre $registers] centre_x centre_y
+    set best ""
+    set best_error 1e30
+    foreach entry $tree_nets {
+        lassign $entry net driver x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) > $reach || [llength [$net getITerms]] - 1 >= 8} {
+            continue
         }
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-            break
+        set arrival [slow_arrival $driver]
+        if {$arrival eq ""} {
+            continue
         }
-        set parent [[[$driver getInst] findITerm A] getNet]
-        set stage [expr {[slow_arrival $clock_pin] - [slow_arrival [[$driver getInst] findITerm A]]}]
-        if {$late < 0.6 * $stage || [llength [$parent getITerms]] - 1 >= 8 || [llength [$net getITerms]] <= 2} {
-            break
+        set error [expr {abs($arrival - $wanted)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
         }
-        $clock_pin disconnect
-        $clock_pin connect $parent
-        incr moves
+    }
+    if {$best eq ""} {
+        puts "clock: [$gate getName] has no register tree net in reach, left in place"
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+}
+puts "clock: $moved gates hung on the register tree"
+
+# Remove the clock buffers that drive nothing now
+set removed 1
+set dead 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] && ![string match delaybuf_* $name] && ![string match clock_split_* $name]} {
+            continue
+        }
+        set out [$inst findITerm X]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+            continue
+        }
+        set net [$out getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set removed 1
+            incr dead
+        }
+    }
+}
+puts "clock: $dead clock buffers without loads removed"
+
+# Report the gated branches
+estimate_parasitics -placement
+foreach gate $gates {
+    set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+    if {$registers eq {}} {
+        continue
     }
     puts [format "clock: %s registers %d late by %.3f ns" [$gate getName] [llength $registers] \
         [sta::time_sta_ui [expr {[mean_arrival $registers] - $target}]]]
 }
-puts "clock: $moves gate moves"
 
 source $::env(PCE_FLOW)/common/clock_tree_post.tcl

@@ -45,7 +45,10 @@ export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
 export PCE_UTILIZATION = 0.54
-export PCE_BAND_WIDTH = 100
+# The band carries the buses of ports 0 and 3 past the memory pairs. At
+# 100 um, 1,000 to 1,250 nets crossed the strip north of the middle and
+# global routing overflowed there (top_route_2, runs/top_floorplan.rst).
+export PCE_BAND_WIDTH = 220
 export PCE_PAIR_CHANNEL = 120
 export PRE_FLOORPLAN_TCL = $(PCE_FLOW)/pce_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PCE_FLOW)/pce_top/macros.tcl
@@ -86,12 +89,18 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Repair margins
 # Routed nets came out longer than their global routes, and sign-off adds
-# 12% to the capacitance at the slow corner (parasitics.tcl), so repair
+# 12% to the resistance and capacitance at the slow corner (parasitics.tcl), so repair
 # keeps a margin on load, slew and setup.
 export LAYER_PARASITICS_FILE = $(PCE_FLOW)/common/parasitics.tcl
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.05
+# Setup repair without new buffers
+# The buffer move strung 20 sg13g2_buf_1 (about 2 ns) on the path from
+# axi_wready to the AXI queue pointers after the tree, which then missed
+# setup by 0.67 ns and had 1.17 ns of hold to spare at the fast corner.
+# repair_design still buffers long nets for slew and load.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 
 # Routing
 # The hook sets the top's own layer reserves and adds the antenna cells.

@@ -1,10 +1,12 @@
 # Top global routing layers
 
-# Reserve less of Metal2 and Metal3 than in the partition
+# Reserve less of each layer than in the partition
 # With the partition's 0.65 and 0.5, global routing of the top did not clear
-# its overflow in 30 rounds. The top's cells are sparse except in the band,
-# where every partition pin meets its register and antenna cell.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# its overflow in 30 rounds. With 0.3 on Metal2 and Metal3 and the 220 um
+# band, about 1,000 gcells still overflowed along the south edge of the
+# north memory pair (runs/top_floorplan.rst). The top's cells are sparse
+# except in the band.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.1
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

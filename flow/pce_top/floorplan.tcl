@@ -36,7 +36,7 @@ lassign [design_areas] cells macros
 set memory [[ord::get_db] findMaster $::env(PCE_SRAM)]
 set memory_area [expr {[ord::dbu_to_microns [$memory getWidth]] * [ord::dbu_to_microns [$memory getHeight]]}]
 set strip_for_area [expr {($cells / $::env(PCE_UTILIZATION) + 4 * $memory_area) / $core_height}]
-set strip_for_macros [expr {100.0 + 2 * [ord::dbu_to_microns [$memory getHeight]] + 120.0 + 20.0}]
+set strip_for_macros [expr {$::env(PCE_BAND_WIDTH) + 2 * [ord::dbu_to_microns [$memory getHeight]] + $::env(PCE_PAIR_CHANNEL) + 20.0}]
 puts [format "outline: top cells %.0f um2 with scan, four memories %.0f um2" $cells [expr {4 * $memory_area}]]
 puts [format "outline: strip %.0f um, %.0f um for the cells and %.0f um for the memories on end" \
     $::env(PCE_TOP_STRIP) $strip_for_area $strip_for_macros]

@@ -29,8 +29,9 @@ add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
 # Burst buffer memories
 # The memories stand on end, so their Metal4 supply pins run east and west,
-# and TopMetal1 straps cross them.
+# and TopMetal1 straps cross them. The straps are 30 um apart to leave
+# TopMetal1 tracks over the memories to the buses that run past them.
 define_pdn_grid -name sram_grid -macro -cells $::env(PCE_SRAM) -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer TopMetal1 -width 2.2 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid sram_grid -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 2.0
 add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram_grid -layers {TopMetal1 TopMetal2}
