@@ -28,7 +28,7 @@ PCE_CORNERS = CORNERS="slow fast"
 .PHONY: synth-top floorplan-top place-top check-withdrawn check-withdrawn-port
 .PHONY: check-floorplan-port check-floorplan-top pce-flow-force
 .PHONY: cts-port grt-port route-port final-port views-port cts-top grt-top route-top final-top
-.PHONY: views-top signoff-port signoff-top handoff timing-port timing-top repair-port
+.PHONY: views-top signoff-port signoff-top handoff timing-port timing-top
 
 pce-flow-force:
 
@@ -148,37 +148,19 @@ $(PCE_PORT_WORK)/route.done: $(PCE_PORT_WORK)/grt.done
 	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
-# Partition database, extraction and GDS
+# Partition repair on the routed database, extraction and GDS
+# route_repair.tcl takes the place of the fill step (6_1_fill.odb).
+PCE_REPAIR = RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair run
+
 final-port: $(PCE_PORT_WORK)/final.done
 
-$(PCE_PORT_WORK)/final.done: $(PCE_PORT_WORK)/route.done
-	@rm -f $@
-	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	@touch $@
-
-# Partition repair on the routed database
-# Routed nets came out longer than their global routes, so load, slew and
-# setup are repaired once more against the extraction of the routed database,
-# and the changed nets are routed again, in the flow variant "repair". Sign-off's
-# own extraction of the unrepaired database can be given as PCE_REPAIR_SPEF.
-# The views and sign-off still take the unrepaired database.
-PCE_PORT_REPAIRED := $(PCE_PORT_WORK)/results/ihp-sg13g2/pce_port/repair
-PCE_ORFS_PORT_REPAIR = $(PCE_ORFS_PORT) $(PCE_CORNERS) FLOW_VARIANT=repair \
-	$(if $(PCE_REPAIR_SPEF),PCE_REPAIR_SPEF=$(PCE_REPAIR_SPEF))
-
-repair-port: $(PCE_PORT_WORK)/repair.done
-
-$(PCE_PORT_WORK)/repair.key: $(PCE_PORT_WORK)/grt.key pce-flow-force
+$(PCE_PORT_WORK)/final.key: $(PCE_PORT_WORK)/grt.key pce-flow-force
 	@$(PCE_STAMP) $@ $< flow/common/route_repair.tcl
 
-$(PCE_PORT_WORK)/repair.done: $(PCE_PORT_WORK)/repair.key $(PCE_PORT_WORK)/final.done
+$(PCE_PORT_WORK)/final.done: $(PCE_PORT_WORK)/final.key $(PCE_PORT_WORK)/route.done
 	@rm -f $@
-	mkdir -p $(PCE_PORT_REPAIRED)
-	cp $(PCE_PORT_RESULTS)/5_route.sdc $(PCE_PORT_REPAIRED)/5_route.sdc
-	cp $(PCE_PORT_RESULTS)/5_route.sdc $(PCE_PORT_REPAIRED)/6_1_fill.sdc
-	$(PCE_ORFS_PORT_REPAIR) PCE_REPAIR_SOURCE=$(CURDIR)/$(PCE_PORT_RESULTS)/6_final.odb \
-		RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair run
-	$(PCE_ORFS_PORT_REPAIR) do-6_final.sdc do-6_report do-gds
+	$(PCE_ORFS_PORT) $(PCE_CORNERS) $(PCE_REPAIR)
+	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
 # Partition timing in both modes at both corners, one session each
@@ -194,7 +176,7 @@ PCE_PORT_VIEWS := $(PCE_PORT_WORK)/views
 
 views-port: $(PCE_PORT_WORK)/views.done
 
-$(PCE_PORT_WORK)/views.key: $(PCE_PORT_WORK)/grt.key pce-flow-force
+$(PCE_PORT_WORK)/views.key: $(PCE_PORT_WORK)/final.key pce-flow-force
 	@$(PCE_STAMP) $@ $< flow/common/abstract.tcl
 
 $(PCE_PORT_WORK)/views.done: $(PCE_PORT_WORK)/views.key $(PCE_PORT_WORK)/final.done
@@ -279,12 +261,16 @@ $(PCE_TOP_WORK)/route.done: $(PCE_TOP_WORK)/grt.done
 	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
-# Top database, extraction and GDS with the partitions merged in
+# Top repair on the routed database, extraction and GDS with the partitions merged in
 final-top: $(PCE_TOP_WORK)/final.done
 
-$(PCE_TOP_WORK)/final.done: $(PCE_TOP_WORK)/route.done
+$(PCE_TOP_WORK)/final.key: $(PCE_TOP_WORK)/grt.key pce-flow-force
+	@$(PCE_STAMP) $@ $< flow/common/route_repair.tcl
+
+$(PCE_TOP_WORK)/final.done: $(PCE_TOP_WORK)/final.key $(PCE_TOP_WORK)/route.done
 	@rm -f $@
-	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) $(PCE_REPAIR)
+	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
 # Top timing in both modes at both corners, one session each
@@ -300,7 +286,7 @@ PCE_TOP_VIEWS := $(PCE_TOP_WORK)/views
 
 views-top: $(PCE_TOP_WORK)/views.done
 
-$(PCE_TOP_WORK)/views.key: $(PCE_TOP_WORK)/grt.key pce-flow-force
+$(PCE_TOP_WORK)/views.key: $(PCE_TOP_WORK)/final.key pce-flow-force
 	@$(PCE_STAMP) $@ $< flow/common/abstract.tcl
 
 $(PCE_TOP_WORK)/views.done: $(PCE_TOP_WORK)/views.key $(PCE_TOP_WORK)/final.done

@@ -476,10 +476,10 @@ verdict scan_chains [expr {$chain_problems eq {}}] \
 set limits_file $::env(PCE_LIMITS)
 set top_layer [limit $limits_file routing top_layer]
 set supply_layer [limit $limits_file routing top_supply_layer]
-verdict routing_layer [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] \
-    "the flow routes signals up to $::env(MAX_ROUTING_LAYER), the limit is $top_layer"
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+verdict routing_layer [expr {[[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] <= $top_level}] \
+    "the flow routes signals up to $::env(MAX_ROUTING_LAYER), the limit is $top_layer"
 set high_pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue

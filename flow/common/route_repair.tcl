@@ -1,33 +1,51 @@
-# Repair on the routed partition
+# Repair on the routed database
 
-# Detailed routes came out longer than the global routes that the last repair
-# saw, so this round repairs load, slew and setup against the extraction of
-# the routed database and routes again the nets that it changed.
+# Detailed routes come out longer than the global routes that the last repair
+# saw, and sign-off times the slow corner at maximum RC. This stage extracts
+# the routed database, scales the extraction to each corner as sign-off does,
+# and repairs load, slew and setup against it where anything misses. The nets
+# that changed are routed again. It takes the place of the flow's fill step,
+# so it writes 6_1_fill.odb.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(PCE_REPAIR_SOURCE)
+read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PCE_FLOW)/common/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PCE_SDC)
 set_propagated_clock [all_clocks]
 
-# Read the extraction of each corner
-# Sign-off's own files are taken when they are given, else the routed
-# database is extracted here at nominal RC, which the repair margins cover.
-if {[info exists ::env(PCE_REPAIR_SPEF)]} {
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner [lindex [glob $::env(PCE_REPAIR_SPEF)/${corner}_*.spef] 0]
-    }
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_4_route_repair.spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_repair.spef
-    }
+# Extract once, then scale the wires to each corner
+# The factors are those of parasitics.tcl, and each pass undoes the last.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set applied 1.0
+foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set step [expr {$scale / $applied}]
+    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+    set applied $scale
+    write_spef $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef
 }
-puts [format "repair: before, worst setup %.3f ns, hold %.3f ns" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef
+}
+
+proc repair_state {when} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew [sta::max_slew_violation_count]
+    set load [sta::max_capacitance_violation_count]
+    puts [format "repair: %s, worst setup %.3f ns, hold %.3f ns, %d slew and %d load violations" \
+        $when $setup $hold $slew $load]
+    return [expr {$setup < 0.0 || $hold < 0.0 || $slew > 0 || $load > 0}]
+}
+
+# Keep the routed database as it is when nothing misses
+if {![repair_state before]} {
+    puts "repair: nothing to repair"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    return
+}
 
 # Note each net's pins and places
 proc net_shapes {} {
@@ -51,10 +69,15 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+set sequence {}
+if {[info exists ::env(SETUP_MOVE_SEQUENCE)]} {
+    set sequence [list -sequence $::env(SETUP_MOVE_SEQUENCE)]
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$sequence
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect
+repair_state "after, estimated"
 
 # Take the wires off every net whose pins changed or moved
 set changed 0
@@ -72,7 +95,7 @@ puts "repair: $changed nets to route again"
 global_route -end_incremental
 
 # Route, fill and save
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -84,12 +84,12 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Repair margins
 # Routed nets came out longer than their global routes, and sign-off adds
-# 12% to the capacitance at the slow corner (parasitics.tcl), so repair
+# 12% to the resistance and capacitance at the slow corner (parasitics.tcl), so repair
 # keeps a margin on load, slew and setup.
 export LAYER_PARASITICS_FILE = $(PCE_FLOW)/common/parasitics.tcl
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
