@@ -42,6 +42,19 @@ signoff-early: ci-place-port synth-top
 	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES) --early $(PCE_PORT_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES) --early $(PCE_TOP_RESULTS)/1_synth.v
 
+# Both levels to GDS, their sign-off runs and the project's own checks
+# Every step runs, and the target fails at the end if any of them failed.
+signoff: $(PCE_PORT_WORK)/views.done $(PCE_TOP_WORK)/final.done
+	@failed=""; \
+	for step in signoff-port signoff-top check-withdrawn check-floorplan-top latency \
+			"xcheck XCHECK_STAGE=6_final" "scan-shift SCAN_SHIFT_STAGE=6_final" \
+			flat-timing clock-tree ir-share; do \
+		echo "signoff: make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 # The CI suite
 check: model-check reset-capture signoff-function ci-place-port check-floorplan-port check-withdrawn-port signoff-early
 

@@ -666,7 +666,8 @@ The first synthesis with scan gives 343,593 um2 of cells a partition and
 372,284 um2 in the top. Derived again with 20 um margins at the north and
 south edges of each partition, a 10 um margin on the west edge, 40 um
 channels and the 600 um strip below, a partition is 1,338.72 x 706.86 um at
-53.9% utilization. The top's cells need 373 um of strip at 54%, and the band,
+53.9% utilization, with 167.7 um for each of channels C1 and C2 and 544 um of
+logic west of the macros. The top's cells need 373 um of strip at 54%, and the band,
 the burst buffer pairs standing on end and their channel need 598 um, so the
 strip is 600 um. The block is 1,988.72 x 2,987.44 um, 1.502 times as tall as
 it is wide.

@@ -302,7 +302,7 @@ $(PCE_TOP_WORK)/views.done: $(PCE_TOP_WORK)/views.key $(PCE_TOP_WORK)/final.done
 signoff-port: $(PCE_PORT_WORK)/final.done
 	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES)
 
-signoff-top: $(PCE_TOP_WORK)/final.done signoff-port
+signoff-top: $(PCE_TOP_WORK)/final.done
 	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of the block

@@ -1,6 +1,7 @@
 # Netlist simulations of the placed block
 
 XCHECK_STAGE ?= 3_place
+SCAN_SHIFT_STAGE ?= 3_place
 
 .PHONY: xcheck scan-shift
 
@@ -11,4 +12,5 @@ xcheck:
 
 # Scan shift and capture through every chain of both levels
 scan-shift:
-	PCE_PORT_RESULTS=$(PCE_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_TOP_RESULTS) sh scripts/scan_shift.sh
+	PCE_PORT_RESULTS=$(PCE_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_TOP_RESULTS) SCAN_SHIFT_STAGE=$(SCAN_SHIFT_STAGE) \
+		sh scripts/scan_shift.sh

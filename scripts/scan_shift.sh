@@ -3,6 +3,7 @@
 
 port_results=${PCE_PORT_RESULTS:-build/flow/pce_port/results/ihp-sg13g2/pce_port/base}
 top_results=${PCE_TOP_RESULTS:-build/flow/pce_top/results/ihp-sg13g2/pce_top/base}
+stage=${SCAN_SHIFT_STAGE:-3_place}
 out=${SCAN_SHIFT_OUT:-build/scan_shift}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -14,12 +15,12 @@ fail() {
     exit 1
 }
 
-# Find the placed netlists and the models
-for file in "$port_results/3_place.v" "$top_results/3_place.v" "$cells/sg13g2_stdcell.v" \
+# Find the netlists and the models
+for file in "$port_results/$stage.v" "$top_results/$stage.v" "$cells/sg13g2_stdcell.v" \
         "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v"; do
     [ -f "$file" ] || fail "missing $file"
 done
-for file in "$port_results/3_place.v" "$top_results/3_place.v"; do
+for file in "$port_results/$stage.v" "$top_results/$stage.v"; do
     echo "scan: netlist $file ($(date -r "$file" '+%Y-%m-%d %H:%M'))"
 done
 rm -rf "$out"
@@ -31,12 +32,12 @@ mkdir -p "$out/port" "$out/top"
 # 0.1 ns delay on the flop outputs keeps the two apart. Each flop wrapper also
 # reports its reset pin while the testbench watches.
 python3 - "$out" "$cells/sg13g2_stdcell.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-        "$port_results" "$top_results" <<'EOF'
+        "$port_results" "$top_results" "$stage" <<'EOF'
 import os
 import re
 import sys
 
-out, kit, sram, port_results, top_results = sys.argv[1:6]
+out, kit, sram, port_results, top_results, stage = sys.argv[1:7]
 
 # Read the pin directions of the kit's cells and the SRAM
 def module_pins(text):
@@ -164,10 +165,10 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
 
 partitions = {}
-port = Netlist(os.path.join(port_results, "3_place.v"))
+port = Netlist(os.path.join(port_results, stage + ".v"))
 partitions[port.name] = port
 port.connect()
-top = Netlist(os.path.join(top_results, "3_place.v"))
+top = Netlist(os.path.join(top_results, stage + ".v"))
 top.connect()
 
 def scan_flop(cell):
@@ -349,8 +350,8 @@ def rename(match):
     used.add(match.group(2))
     return match.group(1) + "delayed_" + match.group(2)
 
-port_text = cell_line.sub(rename, open(os.path.join(port_results, "3_place.v")).read())
-top_text = cell_line.sub(rename, open(os.path.join(top_results, "3_place.v")).read())
+port_text = cell_line.sub(rename, open(os.path.join(port_results, stage + ".v")).read())
+top_text = cell_line.sub(rename, open(os.path.join(top_results, stage + ".v")).read())
 open(os.path.join(out, "port", "netlist.v"), "w").write(port_text)
 open(os.path.join(out, "top", "netlist.v"), "w").write(top_text + "\n" + port_text)
 

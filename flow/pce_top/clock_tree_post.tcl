@@ -116,7 +116,7 @@ foreach net [$block getNets] {
     lappend tree_nets [list $net $driver $x $y]
 }
 
-set reach [ord::microns_to_dbu 150.0]
+set reach [ord::microns_to_dbu 400.0]
 set moved 0
 foreach gate $gates {
     set clock_pin [$gate findITerm CLK]

@@ -104,7 +104,10 @@ export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 
 # Routing
 # The hook sets the top's own layer reserves and adds the antenna cells.
+# A trial with the 600 um strip ended its 30 rounds with two gcells over,
+# still falling, so the router gets 60.
 export PRE_GLOBAL_ROUTE_TCL = $(PCE_FLOW)/pce_top/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Checks
