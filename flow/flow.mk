@@ -219,7 +219,7 @@ $(PCE_TOP_WORK)/floorplan.done: $(PCE_TOP_WORK)/floorplan.key $(PCE_TOP_WORK)/sy
 place-top: $(PCE_TOP_WORK)/place.done
 
 $(PCE_TOP_WORK)/place.key: $(PCE_TOP_WORK)/floorplan.key pce-flow-force
-	@$(PCE_STAMP) $@ $< $(PCE_PORT_PLACE_IN)
+	@$(PCE_STAMP) $@ $< $(PCE_PORT_PLACE_IN) flow/pce_top/global_place.tcl
 
 $(PCE_TOP_WORK)/place.done: $(PCE_TOP_WORK)/place.key $(PCE_TOP_WORK)/floorplan.done
 	@rm -f $@

@@ -19,3 +19,7 @@ top_route_3,2026-12-20,pce_top,5_1 global route (stopped),-0.722,-13.8,0.051,not
 port_repair_1,2026-12-20,pce_port,5 detailed route of the repair round,0.051 (estimate),0.000,0.063,n/a,0,n/a,"port_route_2 repaired against sign-off's extraction: 7 buffers, 28 cells resized, 175 nets routed again to 0 markers; stopped before extraction and GDS"
 port_place_fix,2026-12-20,pce_port,3_5 detailed place,0.451,0.000,n/a,n/a,n/a,n/a,"partition RTL after the throughput and timing fixes, flow of 17:38; worst is the core_rst_n recovery, worst data path +0.614"
 top_place_fix,2026-12-20,pce_top,3_5 detailed place,0.069,0.000,n/a,n/a,n/a,n/a,"top RTL after the merge pipelining and the AW, W and time base fixes; worst is SRAM read data to rdata_q, worst logic path +0.156"
+port_layers_1,2026-12-20,pce_port,5_1 global route (failed),n/a,n/a,n/a,400,n/a,n/a,"signals limited to Metal5 to free TopMetal1 for the top; vertical overflow on Metal2 and Metal4, so the partition keeps TopMetal1"
+top_floor_1,2026-12-20,pce_top,5_1 global route (stopped),n/a,n/a,n/a,about 1000,n/a,n/a,"trial on port_route_2's views: 220 um band, 600 um strip; overflow left along the south edge of the north memory pair"
+top_floor_2,2026-12-20,pce_top,5_1 global route,-1.313,-30.8,n/a,0,n/a,n/a,"as top_floor_1 with reserves of 0.2 on Metal2 and Metal3 and 0.1 above; overflow cleared; gate enables from axi_wready short after the tree; stopped in repair"
+top_floor_3,2026-12-20,pce_top,5_1 global route (failed),-0.715,n/a,0.051,2,n/a,n/a,"clock gates hung on the register tree, no buffer move in setup repair; AXI queue gate enables still short (RTL before the queue change); 2 gcells over after 30 rounds"

@@ -117,7 +117,9 @@ of the top makes no new buffers (``SETUP_MOVE_SEQUENCE``), and the AXI queue
 writes each arriving beat at its tail, so that its gate enables no longer
 depend on ``axi_wready``. In the next trial (``top_floor_3``, gates hung, RTL
 before the queue change) the four queue gates were the only endpoints short
-by more than 0.2 ns after the tree repair.
+by more than 0.2 ns after the tree repair. Its global route ended its 30
+rounds with two gcells over, below the north memory pair, and stopped
+(GRT-0116), so the top now has 60 rounds.
 
 What was not run
 ----------------

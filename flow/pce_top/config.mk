@@ -66,7 +66,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The placement checks report what the stock metrics would.
 export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY_LB_ADDON = 0.10
-export POST_GLOBAL_PLACE_TCL = $(PCE_FLOW)/common/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PCE_FLOW)/pce_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PCE_FLOW)/common/detail_place.tcl
 export PCE_SCAN_DOMAINS = core_clk {16 17 18} ring_clk {19}
 
