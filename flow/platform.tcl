@@ -78,11 +78,16 @@ foreach lib [lsort [glob -directory [file join $target lib] RM_IHPSG13_*.lib]] {
 # Put the tracks on the cells' grid
 # The stock tracks of Metal1 to Metal5 miss the 0.48 um site width and the
 # 0.42 um row pitch, which slows the detailed router.
+# TopMetal1 takes 1.64 um of width and 1.64 um of space, so its tracks are
+# 3.28 um apart rather than the 2.28 um that the LEF's PITCH gives. On the
+# closer tracks global routing counted 44% too many, and the detailed router
+# of the partition spent over 30 minutes of one pass on 181 spacing and short
+# markers on that layer (port_route_3).
 set out [open [file join $target make_tracks.tcl] w]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     puts $out "make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42"
 }
-puts $out "make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28"
+puts $out "make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28"
 puts $out "make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0"
 close $out
 
