@@ -1,8 +1,8 @@
 Matamata-PCE integration notes
 ==============================
 
-Matamata-PCE is delivered as one hard block, ``pce_top``, about
-1,830 x 2,740 um, with its four port partitions already placed inside it. You
+Matamata-PCE is delivered as one hard block, ``pce_top``, of
+1,988.72 x 2,987.44 um, with its four port partitions already placed inside it. You
 connect four MAC receive ports on its west edge, an AXI4 write master on its
 east edge and the register ring on its north edge. The scan ports are on the
 south edge. The block's behaviour at these pins is given in *Matamata-PCE

@@ -149,16 +149,19 @@ $(PCE_PORT_WORK)/route.done: $(PCE_PORT_WORK)/grt.done
 	@touch $@
 
 # Partition repair on the routed database, extraction and GDS
-# route_repair.tcl takes the place of the fill step (6_1_fill.odb).
+# route_repair.tcl takes the place of the fill step (6_1_fill.odb), on the
+# extraction that route_extract.tcl writes in a session of its own.
+PCE_EXTRACT = RUN_SCRIPT=$(CURDIR)/flow/common/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract run
 PCE_REPAIR = RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair run
 
 final-port: $(PCE_PORT_WORK)/final.done
 
 $(PCE_PORT_WORK)/final.key: $(PCE_PORT_WORK)/grt.key pce-flow-force
-	@$(PCE_STAMP) $@ $< flow/common/route_repair.tcl
+	@$(PCE_STAMP) $@ $< flow/common/route_extract.tcl flow/common/route_repair.tcl
 
 $(PCE_PORT_WORK)/final.done: $(PCE_PORT_WORK)/final.key $(PCE_PORT_WORK)/route.done
 	@rm -f $@
+	$(PCE_ORFS_PORT) $(PCE_CORNERS) $(PCE_EXTRACT)
 	$(PCE_ORFS_PORT) $(PCE_CORNERS) $(PCE_REPAIR)
 	$(PCE_ORFS_PORT) $(PCE_CORNERS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
@@ -265,10 +268,11 @@ $(PCE_TOP_WORK)/route.done: $(PCE_TOP_WORK)/grt.done
 final-top: $(PCE_TOP_WORK)/final.done
 
 $(PCE_TOP_WORK)/final.key: $(PCE_TOP_WORK)/grt.key pce-flow-force
-	@$(PCE_STAMP) $@ $< flow/common/route_repair.tcl
+	@$(PCE_STAMP) $@ $< flow/common/route_extract.tcl flow/common/route_repair.tcl
 
 $(PCE_TOP_WORK)/final.done: $(PCE_TOP_WORK)/final.key $(PCE_TOP_WORK)/route.done
 	@rm -f $@
+	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) $(PCE_EXTRACT)
 	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) $(PCE_REPAIR)
 	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@

@@ -23,3 +23,4 @@ port_layers_1,2026-12-20,pce_port,5_1 global route (failed),n/a,n/a,n/a,400,n/a,
 top_floor_1,2026-12-20,pce_top,5_1 global route (stopped),n/a,n/a,n/a,about 1000,n/a,n/a,"trial on port_route_2's views: 220 um band, 600 um strip; overflow left along the south edge of the north memory pair"
 top_floor_2,2026-12-20,pce_top,5_1 global route,-1.313,-30.8,n/a,0,n/a,n/a,"as top_floor_1 with reserves of 0.2 on Metal2 and Metal3 and 0.1 above; overflow cleared; gate enables from axi_wready short after the tree; stopped in repair"
 top_floor_3,2026-12-20,pce_top,5_1 global route (failed),-0.715,n/a,0.051,2,n/a,n/a,"clock gates hung on the register tree, no buffer move in setup repair; AXI queue gate enables still short (RTL before the queue change); 2 gcells over after 30 rounds"
+port_route_3,2026-12-20,pce_port,5_2 detailed route (stopped),0.300 (global route),0.000,0.051,0,236,n/a,"new outline 1338.72 x 706.86 um, scan_out gated by scan_mode; 18 router passes, then one pass ran 30 minutes on one thread; markers mostly TopMetal1 spacing (130) and shorts (51) on tracks 2.28 um apart"

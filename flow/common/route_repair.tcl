@@ -1,11 +1,11 @@
 # Repair on the routed database
 
 # Detailed routes come out longer than the global routes that the last repair
-# saw, and sign-off times the slow corner at maximum RC. This stage extracts
-# the routed database, scales the extraction to each corner as sign-off does,
-# and repairs load, slew and setup against it where anything misses. The nets
-# that changed are routed again. It takes the place of the flow's fill step,
-# so it writes 6_1_fill.odb.
+# saw, and sign-off times the slow corner at maximum RC. This stage reads the
+# routed database's extraction at each corner (route_extract.tcl) and repairs
+# load, slew and setup against it where anything misses. The nets that
+# changed are routed again. It takes the place of the flow's fill step, so it
+# writes 6_1_fill.odb.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -14,18 +14,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PCE_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract once, then scale the wires to each corner
-# The factors are those of parasitics.tcl, and each pass undoes the last.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set applied 1.0
-foreach corner $::env(CORNERS) {
-    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    set step [expr {$scale / $applied}]
-    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-    set applied $scale
-    write_spef $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef
-}
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef
 }
@@ -96,6 +84,14 @@ global_route -end_incremental
 
 # Route, fill and save
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair the antennas of the routed nets again
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+    incr round
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
