@@ -21,6 +21,12 @@ if {$source eq "6_final"} {
 }
 read_sdc $::env(PCE_SDC)
 
+# Leave scan_mode free
+# In functional mode scan_mode holds every scan_out low, so the view would
+# have no arc to scan_out and the top's scan outputs would go untimed. The
+# top holds scan_mode itself.
+unset_case_analysis [get_ports scan_mode]
+
 # Read the wires again, since a load set after them is timed wrongly
 if {$source eq "6_final"} {
     read_spef $::env(RESULTS_DIR)/6_final.spef

@@ -191,3 +191,74 @@ foreach gate $gates {
 }
 
 source $::env(PCE_FLOW)/common/clock_tree_post.tcl
+
+# Pull the lagging memories forward
+# A memory hangs on a leaf of its read data registers, but in the top those
+# registers spread over many leaves, and the leaf taken lay so far from a
+# south memory that its clock came 0.66 to 1.07 ns after the registers, and
+# the read path missed setup by 1.9 ns. Each memory that lags by more than
+# 0.1 ns is moved to the register tree net, near its clock pin, whose
+# arrival there comes nearest to its read data registers, and the timing is
+# repaired again.
+estimate_parasitics -placement
+set moved_memories 0
+foreach entry $::pce_hung_macros {
+    set inst [$block findInst [lindex $entry 0]]
+    set clock_pin [$inst findITerm A_CLK]
+    set readers {}
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            foreach load [buffered_loads [$iterm getNet]] {
+                set register_clock [[$load getInst] findITerm CLK]
+                if {$register_clock ne "NULL"} {
+                    lappend readers $register_clock
+                }
+            }
+        }
+    }
+    set wanted [mean_arrival $readers]
+    set lag [expr {[slow_arrival $clock_pin] - $wanted}]
+    puts [format "clock: %s lags its read data registers by %.3f ns" [$inst getName] [sta::time_sta_ui $lag]]
+    if {$lag <= [sta::time_ui_sta 0.1]} {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set candidates {}
+    foreach net [$block getNets] {
+        if {![string match *core_clk_regs* [$net getName]] || [llength [$net getITerms]] - 1 >= 8} {
+            continue
+        }
+        set driver [net_driver_pin $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+    set best [$clock_pin getNet]
+    set best_error [expr {abs($lag)}]
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 29] {
+        set net [lindex $candidate 1]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([slow_arrival $clock_pin] - $wanted)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved_memories
+    estimate_parasitics -placement
+    puts [format "clock: %s moved to %s, now off its read data registers by %.3f ns" [$inst getName] \
+        [$best getName] [sta::time_sta_ui [expr {[slow_arrival $clock_pin] - $wanted}]]]
+}
+if {$moved_memories > 0} {
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -placement
+}
