@@ -56,3 +56,22 @@ as well::
         port 'no_such_port' not found.} ...
 
 The scratch files were removed afterwards.
+
+Routing layer and scan-out gate
+-------------------------------
+
+The routing layer item now holds the flow's top routing layer to at most the
+limit. Run on the placed partition with ``MAX_ROUTING_LAYER=TopMetal2``, it
+failed::
+
+   FAIL routing_layer: the flow routes signals up to TopMetal2, the limit is TopMetal1
+   check_floorplan: 1 failed
+
+The chain trace passes the AND gate in front of each ``scan_out`` only when the
+gate's other input comes from ``scan_mode``. A scratch copy of the placed
+partition with the gate of chain 0 moved onto ``scan_en`` failed::
+
+   FAIL scan_chains: chain 0 branches to 0 flops after 896; chain 0 does not reach scan_out[0]
+   check_floorplan: 1 failed
+
+The scratch database was removed afterwards.

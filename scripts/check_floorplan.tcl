@@ -111,6 +111,23 @@ proc scan_loads {net} {
 }
 
 # Ports that a net reaches, through buffers
+# Input port behind a net, through buffers
+proc port_driver {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
 proc port_loads {net} {
     set found {}
     set nets [list $net]
@@ -125,7 +142,13 @@ proc port_loads {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            set pass [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+            # The scan_out gate passes the chain when its other input is scan_mode
+            if {[regexp {^sg13g2_and2} [[$inst getMaster] getName]] && [string match scan_out_gate_* [$inst getName]]} {
+                set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+                set pass [expr {[port_driver [$other getNet]] eq "scan_mode"}]
+            }
+            if {$pass} {
                 set out [$inst findITerm X]
                 if {$out ne "NULL" && [$out getNet] ne "NULL"} {
                     lappend nets [$out getNet]
