@@ -152,7 +152,7 @@ launched on the rising edge of its clock.
      - out
      - 20
      - 
-     - Scan chain outputs
+     - Scan chain outputs, low while ``scan_mode`` is low
 
 The AXI4 signals that the block does not drive have fixed values, and you
 must tie them at integration: ``AWLEN[7:4]`` 0, ``AWSIZE`` 3'b100 (16 bytes),

@@ -477,7 +477,10 @@ Scan and clock gating
 
 Every flop is scanned, and every chain stays inside one clock domain. A
 partition has four chains, the top's core domain three and the ring domain one,
-20 in all, each on its own ``scan_in`` and ``scan_out`` pair.
+20 in all, each on its own ``scan_in`` and ``scan_out`` pair. The last flop
+of a chain reaches its ``scan_out`` through an AND gate with ``scan_mode``, so
+that ``scan_out`` stays low in functional operation, as the RTL ties it, and
+never follows an unknown chain tail.
 
 .. list-table::
    :header-rows: 1
@@ -863,3 +866,14 @@ command does not measure: the latencies, the skew and insertion delay over the
 flattened block, the IR drop summed over the levels, flat timing across the
 hierarchy, the withdrawn macro, the reset capture, the four-state simulation
 and the scan shift.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stood for the first full pass of both levels to GDS
+(the run record *First full pass*). The last changes before the freeze came
+from that pass: the AXI queue writes each arriving beat at its tail so that
+its clock gate enables do not wait for ``axi_wready``, and ``axi_wlast`` stays
+low between beats, which the four-state simulation found unknown. A later
+change to the RTL needs a reason from a report, a review finding or a failing
+test, and is recorded with that reason.
