@@ -75,3 +75,14 @@ partition with the gate of chain 0 moved onto ``scan_en`` failed::
    check_floorplan: 1 failed
 
 The scratch database was removed afterwards.
+
+Scan shift through the scan-out gate
+------------------------------------
+
+The chain trace of the scan shift simulation passes the scan-out AND gate
+only when its other input comes from ``scan_mode``. With the gate of the
+partition's chain 0 moved onto ``scan_en`` in a scratch copy of the final
+partition netlist, the trace stopped at the gate on every copy of that
+chain::
+
+   scan: port chain 0: trace ends after 896 flops at net u_ingress.time_now_q[3], which reaches no scan input

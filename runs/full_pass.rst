@@ -70,3 +70,31 @@ were removed. The third, ``record``, compared the run's figures with the
 earlier ones in ``runs/signoff.csv``, which now hold this run's. The slew and
 load misses stay open in ``signoff/pending``. A rerun of the partition's
 sign-off with the updated files was not made.
+
+Top
+---
+
+``top_route_4`` took the routed partition's views through placement and the
+clock tree in the main work folder. Two faults stopped it at global routing.
+The south burst buffer memories, hung on a leaf of their read data registers
+far from their clock pins, were clocked 0.66 and 1.07 ns after those
+registers, and the read path missed setup by 1.88 ns after the tree repair::
+
+   clock: u_merge.u_buffer.u_bank1_low.u_macro core_clk slow lead_ns -1.071
+   final | ... |   -1.880 |  -14.6 | -127.8 |  367 | u_merge.u_buffer.rdata_q\[189\]$_DFF_P_/D
+
+Global routing, with the TopMetal1 tracks now 3.28 um apart, kept about 80
+gcells of vertical overflow in the one row under the north memory pair
+through its 60 rounds. The top's clock hook now moves each memory that lags
+by more than 0.1 ns to the register tree net whose arrival at its pin meets
+its read data registers (all four then within 0.03 ns), and the top reserves
+0.1 of Metal2 and Metal3 and 0.05 above.
+
+``top_route_5`` ran the committed flow from the placement of ``top_route_4``
+in a scratch work folder: the clock tree on four threads, global routing on
+six, detailed routing and the rest on fourteen. Its results were then copied
+into the main work folder, and the stage keys brought up to date, so that
+``make`` takes them as built. Global routing cleared in about ten rounds.
+The detailed router stood at 43,952 markers after its first pass, 16,002 of
+them Metal2 shorts, and reached none after 14 passes; three antenna rounds
+added 278 diodes and ended with none.

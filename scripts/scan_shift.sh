@@ -207,7 +207,18 @@ def reached(netlist, net, chains):
                 found.append(("port", name, int(pin[8:-1])))
             elif buffer(cell) and pin == "A":
                 stack.append(netlist.pins[name]["X"])
+            elif scan_out_gate(netlist, name, pin):
+                stack.append(netlist.pins[name]["X"])
     return found
+
+# The AND gate in front of a scan_out passes the chain when its other input
+# comes from scan_mode
+def scan_out_gate(netlist, name, pin):
+    cell = netlist.instances[name][0]
+    if not (cell.startswith("sg13g2_and2") and name.startswith("scan_out_gate") and pin in ("A", "B")):
+        return False
+    other = netlist.pins[name]["B" if pin == "A" else "A"]
+    return source(netlist, other) == netlist.root("scan_mode")
 
 def trace(netlist, chains, inner):
     results = {}
