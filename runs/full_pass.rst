@@ -98,3 +98,71 @@ into the main work folder, and the stage keys brought up to date, so that
 The detailed router stood at 43,952 markers after its first pass, 16,002 of
 them Metal2 shorts, and reached none after 14 passes; three antenna rounds
 added 278 diodes and ended with none.
+
+The repair on the routed top found it short at maximum RC and repaired what
+it could before routing 357 nets again::
+
+   repair: before, worst setup -0.262 ns, hold -0.356 ns, 19 slew and 19 load violations
+   repair: after, estimated, worst setup -0.154 ns, hold 0.051 ns, 17 slew and 14 load violations
+
+Sign-off of the top
+-------------------
+
+The whole sign-off run of ``top_route_5`` passed lock, size, design, grid,
+placement, bench, equivalence, parasitics, macros, antenna, corners,
+coverage, constraints, exceptions, SDC, power, routing, RTL, IR drop, LVS and
+mutants. It failed on these, each listed with its figure in
+``signoff/pending``:
+
+* ``slack``: setup -1.028 ns at the slow corner, from ``u_merge.desc_rewrite``
+  into the descriptor entries, 354 endpoints. Hold met at every corner.
+* ``electrical``: slew and load at all three corners. The worst nets are the
+  top's scan-out gates, which drive long nets to the south edge without a
+  buffer (660.9 fF, 4.39 ns at the port buffer), and a few long wires of the
+  merge (539.2 fF).
+* ``clocks``: clock slew of 439.6 ps at typical on 16 leaves of the ring
+  clock.
+* ``gatesim``: the ``registers`` test at every seed and the ``ring_reset``
+  test at one seed fail on both the synthesized and the final netlist, while
+  they pass on the RTL. This was not diagnosed.
+* ``structure``: the four low AXI address bits are constant by design. They
+  are now listed under ``[[allow]]`` with that reason, and a run of that
+  check alone passed.
+* ``crossings``: the ring node's crossings had no entries. With entries for
+  its synchronisers, the core reset, the held read data and the held request,
+  a run of that check alone leaves two crossings, from the ring side's state
+  register into the request synchroniser: the request is decoded from the
+  state, so the synchroniser is fed through logic. That needs an RTL change.
+
+Reading the routed picture showed the AXI pins beside the north memory pair,
+not in the middle of the east edge. The pin script looks for the south pair
+at the core's lower edge within 1 um, and the macro placement put it 2.5 um
+above, so both pairs counted as north. The AXI registers followed the pins
+north, which lengthens the paths from the south memories and adds to the
+crossing traffic under the north pair. This was not fixed.
+
+Own checks on the final netlists
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state simulation (``make xcheck XCHECK_STAGE=6_final``)
+     - pass, 31 of 31 checks
+   * - Scan shift through all 20 chains (``make scan-shift SCAN_SHIFT_STAGE=6_final``)
+     - pass
+   * - Block clock tree (``make clock-tree``)
+     - core insertion 4.248 ns (limit 5.1 ns), core skew 1.401 ns (limit
+       0.6 ns, missed), ring skew 0.553 ns, largest macro clock advance
+       0.007 ns (limit 0.1 ns)
+   * - Flat timing (``make flat-timing``)
+     - func slow: setup -1.028 ns at 346 endpoints, hold -0.164 ns at one
+       endpoint from partition 3 into the band; func fast: hold -0.078 ns at
+       9 endpoints across partition edges; shift: setup met
+   * - Latency bench, withdrawn memory, floorplan of both levels
+     - pass
+
+The hold misses across the partition edges do not show in either level's own
+sign-off, which times the partition by its views.

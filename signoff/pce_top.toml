@@ -36,6 +36,33 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins"
 
+# Register ring node handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_busy", "u_ring_node.core_done"]
+reason = "the core side's busy and done flags, each taken into the ring domain by a two-stage pce_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.q"]
+reason = "the core's synchronized reset, taken into the ring domain by pce_sync as the core-ready indication"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_rdata"]
+to = ["u_ring_node.u_ring_side.held_data"]
+reason = "read data held by the core side until the request falls, taken by the ring side once the synchronized done flag is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.u_ring_side.request_write", "u_ring_node.u_ring_side.request_addr", "u_ring_node.u_ring_side.request_wdata"]
+reason = "request direction, address and data held by the ring side from before the request rises until after done is seen, and sampled by the core side only after the synchronized request; the registers behind them load without an enable from that synchroniser, so the scheme is not structural"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "every burst starts on a 16-byte beat, so the four low address bits are zero by design"
+
 # Clock and reset pins
 [[timing.port]]
 name = "*_clk"

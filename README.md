@@ -23,12 +23,12 @@ models.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns | partition +0.398 ns worst setup at sign-off; top TOP_SETUP | `port_route_4`, `top_route_5` in `runs/runs.csv` |
-| Hold, all corners | 0 ns or more | partition +0.068 ns at sign-off; top TOP_HOLD | `port_route_4`, `top_route_5` |
-| Clock insertion delay | at most 5.1 ns | partition 1.269 to 1.644 ns (slow); block BLOCK_INSERTION | `port_route_4`, `make clock-tree` |
-| Clock skew over the block | 0.6 ns | partition port registers 0.136 ns; block BLOCK_SKEW | `port_route_4`, `make clock-tree` |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.106%; IR_TOP | `port_route_4`, `make ir-share` |
-| DRC and LVS | clean | partition clean; top TOP_DRC | `port_route_4`, `top_route_5` |
+| Core clock, slow corner | 7.5 ns | partition +0.398 ns worst setup at sign-off; top -1.028 ns at 354 endpoints at sign-off, missed | `port_route_4`, `top_route_5` in `runs/runs.csv` |
+| Hold, all corners | 0 ns or more | partition +0.068 ns at sign-off; top met at sign-off; flat timing -0.164 ns at one endpoint from partition 3 into the band, missed | `port_route_4`, `top_route_5` |
+| Clock insertion delay | at most 5.1 ns | partition 1.269 to 1.644 ns (slow); block 4.248 ns over the flattened routed block | `port_route_4`, `make clock-tree` |
+| Clock skew over the block | 0.6 ns | partition port registers 0.136 ns; block 1.401 ns over the flattened routed block, missed | `port_route_4`, `make clock-tree` |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.106% (VDD); top IR_TOP | `port_route_4`, `make ir-share` |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC TOP_DRC | `port_route_4`, `top_route_5` |
 | Merge load at four ports of 64-byte frames | under 70% | 66.9% | bench run `workload` |
 | Lost frames at line rate | 0 | 0 | bench run `workload` |
 | Stamp latency, time base to stamp register | at most 4 cycles, equal at all ports | 3 cycles at every port | `make latency` |
@@ -47,7 +47,31 @@ named, and the run record *First full pass* in `runs/` tells how the last runs w
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. Both levels are routed to GDS from the frozen
+RTL and have had a whole sign-off run (`port_route_4`, `top_route_5`).
+
+The partition meets setup (+0.398 ns) and hold (+0.068 ns) at sign-off, with
+DRC, LVS, antennas and IR drop clean. Its run reads OPEN on three slew pins
+(2.56 ns against 2.507 ns) and two load pins (328.5 and 301.4 fF) at the slow
+corner.
+
+The top misses setup by 1.028 ns at 354 endpoints, slew and load on the nets
+from its scan-out gates and on a few long wires, the clock slew limit at the
+ring clock's leaves, and one crossing, where the ring side's request is
+decoded from its state register in front of the synchroniser. The
+gate-level runs of the `registers` and `ring_reset` bench tests fail on the
+top's synthesized and final netlists, although they pass on the RTL; that is
+not yet diagnosed. The block's clock skew is 1.401 ns against 0.6 ns. The AXI
+pins stand beside the north memory pair rather than in the middle of the east
+edge, because the pin script takes both memory pairs for the north one.
+
+The RTL is frozen as it stood for this pass. A later RTL change, such as the
+registered ring request that the crossing miss calls for, needs a reason from
+a report, a review finding or a failing test.
+
+Every miss stands with its figure in `signoff/pending`, which is the one list
+of open items. The four-state and scan shift simulations of the final
+netlists pass, as do the latency bench and the withdrawn memory check.
 
 ## Tools
 
