@@ -27,7 +27,7 @@ models.
 | Hold, all corners | 0 ns or more | partition +0.068 ns at sign-off; top met at sign-off; flat timing -0.164 ns at one endpoint from partition 3 into the band, missed | `port_route_4`, `top_route_5` |
 | Clock insertion delay | at most 5.1 ns | partition 1.269 to 1.644 ns (slow); block 4.248 ns over the flattened routed block | `port_route_4`, `make clock-tree` |
 | Clock skew over the block | 0.6 ns | partition port registers 0.136 ns; block 1.401 ns over the flattened routed block, missed | `port_route_4`, `make clock-tree` |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.106% (VDD); top IR_TOP | `port_route_4`, `make ir-share` |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.106% on VDD and 0.093% on VSS; top 0.171% and 0.249% (2.05 and 2.99 mV in its sign-off drop analysis); at most 0.342% together | `port_route_4`, `make ir-share` |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC TOP_DRC | `port_route_4`, `top_route_5` |
 | Merge load at four ports of 64-byte frames | under 70% | 66.9% | bench run `workload` |
 | Lost frames at line rate | 0 | 0 | bench run `workload` |
