@@ -108,14 +108,18 @@ it could before routing 357 nets again::
 Sign-off of the top
 -------------------
 
-The whole sign-off run of ``top_route_5`` passed lock, size, design, grid,
-placement, bench, equivalence, parasitics, macros, antenna, corners,
-coverage, constraints, exceptions, SDC, power, routing, RTL, IR drop, LVS and
-mutants. It failed on these, each listed with its figure in
+The whole sign-off run of ``top_route_5`` (35 minutes, DRC 21 of them)
+passed lock, size, design, grid, placement, bench, equivalence, parasitics,
+macros, antenna, corners, coverage, constraints, exceptions, SDC, power
+(163.8 mW), routing, RTL, IR drop (0.171% on VDD, 0.249% on VSS), LVS, DRC,
+goals and mutants. Hold met at every corner (+0.038 ns). ``levels`` read OPEN
+because the partition's own run is OPEN, and ``record`` stopped because
+``runs/signoff.csv`` had no row for the top; it now holds this run's
+figures. It failed on these, each listed with its figure in
 ``signoff/pending``:
 
 * ``slack``: setup -1.028 ns at the slow corner, from ``u_merge.desc_rewrite``
-  into the descriptor entries, 354 endpoints. Hold met at every corner.
+  into the descriptor entries, 354 endpoints.
 * ``electrical``: slew and load at all three corners. The worst nets are the
   top's scan-out gates, which drive long nets to the south edge without a
   buffer (660.9 fF, 4.39 ns at the port buffer), and a few long wires of the
@@ -161,6 +165,8 @@ Own checks on the final netlists
      - func slow: setup -1.028 ns at 346 endpoints, hold -0.164 ns at one
        endpoint from partition 3 into the band; func fast: hold -0.078 ns at
        9 endpoints across partition edges; shift: setup met
+   * - IR drop over both levels (``make ir-share``)
+     - pass: 0.276% on VDD and 0.342% on VSS together (limit 3%)
    * - Latency bench, withdrawn memory, floorplan of both levels
      - pass
 

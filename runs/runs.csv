@@ -26,4 +26,4 @@ top_floor_3,2026-12-20,pce_top,5_1 global route (failed),-0.715,n/a,0.051,2,n/a,
 port_route_3,2026-12-20,pce_port,5_2 detailed route (stopped),0.300 (global route),0.000,0.051,0,236,n/a,"new outline 1338.72 x 706.86 um, scan_out gated by scan_mode; 18 router passes, then one pass ran 30 minutes on one thread; markers mostly TopMetal1 spacing (130) and shorts (51) on tracks 2.28 um apart"
 port_route_4,2026-12-20,pce_port,6 GDS,0.398,0.000,0.068,0,0,417650,"TopMetal1 tracks 3.28 um apart; routed in about 15 minutes; repair on the routed database from -0.504 ns (maximum RC) to +0.342 ns estimated, 71 nets routed again; sign-off: 3 slew and 2 load pins over, all else met"
 top_route_4,2026-12-20,pce_top,5_1 global route (stopped),-1.880,-14.6,n/a,about 80,n/a,n/a,"against port_route_4's views; south memories clocked 0.66 and 1.07 ns after their read data registers; about 80 gcells over under the north memory pair after 60 rounds with reserves of 0.2 and 0.1"
-top_route_5,2026-12-21,pce_top,6 GDS,-1.028,-121.1,met at sign-off,0,0 router markers,n/a,"committed flow from top_route_4's placement: memories pulled onto the register tree, reserves 0.1 and 0.05; sign-off fails slack, electrical, clocks, gatesim, crossings; LVS clean; DRC not finished when recorded"
+top_route_5,2026-12-21,pce_top,6 GDS,-1.028,-121.1,0.038,0,0,524320,"committed flow from top_route_4's placement: memories pulled onto the register tree, reserves 0.1 and 0.05; sign-off fails slack, electrical, clocks, gatesim, crossings; DRC and LVS clean; IR 0.171% and 0.249%"

@@ -27,8 +27,8 @@ models.
 | Hold, all corners | 0 ns or more | partition +0.068 ns at sign-off; top met at sign-off; flat timing -0.164 ns at one endpoint from partition 3 into the band, missed | `port_route_4`, `top_route_5` |
 | Clock insertion delay | at most 5.1 ns | partition 1.269 to 1.644 ns (slow); block 4.248 ns over the flattened routed block | `port_route_4`, `make clock-tree` |
 | Clock skew over the block | 0.6 ns | partition port registers 0.136 ns; block 1.401 ns over the flattened routed block, missed | `port_route_4`, `make clock-tree` |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.106% on VDD and 0.093% on VSS; top 0.171% and 0.249% (2.05 and 2.99 mV in its sign-off drop analysis); at most 0.342% together | `port_route_4`, `make ir-share` |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC TOP_DRC | `port_route_4`, `top_route_5` |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.106% on VDD and 0.093% on VSS; top 0.171% and 0.249%; together 0.276% and 0.342% | `port_route_4`, `make ir-share` |
+| DRC and LVS | clean | partition clean; top clean (KLayout main rules, LVS), with the partitions and memories as black boxes there | `port_route_4`, `top_route_5` |
 | Merge load at four ports of 64-byte frames | under 70% | 66.9% | bench run `workload` |
 | Lost frames at line rate | 0 | 0 | bench run `workload` |
 | Stamp latency, time base to stamp register | at most 4 cycles, equal at all ports | 3 cycles at every port | `make latency` |
@@ -70,8 +70,9 @@ registered ring request that the crossing miss calls for, needs a reason from
 a report, a review finding or a failing test.
 
 Every miss stands with its figure in `signoff/pending`, which is the one list
-of open items. The four-state and scan shift simulations of the final
-netlists pass, as do the latency bench and the withdrawn memory check.
+of open items. DRC, LVS and IR drop pass at both levels. The four-state and
+scan shift simulations of the final netlists pass, as do the IR drop over
+both levels, the latency bench and the withdrawn memory check.
 
 ## Tools
 
