@@ -24,7 +24,7 @@ models.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner | 7.5 ns | partition +0.398 ns worst setup at sign-off; top -1.028 ns at 354 endpoints at sign-off, missed | `port_route_4`, `top_route_5` in `runs/runs.csv` |
-| Hold, all corners | 0 ns or more | partition +0.068 ns at sign-off; top met at sign-off; flat timing -0.164 ns at one endpoint from partition 3 into the band, missed | `port_route_4`, `top_route_5` |
+| Hold, all corners | 0 ns or more | partition +0.068 ns and top +0.038 ns at sign-off; flat timing -0.164 ns at one endpoint from partition 3 into the band, missed | `port_route_4`, `top_route_5` |
 | Clock insertion delay | at most 5.1 ns | partition 1.269 to 1.644 ns (slow); block 4.248 ns over the flattened routed block | `port_route_4`, `make clock-tree` |
 | Clock skew over the block | 0.6 ns | partition port registers 0.136 ns; block 1.401 ns over the flattened routed block, missed | `port_route_4`, `make clock-tree` |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.106% on VDD and 0.093% on VSS; top 0.171% and 0.249%; together 0.276% and 0.342% | `port_route_4`, `make ir-share` |
