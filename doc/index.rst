@@ -11,6 +11,7 @@ completion record, into host memory over an AXI4 write master.
    specification
    interface
    partition
+   rebank
    protocol_models
    design_review
    integration

@@ -672,8 +672,10 @@ channels and the 600 um strip below, a partition is 1,338.72 x 706.86 um at
 53.9% utilization, with 167.7 um for each of channels C1 and C2 and 544 um of
 logic west of the macros. The top's cells need 373 um of strip at 54%, and the band,
 the burst buffer pairs standing on end and their channel need 598 um, so the
-strip is 600 um. The block is 1,988.72 x 2,987.44 um, 1.502 times as tall as
-it is wide.
+strip is 600 um. The sum gives 1,988.72 x 2,987.44 um. The top's floorplan
+script rounds the outline to whole rows and sites, so the block as laid out
+is 1,989.12 x 2,993.76 um (5,954,947 um2), 1.505 times as tall as it is
+wide.
 
 The first outline had a 100 um band and a 480 um strip, which gave a
 partition of 1,389.12 x 680.40 um and a block of 1,919.52 x 2,887.92 um. Its

@@ -24,3 +24,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# Outline at RTL freeze: the synthesized cells with scan at 54% starting
+# utilization beside the three memories, in a partition shaped for the
+# block's 1.5:1 outline (1,338.72 x 706.86 um, 946,288 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 946500

@@ -77,3 +77,10 @@ max = 70.0
 [[goal]]
 figure = "bench_lost_frames"
 max = 0
+
+# Outline at RTL freeze: four partitions at their starting utilization in a
+# column, the 600 um strip east of them, 1.5:1 tall, rounded to rows and
+# sites (1,989.12 x 2,993.76 um, 5,954,947 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 5960000

@@ -36,7 +36,7 @@ models.
 | Partition size | about 16,000 cells | 16,057 logic cells at eight rules | `runs/port_rule_count.rst` |
 | Top size | about 12,000 cells of its own | 14,393 logic cells | `runs/port_rule_count.rst` |
 | Starting utilization | 54% in each partition | 53.9% | `port_route_4` |
-| Block outline | 1.5:1 tall | 1,988.72 x 2,987.44 um (1.502:1) | `top_route_5` |
+| Block outline | 1.5:1 tall | 1,989.12 x 2,993.76 um (1.505:1), 5,954,947 um2 | `top_route_5` |
 | Withdrawn 512x64 memory | none in any netlist or DEF | none | `make check-withdrawn` |
 | Bench mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 and 16, partition 27 and 19 | `signoff run --only mutants` |
 | Bench coverage | 90% of lines and branches | top 99.7% and 99.1%, partition 99.5% and 98.7% | `signoff run --only coverage` |
