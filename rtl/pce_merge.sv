@@ -437,7 +437,6 @@ module pce_merge (
     logic        desc_write;
     logic [3:0]  desc_entry;
     logic [1:0]  desc_port;
-    logic        desc_rewrite;
     logic [35:0] desc_addr_in;
     logic [3:0]  desc_len_in;
 
@@ -450,13 +449,30 @@ module pce_merge (
     end
 
     always_ff @(posedge clk) begin
-        desc_entry   <= tail[3:0];
-        desc_port    <= reserve_port;
-        desc_rewrite <= reserve_rewrite;
+        desc_entry <= tail[3:0];
+        desc_port  <= reserve_port;
     end
 
-    assign desc_addr_in = desc_rewrite ? rw_addr[desc_port] : req_addr[desc_port];
-    assign desc_len_in  = desc_rewrite ? 4'd0 : req_len[desc_port];
+    // Choose each port's address beside its band, then the port
+    // A single channel select, taken after the port select, sent its wire
+    // to all four bands and back, and missed setup by 1.028 ns at 354
+    // descriptor bits. Each port keeps its own copy of the choice, which
+    // equals the reserved port's choice once the port is selected.
+    logic [3:0]        desc_rewrite;
+    logic [3:0][35:0]  port_addr;
+    logic [3:0][3:0]   port_len;
+
+    always_ff @(posedge clk) begin
+        desc_rewrite <= pick_rewrite;
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_desc_source
+        assign port_addr[port] = desc_rewrite[port] ? rw_addr[port] : req_addr[port];
+        assign port_len[port]  = desc_rewrite[port] ? 4'd0 : req_len[port];
+    end
+
+    assign desc_addr_in = port_addr[desc_port];
+    assign desc_len_in  = port_len[desc_port];
 
     // Descriptors, one clock gate per entry
     logic [DEPTH-1:0][35:0] desc_addr;
