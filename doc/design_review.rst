@@ -144,3 +144,33 @@ handles.
        reset pins.
      - The reset capture simulation (``tb/pce_reset_capture_tb.sv``), and the
        scan shift simulation once the chains exist
+
+Changes made after the RTL freeze are listed below, each with the case that
+showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The sign-off ``crossings`` check of the top found the request
+       synchronizer ``u_ring_node.u_request_sync`` fed through logic,
+       because the request was decoded from the ring side's two-bit state
+       register. The core side used the ring side's direction, address and
+       data with no load enable from the synchronized request, so that
+       crossing could be listed only as scheme ``other``, which is not
+       verified.
+     - low
+     - The request is a flop of its own with a reset, set and cleared with
+       the ``WAIT`` state. The core side loads its copies of the direction,
+       address and data in the cycle that the synchronized request is first
+       seen, together with ``access_valid``, and holds them until the next
+       request. The crossing is listed as ``qualified``.
+     - Sign-off ``crossings`` (the request as a synchroniser, the fields as
+       qualified), and the ``registers``, ``ring_reset`` and ``core_reset``
+       runs on the RTL and in ``gatesim``

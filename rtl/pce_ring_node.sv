@@ -18,13 +18,16 @@ module pce_ring_node (
     input  logic [31:0] access_rdata
 );
 
-    logic request;
-    logic request_sync;
-    logic core_busy;
-    logic core_done;
-    logic busy_sync;
-    logic done_sync;
-    logic ready_sync;
+    logic        request;
+    logic        request_write;
+    logic [13:0] request_addr;
+    logic [31:0] request_wdata;
+    logic        request_sync;
+    logic        core_busy;
+    logic        core_done;
+    logic        busy_sync;
+    logic        done_sync;
+    logic        ready_sync;
 
     pce_ring_side u_ring_side (
         .clk            (ring_clk),
@@ -38,9 +41,9 @@ module pce_ring_node (
         .access_done    (done_sync),
         .access_rdata   (access_rdata),
         .request        (request),
-        .request_write  (access_write),
-        .request_addr   (access_addr),
-        .request_wdata  (access_wdata)
+        .request_write  (request_write),
+        .request_addr   (request_addr),
+        .request_wdata  (request_wdata)
     );
 
     // Cross the request into the core domain
@@ -90,6 +93,16 @@ module pce_ring_node (
                 core_busy <= 1'b0;
                 core_done <= 1'b0;
             end
+        end
+    end
+
+    // Take the access fields with the synchronized request. They are held on
+    // the ring side until the request falls, and here until the next request.
+    always_ff @(posedge core_clk) begin
+        if (request_sync && !core_busy) begin
+            access_write <= request_write;
+            access_addr  <= request_addr;
+            access_wdata <= request_wdata;
         end
     end
 

@@ -98,17 +98,20 @@ module pce_ring_side (
         end
     end
 
-    // Run the request and acknowledge handshake
+    // Run the request and acknowledge handshake. The request is a flop of
+    // its own, high exactly in WAIT, so that its synchronizer sees no logic.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= IDLE;
+            request    <= 1'b0;
             held_valid <= 1'b0;
             held_data  <= '0;
         end else begin
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state <= WAIT;
+                        state   <= WAIT;
+                        request <= 1'b1;
                         if (opcode == OP_READ) begin
                             held_valid <= 1'b0;
                         end
@@ -116,7 +119,8 @@ module pce_ring_side (
                 end
                 WAIT: begin
                     if (access_done) begin
-                        state <= RELEASE;
+                        state   <= RELEASE;
+                        request <= 1'b0;
                         if (!request_write) begin
                             held_valid <= 1'b1;
                             held_data  <= access_rdata;
@@ -131,8 +135,6 @@ module pce_ring_side (
             endcase
         end
     end
-
-    assign request = state == WAIT;
 
     // Load the access only when it starts, and never clear it on reset, so
     // that the core side sees stable fields whatever the ring does

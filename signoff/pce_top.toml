@@ -39,8 +39,8 @@ reason = "asynchronous reset pins"
 # Register ring node handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.core_busy", "u_ring_node.core_done"]
-reason = "the core side's busy and done flags, each taken into the ring domain by a two-stage pce_sync"
+from = ["u_ring_node.u_ring_side.request", "u_ring_node.core_busy", "u_ring_node.core_done"]
+reason = "the ring side's request flop, taken into the core domain, and the core side's busy and done flags, taken into the ring domain, each by a two-stage pce_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -54,9 +54,10 @@ to = ["u_ring_node.u_ring_side.held_data"]
 reason = "read data held by the core side until the request falls, taken by the ring side once the synchronized done flag is high"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_ring_node.u_ring_side.request_write", "u_ring_node.u_ring_side.request_addr", "u_ring_node.u_ring_side.request_wdata"]
-reason = "request direction, address and data held by the ring side from before the request rises until after done is seen, and sampled by the core side only after the synchronized request; the registers behind them load without an enable from that synchroniser, so the scheme is not structural"
+to = ["u_ring_node.access_write", "u_ring_node.access_addr", "u_ring_node.access_wdata"]
+reason = "request direction, address and data, loaded by the ring side as the request rises and held until done is seen. The core side loads its copies with the synchronized request as the load enable, in the cycle that it is first seen"
 
 [[allow]]
 what = "constant_output"
