@@ -2,7 +2,7 @@ Matamata-PCE integration notes
 ==============================
 
 Matamata-PCE is delivered as one hard block, ``pce_top``, of
-1,988.72 x 2,987.44 um, with its four port partitions already placed inside it. You
+1,989.12 x 2,993.76 um, with its four port partitions already placed inside it. You
 connect four MAC receive ports on its west edge, an AXI4 write master on its
 east edge and the register ring on its north edge. The scan ports are on the
 south edge. The block's behaviour at these pins is given in *Matamata-PCE
@@ -13,7 +13,9 @@ Hand-off views
 
 Run ``make handoff`` in a clean checkout. It builds both levels to GDS, or uses
 the databases of an earlier ``make signoff``, and writes the views below into
-``build/handoff/``. None of these files is kept in the repository.
+``build/handoff/`` (or the folder that ``PCE_HANDOFF`` names). None of these
+files is kept in the repository. The target ends with ``make check-handoff``,
+which checks the views against each other, and it fails if any check fails.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +28,14 @@ the databases of an earlier ``make signoff``, and writes the views below into
      - The routed block with the partitions and SRAM macros merged in
    * - LEF
      - ``pce_top.lef``
-     - Abstract with pins, routing obstructions and supply pins
+     - Abstract with the signal pins, the supply straps as pins and every
+       occupied layer obstructed outside the pins
    * - Liberty
      - ``pce_top_slow.lib``, ``pce_top_typ.lib``, ``pce_top_fast.lib``
-     - Timing model of the routed block, one corner a file (slow 1.08 V
-       125 C, typical 1.2 V 25 C, fast 1.32 V)
+     - Timing model of the routed block, one corner a file
    * - Netlist
      - ``pce_top.v``
-     - Final netlist of the top, with ``pce_port`` and the SRAMs as cells
-   * - Netlist
-     - ``pce_port.v``
-     - Final netlist of the port partition
+     - Final netlists of the top and of ``pce_port``, with the SRAMs as cells
    * - SPEF
      - ``pce_top_slow.spef``, ``pce_port_slow.spef`` and the same for
        ``typ`` and ``fast``
@@ -44,12 +43,81 @@ the databases of an earlier ``make signoff``, and writes the views below into
    * - SDC
      - ``pce_top_func.sdc``, ``pce_top_shift.sdc``
      - The block's constraints in each mode
+   * - Pin order
+     - ``pce_top_pin_order.txt``
+     - Every pin shape with its edge, layer and position
+   * - Manifest
+     - ``manifest.sha256``
+     - SHA-256 of every other file in the folder
+
+The views are written at the corners below. The wire factors scale the
+extracted resistance and capacitance, as in the block's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAM
+     - Wires
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12
+   * - ``typ``
+     - 1.2 V, 25 C
+     - 1.2 V, 25 C
+     - 1.0
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88
 
 The Liberty view models the block at its pins. Every MAC input ends at a
 partition's input register, and every AXI and ring port starts or ends at a
-register of the top, so the view holds all of the block's interface timing. For
-a flat timing run at chip level, read both netlists and the SPEF files of one
-corner, the partition's once for each of ``u_port0`` to ``u_port3``.
+register of the top, so the view holds all of the block's interface timing.
+Each model is written with the clocks propagated through the routed tree, so
+its arcs include the block's clock insertion delay. Put no further latency on
+the block's clock pins. The models are written with ``scan_mode`` and
+``scan_en`` free, so they hold the arcs of both modes. ``VDD`` and ``VSS``
+appear in them as pins without arcs.
+
+The SDC files are written out resolved and load on their own in OpenSTA. The
+port budgets are given against a register clock pin inside the block
+(``-reference_pin``), so the SDC files apply to the netlist, not to the
+Liberty model. For a flat timing run at chip level, read the kit's cell and
+SRAM Liberty of one corner, ``pce_top.v``, ``pce_top_<corner>.spef``, and
+``pce_port_<corner>.spef`` once for each of ``u_port0`` to ``u_port3``
+(``read_spef -path u_port0``). The netlist has no fill, tap or antenna diode
+cells, and the SPEF files leave out the diodes' pins to match, keeping their
+wires.
+
+``make check-handoff`` runs the checks below on the folder and ends with a
+pass or fail line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+   * - All
+     - Every file is present and matches the manifest
+   * - Netlist
+     - Each module is defined exactly once
+   * - LEF
+     - Reads in OpenROAD with the kit's technology LEF, and its signal pins
+       are the netlist's top ports, with the same directions
+   * - Liberty
+     - The pins of each corner's model are the netlist's top ports
+   * - Pin order
+     - Every row matches a pin shape of the LEF, and each edge is in order
+   * - SDC
+     - Each mode loads in a bare OpenSTA at each corner with the kit's
+       Liberty, the block's netlist and SPEF, without a warning, reads no
+       other file, and leaves no port and no endpoint unconstrained
+   * - GDS
+     - The only top cell is ``pce_top``, every placed cell has its content,
+       and no cell is ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 
 Pins
 ----
@@ -95,6 +163,43 @@ The block drives only part of the AXI4 write channels. Tie ``AWLEN[7:4]``,
 ``AWSIZE``, ``AWBURST``, ``AWID``, ``AWLOCK``, ``AWCACHE``, ``AWPROT``,
 ``AWQOS`` and ``WSTRB`` at the fabric to the values given in *Matamata-PCE
 interface*, section Ports. The block has no read channels.
+
+Pin order file
+--------------
+
+``pce_top_pin_order.txt`` lists every pin shape of the block in order along
+each edge. It is generated by ``flow/handoff/pin_order.tcl`` from the block's
+final database, and its header names the script, the database and the die.
+Every line that does not start with ``#`` is one pin shape, in the columns
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``edge``
+     - ``west``, ``east``, ``north`` or ``south``
+   * - ``order``
+     - Place along the edge, from 1
+   * - ``pin``
+     - Port name, with the bit in brackets
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``layer``
+     - Metal layer of the shape
+   * - ``x``, ``y``
+     - Middle of the shape's side on the edge, in um from the block's
+       lower left corner
+   * - ``width``
+     - Length of that side, in um
+
+The west and east edges are numbered from south to north, and the north and
+south edges from west to east. A supply strap on TopMetal2 crosses the whole
+block, so it is listed on both the west and the east edge. The short supply
+shapes on TopMetal1 at the north and south edges are listed on their own
+edge. The file is written from the same database as the LEF, and
+``make check-handoff`` compares the two shape by shape.
 
 Clocks
 ------

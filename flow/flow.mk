@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 # Eight threads for every run, so that the long steps repeat
-NUM_CORES ?= 8
+override NUM_CORES := 8
 
 PCE_STAMP := bash flow/common/stamp.sh
 PCE_PLATFORM := build/platform/ihp-sg13g2
@@ -310,19 +310,82 @@ signoff-top: $(PCE_TOP_WORK)/final.done
 	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of the block
-PCE_HANDOFF := build/handoff
+# Each view is written from the final databases in OpenROAD sessions of its
+# own, with at most PCE_HANDOFF_CORES threads. A run on copies of the
+# databases points the results variables at them and sets
+# PCE_HANDOFF_DATABASES empty, so that the flow is not started.
+PCE_HANDOFF ?= build/handoff
+PCE_HANDOFF_WORK ?= $(PCE_HANDOFF)_work
+PCE_HANDOFF_CORES ?= 4
+PCE_HANDOFF_DATABASES ?= $(PCE_TOP_WORK)/final.done
+PCE_LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PCE_KIT ?= $(PDK_ROOT)/ihp-sg13g2
+PCE_HANDOFF_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+PCE_GDS_ALLOW_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PCE_PLATFORM)/config.mk)
 
-handoff: $(PCE_TOP_WORK)/final.done $(PCE_TOP_WORK)/views.done
-	rm -rf $(PCE_HANDOFF)
-	mkdir -p $(PCE_HANDOFF)
-	cp $(PCE_TOP_RESULTS)/6_final.gds $(PCE_HANDOFF)/pce_top.gds
-	cp $(PCE_TOP_VIEWS)/pce_top.lef $(PCE_HANDOFF)/pce_top.lef
-	for corner in slow typ fast; do cp $(PCE_TOP_VIEWS)/pce_top_$$corner.lib $(PCE_HANDOFF)/ || exit 1; done
-	cp $(PCE_TOP_RESULTS)/6_final.v $(PCE_HANDOFF)/pce_top.v
-	cp $(PCE_TOP_RESULTS)/6_final.spef $(PCE_HANDOFF)/pce_top.spef
-	cp flow/constraints/pce_top.sdc $(PCE_HANDOFF)/pce_top.sdc
-	cd $(PCE_HANDOFF) && sha256sum * > manifest.sha256
+PCE_HANDOFF_ORFS = env PDK=ihp-sg13g2 $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(PCE_HANDOFF_CORES) PCE_HANDOFF_DIR=$(abspath $(PCE_HANDOFF))
+PCE_HANDOFF_TOP = $(PCE_HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_top/config.mk \
+	WORK_HOME=$(abspath $(PCE_HANDOFF_WORK))/pce_top PCE_PARTITION=$(abspath $(PCE_PORT_VIEWS)) \
+	PCE_HANDOFF_ODB=$(abspath $(PCE_TOP_RESULTS))/6_final.odb
+PCE_HANDOFF_PORT = $(PCE_HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_port/config.mk \
+	WORK_HOME=$(abspath $(PCE_HANDOFF_WORK))/pce_port PCE_HANDOFF_ODB=$(abspath $(PCE_PORT_RESULTS))/6_final.odb
+
+# Logs of the sessions
+pce_handoff_log_top = $(PCE_HANDOFF_WORK)/pce_top/logs/ihp-sg13g2/pce_top/base/$(1).log
+pce_handoff_log_port = $(PCE_HANDOFF_WORK)/pce_port/logs/ihp-sg13g2/pce_port/base/$(1).log
+
+.PHONY: check-handoff
+
+handoff: $(PCE_HANDOFF_DATABASES)
+	rm -rf $(PCE_HANDOFF) $(PCE_HANDOFF_WORK)
+	mkdir -p $(PCE_HANDOFF) $(PCE_HANDOFF_WORK)
+
+	# Extract both levels at every corner
+	$(PCE_HANDOFF_PORT) CORNERS="slow typ fast" RUN_SCRIPT=$(CURDIR)/flow/handoff/extract.tcl RUN_LOG_NAME_STEM=extract run \
+		> /dev/null || { tail -n 20 $(call pce_handoff_log_port,extract); exit 1; }
+	grep '^handoff:' $(call pce_handoff_log_port,extract)
+	$(PCE_HANDOFF_TOP) CORNERS="slow typ fast" RUN_SCRIPT=$(CURDIR)/flow/handoff/extract.tcl RUN_LOG_NAME_STEM=extract run \
+		> /dev/null || { tail -n 20 $(call pce_handoff_log_top,extract); exit 1; }
+	grep '^handoff:' $(call pce_handoff_log_top,extract)
+
+	# Write the timing models, one corner a session
+	for corner in slow typ fast; do \
+		$(PCE_HANDOFF_TOP) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/handoff/liberty.tcl RUN_LOG_NAME_STEM=liberty_$$corner run \
+			> /dev/null || { tail -n 20 $(call pce_handoff_log_top,liberty_$$corner); exit 1; }; \
+		grep '^handoff:' $(call pce_handoff_log_top,liberty_$$corner) || exit 1; \
+	done
+
+	# Write the constraints of each mode
+	for mode in func shift; do \
+		$(PCE_HANDOFF_TOP) CORNERS="slow typ fast" SIGNOFF_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/handoff/sdc.tcl \
+			RUN_LOG_NAME_STEM=sdc_$$mode run > /dev/null || { tail -n 20 $(call pce_handoff_log_top,sdc_$$mode); exit 1; }; \
+		grep '^handoff:' $(call pce_handoff_log_top,sdc_$$mode) || exit 1; \
+	done
+
+	# Write the abstract and the pin order
+	for script in lef pin_order; do \
+		$(PCE_HANDOFF_TOP) RUN_SCRIPT=$(CURDIR)/flow/handoff/$$script.tcl RUN_LOG_NAME_STEM=$$script run \
+			> /dev/null || { tail -n 20 $(call pce_handoff_log_top,$$script); exit 1; }; \
+		grep '^handoff:' $(call pce_handoff_log_top,$$script) || exit 1; \
+	done
+
+	# Write the layout and the netlist
+	$(PCE_LAYOUT_PYTHON) flow/handoff/gds.py --design pce_top --layout $(PCE_TOP_RESULTS)/6_final.gds \
+		--library $(PCE_PORT_VIEWS)/pce_port.gds --library $(PCE_PLATFORM)/gds/$(PCE_HANDOFF_SRAM).gds \
+		--allow-empty '$(PCE_GDS_ALLOW_EMPTY)' \
+		--report 'pce_port|RM_IHPSG13_1P_\d+x\d+_c\d_bm_bist' --out $(PCE_HANDOFF)/pce_top.gds
+	$(PYTHON) flow/handoff/netlist.py --design pce_top --out $(PCE_HANDOFF)/pce_top.v \
+		$(PCE_PORT_RESULTS)/6_final.v $(PCE_TOP_RESULTS)/6_final.v
+
+	# List the folder and check it
+	cd $(PCE_HANDOFF) && find . -maxdepth 1 -type f ! -name manifest.sha256 -printf '%f\n' | sort | xargs sha256sum > manifest.sha256
 	@echo "handoff: `ls $(PCE_HANDOFF) | wc -l` files in $(PCE_HANDOFF)"
+	$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	$(PCE_LAYOUT_PYTHON) flow/handoff/check_views.py --dir $(PCE_HANDOFF) --design pce_top --partition pce_port \
+		--withdrawn $(PCE_WITHDRAWN) --kit $(PCE_KIT)
 
 # No instance or file of the withdrawn memory
 PCE_PORT_CHECKED = $(PCE_PORT_RESULTS)/1_2_yosys.v $(PCE_PORT_RESULTS)/3_place.def $(PCE_PORT_RESULTS)/3_place.v

@@ -350,6 +350,16 @@ if {$level eq "port"} {
     } else {
         set middle [expr {([$core yMin] + [$core yMax]) / 2}]
         set problems {}
+        set south_top ""
+        set north_bottom ""
+        foreach inst $buffers {
+            set box [$inst getBBox]
+            if {([$box yMin] + [$box yMax]) / 2 > $middle} {
+                if {$north_bottom eq "" || [$box yMin] < $north_bottom} { set north_bottom [$box yMin] }
+            } elseif {$south_top eq "" || [$box yMax] > $south_top} {
+                set south_top [$box yMax]
+            }
+        }
         foreach half {north south} {
             set pair {}
             foreach inst $buffers {
@@ -420,6 +430,25 @@ if {$level eq "port"} {
     }
     verdict pin_sides [expr {$misplaced eq {}}] \
         [expr {$misplaced eq {} ? "mac pins west in port order from the south, AXI, clock and reset east, ring north, scan south" : [join [lrange $misplaced 0 5] "; "]}]
+
+    # AXI, clock and reset pins between the memory pairs
+    if {[info exists south_top] && $south_top ne "" && $north_bottom ne ""} {
+        set outside {}
+        set count 0
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {![string match axi_* $name] && $name ni {core_clk core_rst_n}} continue
+            incr count
+            set box [$bterm getBBox]
+            if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} {
+                lappend outside "$name at [um [$box yMin]]"
+            }
+        }
+        verdict axi_pins [expr {$outside eq {} && $count > 0}] \
+            [expr {$outside eq {} ? "$count AXI, clock and reset pins between the pairs, [um $south_top] to [um $north_bottom] um" : "[llength $outside] of $count pins outside [um $south_top] to [um $north_bottom] um: [join [lrange $outside 0 3] {; }]"}]
+    } else {
+        verdict axi_pins 0 "the memory pairs were not found, so the AXI pins could not be placed against them"
+    }
 }
 
 # Scan chains

@@ -11,11 +11,21 @@ set out [expr {[info exists ::env(PCE_VIEWS_DIR)] ? $::env(PCE_VIEWS_DIR) : $::e
 read_db $::env(RESULTS_DIR)/$source.odb
 
 # Time the routed partition on its built tree and extracted wires
+# The wires are extracted again and scaled to this corner as sign-off
+# extracts it, since 6_final.spef holds the nominal wires at every corner.
+# Nothing is routed or written back in this session.
 set ::env(PCE_ABSTRACT) 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$source eq "6_final"} {
     set ::clock_tree_built 1
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set spef $out/$::env(DESIGN_NAME)_$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    write_spef $spef
+    puts "views: $corner wires scaled by $scale"
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
@@ -29,7 +39,7 @@ unset_case_analysis [get_ports scan_mode]
 
 # Read the wires again, since a load set after them is timed wrongly
 if {$source eq "6_final"} {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    read_spef $spef
 }
 
 # Leave the source latency out of the model

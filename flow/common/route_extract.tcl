@@ -8,15 +8,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 
 # Extract once, then scale the wires to each corner
-# The factors are those of parasitics.tcl, and each pass undoes the last.
+# adjust_rc scales the extracted values, not the last adjustment, so each
+# corner takes its own factor from parasitics.tcl.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set applied 1.0
 foreach corner $::env(CORNERS) {
     set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    set step [expr {$scale / $applied}]
-    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-    set applied $scale
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
     write_spef $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef
     puts "extract: $corner wires scaled by $scale"
 }

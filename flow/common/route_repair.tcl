@@ -56,13 +56,58 @@ set before [net_shapes]
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Repair with twice the flow's margins
+# repair_design finds the misses on the extracted wires but rebuffers on
+# its own wire estimate, which read short. With the flow's 15% it left 3
+# slew and 2 load misses of up to 9% in the routed partition, and an
+# antenna diode added later pushed one further (port_route_4).
+set route_slew_margin [expr {2 * $::env(SLEW_MARGIN)}]
+set route_cap_margin [expr {2 * $::env(CAP_MARGIN)}]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set sequence {}
 if {[info exists ::env(SETUP_MOVE_SEQUENCE)]} {
     set sequence [list -sequence $::env(SETUP_MOVE_SEQUENCE)]
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$sequence
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Buffer the nets that still miss on their extracted wires
+# A detoured route can stay over the limit after repair_design, which sizes
+# by its own wire estimate: _15551_ drove 198 fF over 330 um at 2.56 ns of
+# slew in the routed partition (port_route_5). Each such signal net gets a
+# buffer beside its driver that takes every load.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set missed_nets [dict create]
+foreach line [split $violations "\n"] {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "SIGNAL"} {
+        dict set missed_nets [get_full_name $net] 1
+    }
+}
+foreach name [dict keys $missed_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || $loads eq ""} {
+        puts "repair: $name has no single driver pin, left as it is"
+        continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name route_buffer -net_name route_net
+    puts "repair: $name buffered beside its driver"
+}
 detailed_placement
 global_connect
 repair_state "after, estimated"

@@ -154,6 +154,196 @@ foreach gate $gates {
 }
 puts "clock: $moved gates hung on the register tree"
 
+# Split clock leaves that spread too far
+# The ring clock's 197 registers lie along a strip 192 um wide and 1,962 um
+# tall, and the tree builder gave some leaves loads up to 1,200 um apart, so
+# their clock pins saw 440 ps of slew at the typical corner (top_route_5).
+# The loads of such a leaf are grouped along its long side, and each group
+# away from the leaf buffer gets a buffer of its own at its centre, driven
+# from the leaf buffer's input.
+proc leaf_groups {iterms span} {
+    set along {}
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set vertical [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    foreach iterm $iterms x $xs y $ys {
+        lappend along [list [expr {$vertical ? $y : $x}] $iterm]
+    }
+    set groups {}
+    set group {}
+    set start ""
+    foreach entry [lsort -integer -index 0 $along] {
+        lassign $entry position iterm
+        if {$start ne "" && $position - $start > $span} {
+            lappend groups $group
+            set group {}
+            set start ""
+        }
+        if {$start eq ""} {
+            set start $position
+        }
+        lappend group $iterm
+    }
+    lappend groups $group
+    return $groups
+}
+
+set span [ord::microns_to_dbu 120.0]
+set spread_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set driver [net_driver_pin $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+                set leaf 0
+            }
+        }
+    }
+    if {!$leaf || [llength $loads] < 2} {
+        continue
+    }
+    set groups [leaf_groups $loads $span]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set nearest ""
+    set nearest_distance 1e30
+    foreach group $groups {
+        lassign [centre $group] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $group
+            set nearest_distance $distance
+        }
+    }
+    foreach group $groups {
+        if {$group eq $nearest} {
+            continue
+        }
+        set source $parent
+        if {$parent eq "NULL" || [llength [$parent getITerms]] - 1 >= 8} {
+            set source $net
+        }
+        set index [llength [$block getInsts]]
+        set spread [odb::dbInst_create $block [$buffer getMaster] "clock_spread_$index"]
+        lassign [centre $group] x y
+        $spread setLocation [expr {int($x)}] [expr {int($y)}]
+        $spread setPlacementStatus PLACED
+        set spread_net [odb::dbNet_create $block "clock_spread_net_$index"]
+        $spread_net setSigType CLOCK
+        [$spread findITerm A] connect $source
+        [$spread findITerm X] connect $spread_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $spread_net
+        }
+        incr spread_buffers
+    }
+    puts "clock: [$net getName] spread over [llength $groups] groups"
+}
+puts "clock: $spread_buffers buffers added to spread leaves"
+
+# Tap each partition's clock pin at the depth of the top's registers
+# The tree builder balances a partition by the insertion delay that its
+# view carries (min_clock_tree_path and max_clock_tree_path), but it put
+# the partitions' registers 0.3 to 0.5 ns ahead of the top's own and one
+# partition 0.33 ns behind the other three (make clock-tree on top_route_5).
+# Each partition pin goes to the core clock tree net, near the pin, that
+# brings the middle of the partition's insertion nearest to the mean of the
+# top's free registers.
+set view ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[string match *pce_port_slow.lib $lib]} {
+        set view $lib
+    }
+}
+if {$view eq ""} {
+    utl::error FLW 943 "no slow view of pce_port in ADDITIONAL_SLOW_LIBS"
+}
+set handle [open $view]
+set text [read $handle]
+close $handle
+set insertion {}
+foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        utl::error FLW 944 "no ${kind}_clock_tree_path rise value in $view"
+    }
+    lappend insertion $value
+}
+set middle [sta::time_ui_sta [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]]
+puts [format "clock: partition insertion %.3f to %.3f ns in its slow view" {*}$insertion]
+estimate_parasitics -placement
+set partition_reach [ord::microns_to_dbu 600.0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pce_port"} {
+        continue
+    }
+    set clock_pin [$inst findITerm core_clk]
+    set wanted [expr {$target - $middle}]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set candidates {}
+    foreach net [$block getNets] {
+        if {![string match *core_clk* [$net getName]] || [llength [$net getITerms]] - 1 >= 8} {
+            continue
+        }
+        set driver [net_driver_pin $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance <= $partition_reach} {
+            lappend candidates [list $distance $net]
+        }
+    }
+    set best [$clock_pin getNet]
+    set best_error [expr {abs([slow_arrival $clock_pin] - $wanted)}]
+    set before [slow_arrival $clock_pin]
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 23] {
+        set net [lindex $candidate 1]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set arrival [slow_arrival $clock_pin]
+        if {$arrival ne "" && abs($arrival - $wanted) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $wanted)}]
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+
+    # Delay a pin that no net brings late enough with clock buffers beside it
+    set delays 0
+    set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+    while {$wanted - [slow_arrival $clock_pin] > [sta::time_ui_sta 0.06] && $delays < 12} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/core_clk] -location $location \
+            -buffer_name clock_delay -net_name clock_delay_net
+        estimate_parasitics -placement
+        incr delays
+    }
+    puts [format "clock: %s clock pin from %.3f to %.3f ns on %s with %d delay buffers, wanted %.3f ns" [$inst getName] \
+        [sta::time_sta_ui $before] [sta::time_sta_ui [slow_arrival $clock_pin]] [$best getName] $delays [sta::time_sta_ui $wanted]]
+}
+
 # Remove the clock buffers that drive nothing now
 set removed 1
 set dead 0

@@ -72,9 +72,10 @@ export PCE_SCAN_DOMAINS = core_clk {16 17 18} ring_clk {19}
 
 # Clock tree
 # The memories are hung on the leaves of their read data registers, as in the
-# partition. The partitions stay on the tree builder's macro tree, which
-# balances them by the insertion delay that their views carry, and the
-# clock gates whose registers arrive late are moved up the tree
+# partition. The tree builder balances the partitions by the insertion delay
+# that their views carry. After it, the clock gates are hung on the register
+# tree, leaves that spread too far are split, and each partition's clock pin
+# is tapped where the middle of its insertion meets the top's registers
 # (clock_tree_post.tcl of the top).
 export PCE_CLOCK_MACROS = $(PCE_SRAM)
 export CTS_CLUSTER_SIZE = 8
@@ -90,11 +91,12 @@ export HOLD_SLACK_MARGIN = 0.05
 # Repair margins
 # Routed nets came out longer than their global routes, and sign-off adds
 # 12% to the resistance and capacitance at the slow corner (parasitics.tcl), so repair
-# keeps a margin on load, slew and setup.
+# keeps a margin on load, slew and setup. The setup margin is the
+# partition's 0.2 ns, so that both levels close with the same reserve.
 export LAYER_PARASITICS_FILE = $(PCE_FLOW)/common/parasitics.tcl
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.2
 # Setup repair without new buffers
 # The buffer move strung 20 sg13g2_buf_1 (about 2 ns) on the path from
 # axi_wready to the AXI queue pointers after the tree, which then missed

@@ -46,3 +46,82 @@ foreach inst [$block getInsts] {
     incr removed
 }
 puts "scan: $removed second buffers on partition scan pins removed"
+
+# Set each scan-out gate beside its port buffer
+# The gate's output is constant under the functional case analysis, so no
+# repair buffers its net, and from the chain's last flop it drove 661 fF to
+# the south edge (top_route_5). Beside the port, the long wire is the last
+# flop's own output, which repair_design buffers.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match scan_out_gate_* [$inst getName]]} {
+        continue
+    }
+    set target ""
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+            set target [$load getInst]
+        }
+    }
+    if {$target eq ""} {
+        foreach bterm [[[$inst findITerm X] getNet] getBTerms] {
+            set box [$bterm getBBox]
+            set target [list [$box xMin] [$box yMin]]
+        }
+    } else {
+        set target [$target getLocation]
+    }
+    if {$target eq ""} {
+        utl::error FLW 935 "[$inst getName] drives neither a port buffer nor a port"
+    }
+    lassign $target x y
+    set core_box [$block getCoreArea]
+    set x [expr {max([$core_box xMin], min($x, [$core_box xMax] - [ord::microns_to_dbu 5.0]))}]
+    set y [expr {max([$core_box yMin], min($y, [$core_box yMax] - [ord::microns_to_dbu 5.0]))}]
+    $inst setLocation $x $y
+    incr gates_moved
+}
+puts "scan: $gates_moved scan-out gates set beside their ports"
+
+# Set each macro's tie cells beside its pins
+# The placer left the burst buffer memories' ties up to 845 um from their
+# pins, so tied inputs such as A_BM[34] broke the slew limit at the fast
+# corner (top_route_5). Each tie goes just outside the halo, facing its pin.
+set halo [ord::microns_to_dbu [expr {$::env(PCE_MACRO_HALO) + 1.0}]]
+set ties_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set pin $load
+            }
+        }
+    }
+    if {$pin eq ""} {
+        continue
+    }
+    set macro [[$pin getInst] getBBox]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+        west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}] \
+        south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}]]
+    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    switch $side {
+        west { set x [expr {[$macro xMin] - $halo - [[$inst getMaster] getWidth]}] }
+        east { set x [expr {[$macro xMax] + $halo}] }
+        south { set y [expr {[$macro yMin] - $halo - [[$inst getMaster] getHeight]}] }
+        north { set y [expr {[$macro yMax] + $halo}] }
+    }
+    $inst setLocation $x $y
+    incr ties_moved
+}
+puts "place: $ties_moved tie cells set beside their macro pins"

@@ -23,23 +23,30 @@ foreach number {0 1 2 3} {
 }
 
 # Place the AXI master, clock and reset on the east edge between the memory pairs
+# Each pair is told by its centre against the core's middle, since the south
+# pair stands a little above the core's lower edge.
+set core_middle [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
 set south_top ""
 set north_bottom ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(PCE_SRAM)} {
+    if {[[$inst getMaster] getName] eq $::env(PCE_SRAM) && [string match *u_bank* [$inst getName]]} {
         set box [$inst getBBox]
         set top [ord::dbu_to_microns [$box yMax]]
         set bottom [ord::dbu_to_microns [$box yMin]]
-        if {$south_top eq "" || $bottom < [ord::dbu_to_microns [$core yMin]] + 1.0} {
+        if {($top + $bottom) / 2.0 < $core_middle} {
             if {$south_top eq "" || $top > $south_top} { set south_top $top }
-        }
-        if {$bottom > [ord::dbu_to_microns [$core yMin]] + 1.0} {
-            if {$north_bottom eq "" || $bottom < $north_bottom} { set north_bottom $bottom }
+        } elseif {$north_bottom eq "" || $bottom < $north_bottom} {
+            set north_bottom $bottom
         }
     }
 }
+if {$south_top eq "" || $north_bottom eq "" || $north_bottom <= $south_top + 300.0} {
+    utl::error FLW 934 "no 300 um gap between the memory pairs for the AXI pins (south top $south_top, north bottom $north_bottom)"
+}
 set axi [port_bits {core_clk core_rst_n axi_aw* axi_w* axi_b*}]
 set middle [expr {($south_top + $north_bottom) / 2.0}]
+puts [format "pins: AXI, clock and reset from %.2f to %.2f um, between the pairs at %.2f and %.2f um" \
+    [expr {$middle - 150.0}] [expr {$middle + 150.0}] $south_top $north_bottom]
 place_pin_row $axi east [expr {$middle - 150.0}] [expr {$middle + 150.0}] {Metal3 Metal5} $track
 
 # Place the ring and the scan pins over the band, clear of the memories
