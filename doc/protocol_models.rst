@@ -277,8 +277,11 @@ Counterexamples and bench cases
 -------------------------------
 
 Each model was run once with one rule broken in a copy of the model. Every
-broken rule below made the run fail, and each counterexample becomes a case
-of the named bench run.
+broken rule below made the run fail. Each counterexample is driven through the
+RTL by a case of the named bench run, which checks the property at the block's
+pins. Where a case was written for a counterexample, it was also run once on a
+bad input (a copy of the RTL with the rule broken, or a wrong bench value) and
+seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -292,39 +295,57 @@ of the named bench run.
        check too, the post lands after the rewrite, when the host has taken
        the record and released the slot ("record written to a slot that its
        frame does not hold").
-     - ``errors``: the fabric holds back the post's response and fails a data
-       burst. The rewrite's address must follow both responses.
+     - ``errors``: a frame of one data burst, whose burst gets SLVERR and
+       whose post's response the fabric holds for 400 cycles after the
+       frame's end. The rewrite's address must follow both responses, the
+       record must have ``host_error`` set and ``BUS_ERRORS`` must read 1. With
+       the rewrite let go one response early in a copy of the RTL, the case
+       fails.
    * - Post issued before the first data burst (messages)
      - "post issued before the first data burst"
-     - ``workload``: the bus monitor checks that every post follows its
-       frame's first data burst.
+     - Every run: the scoreboard matches each post's offset to a data burst
+       already issued at that line and fails a post that has none.
+       ``workload`` drives it most.
    * - One holding slot for all ports, taken at the later of end and post
        (messages)
      - Liveness. Port 1's two-line frame holds the slot while its second line
        waits for room in a full ring, and port 0's posted record, on which the
        host waits, never completes.
-     - ``ring_full``: one port's ring full in the middle of a frame while the
-       host model waits on another port's record.
+     - ``ring_full``: port 0's data ring is held with room for one burst, so a
+       1,518-byte frame is posted and ends with most of its lines waiting. The
+       host waits for a frame of port 1, which must be done within 2,000
+       cycles, before it releases port 0's ring. Port 0's frame must not be
+       done before that, and must then complete.
    * - Rewrite of the status word alone (messages)
      - "done record with a stale length"
-     - ``long``: every field of every record, with post and data errors.
+     - ``long``: every field of every record, with post and data errors. The
+       scoreboard of every run compares each rewrite with its post.
    * - Record ring not cleared after a core reset (messages)
      - "done record left from an earlier lap"
-     - ``core_reset``: reset with an unread done record of the first lap in
-       slot 0.
+     - ``core_reset``: a done record of the first lap stays in port 1's slot 0
+       across a reset, since host memory does not reset. The host clears the
+       record rings before it enables the ports, slot 0 must not look done in
+       phase 1 before the first frame, and that frame's record must land in
+       slot 0 with phase 1. With the clearing left out, the case fails.
    * - Error response to a rewrite (messages)
      - Liveness, the host stops at the slot.
-     - ``errors``: SLVERR on a rewrite, with ``BUS_ERRORS`` and the slot
-       checked.
+     - ``errors``: SLVERR on a rewrite of port 2. ``BUS_ERRORS`` counts it,
+       the slot keeps its posted record and the next slot holds a done record,
+       which is how the host gets past the slot.
    * - Data ring smaller than a frame (messages)
      - Liveness, the frame waits for its own room.
-     - ``long``: one data page and a frame longer than 4,080 bytes.
+     - ``long``: port 2's data ring of one page with ``MAX_LENGTH`` 4076, the
+       largest that *Matamata-PCE interface*, section Host memory, allows for
+       it. Frames of 4,076 bytes take all 255 free lines and must complete.
+       With 4084 in a copy of the bench, the frame is posted and never
+       rewritten.
    * - Data room check one line late (messages)
      - "data line written before the host released it"
-     - ``ring_full``: the ring held at one free line.
+     - ``ring_full``: every data ring filled to its last free line, with
+       one-line frames waiting. No port may write a line past ``DATA_READ``.
    * - Rewrite raised before the responses (pipeline)
      - "rewrite issued before the B responses of its frame"
-     - ``errors``: responses delayed by the fabric.
+     - ``errors``: the held post above, and responses 1 to 20 cycles late.
    * - Address of a complete burst sent past an older incomplete one
        (pipeline)
      - "W beat of another burst"
@@ -337,20 +358,25 @@ of the named bench run.
      - ``workload``: two-beat bursts with the next request armed.
    * - Read ahead of the held beat (pipeline)
      - "one bank used twice in a cycle"
-     - ``workload``: 65-byte frames on four ports.
+     - ``overload``: 65-byte frames on four ports at line rate.
    * - Token beyond a stream's beats, or one token for each port (pipeline)
      - "token with no stream granted", "two beats reach the burst buffer in
        one cycle"
      - ``overload``: four ports at one word a cycle.
    * - Reservation without buffer room (pipeline)
      - The reserved count passes the buffer size.
-     - ``overload``: the buffer full behind a stalled ``axi_awready``.
+     - ``overload``: ``axi_awready`` held low for 300 cycles in the storm with
+       slow responses. In the RTL the descriptor queue of 16 bursts stops the
+       reservations before the 512 beats of the buffer can fill, so the room
+       check never decides. The case checks the data of every burst.
    * - Limit that counts only addressed bursts (pipeline)
      - "B routing queue overflows"
-     - ``overload``: ``axi_bvalid`` held low until 32 bursts wait.
+     - ``overload``: addresses held back and responses 150 to 250 cycles
+       late. At most 32 bursts may wait, and the run fails unless 32 is
+       reached.
    * - W read before its address handshake (pipeline)
      - "W beat before its burst's address"
-     - ``workload``: ``axi_awready`` held low for some cycles.
+     - ``workload``: ``axi_awready`` low in some cycles.
    * - Response routed to the newest burst (pipeline)
      - "B response for another grant"
      - ``errors``: SLVERR on one port's post among other ports' bursts.

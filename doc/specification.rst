@@ -322,7 +322,10 @@ Staging or record queue full at a frame's start
    A frame whose first word finds no free staging line or no free record queue
    entry is dropped whole. It is counted in ``FRAMES_OVERFLOW``, gets no record,
    and writes nothing to host memory. A record is made only for a frame that
-   has its first line, so every record in the queue can be posted.
+   has its first line, so every record in the queue can be posted. A record
+   takes two cycles to enter the queue, so one-word frames that end in
+   consecutive cycles can find the queue full and are dropped the same way,
+   which is a known limitation of this release.
 
 Staging full later in a frame
    When staging fills after the frame's first line has been written, the rest
@@ -834,7 +837,8 @@ to the sign-off limits of each level.
        the lost frames, and gives the activity for power.
    * - ``overload``
      - One word a cycle on every port with mixed lengths. Order, data, no
-       stall, counted overflow.
+       stall, counted overflow. The storm with slow responses starts with
+       ``axi_awready`` low for 300 cycles and must reach 32 bursts waiting.
    * - ``runts``
      - A runt storm on four ports, then traffic that must complete.
    * - ``filter``
@@ -843,24 +847,202 @@ to the sign-off limits of each level.
        next SOF in the following cycle, rule writes during traffic.
    * - ``long``
      - 1,518-byte and 9,000-byte frames, frames longer than staging, and
-       truncation at ``MAX_LENGTH``, with every record field checked.
+       truncation at ``MAX_LENGTH``, with every record field checked. Port 2
+       has a data ring of one page and then ``MAX_LENGTH`` 4076, the largest
+       that this ring allows, so its frames take all 255 free lines.
    * - ``sof_abort``
      - A SOF inside open frames of 1 to 20 words.
    * - ``errors``
-     - FCS and MAC errors, and SLVERR and DECERR on a data burst and on a post.
+     - FCS and MAC errors, and SLVERR and DECERR on data bursts, on posts and
+       on a rewrite, whose slot must keep its posted record. A one-burst frame
+       whose burst gets SLVERR and whose post's response is held for 400
+       cycles, so that the rewrite must wait for the post alone.
    * - ``ring_full``
      - One port's host data ring held full while the others run, staging full
-       at a frame's start, and a full record ring.
+       at a frame's start, and a full record ring. A long frame that stops
+       after its post at a held data ring, while the host waits for a record
+       of another port before it releases that ring.
    * - ``core_reset``
-     - A core reset alone in mid-traffic, with accesses in the first cycle
-       after it.
+     - Core resets alone in mid-traffic, a done record of the first lap left
+       in slot 0 across a reset, and the accesses listed below.
    * - ``ring_reset``
      - A ring reset alone in mid-traffic, one of them during a register write.
    * - ``registers``
-     - Every register, the time base load and the ring status bits.
+     - Every register, the time base load and the ring status bits. A write
+       just past the last rule must not wait for a busy filter.
    * - ``cases``
-     - Directed frame cases from the reference model, compared with its
-       expected outcomes.
+     - Directed frame cases from the reference model, with the host's
+       pointer releases, compared with its expected outcomes.
+
+The sign-off command allows twelve bench runs, so new checks are added to the
+run whose set-up they share.
+
+Frame cases
+~~~~~~~~~~~
+
+``model/gen_cases.py`` writes each case into ``tests/cases`` as a ``.frames``
+file and its expected outcome as an ``.expect`` file, both from the reference
+model, and lists the cases in ``index.txt``. Regenerate them with the script,
+and run ``make model-check`` to compare them with a fresh generation. Every
+case starts from a core reset, and the bench releases nothing unless the case
+says so. Fields are separated by spaces, and numbers other than port, gap and
+index are hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+     - Meaning
+   * - ``C``
+     - Address, value
+     - Register write, before the traffic
+   * - ``F``
+     - Port, gap, flags, bytes
+     - A frame, whose SOF comes at least the gap in idle cycles after the
+       port's previous word. Flag bit 0 sets ``macN_error`` on its first word,
+       and bit 1 leaves out its EOF, so that the next SOF ends it.
+   * - ``H``
+     - Port, ``DATA_READ``, ``RECORD_READ``
+     - The host releases space. The bench sends every earlier frame of every
+       port, waits until the bus is quiet, and writes both read pointers of
+       the port. The model refuses a pointer that passes the port's write
+       pointer.
+   * - ``R`` (expected)
+     - Port, index, outcome, length, offset, status
+     - Outcome of the port's frame with that index, with its record's length,
+       buffer offset and status bits 127:112
+   * - ``# port N`` (expected)
+     - Counter values
+     - The port's counters, ``DATA_WRITE`` and ``RECORD_WRITE`` at the end
+
+The case ``ring_wrap`` releases the rings between groups of frames, so that a
+frame wraps over the end of a one-page and of a two-page data ring, and the
+record phase of ports 0 and 1 goes from 1 to 0 and back to 1.
+
+Resets
+~~~~~~
+
+Each reset is tested alone in mid-traffic, and every port that accepts a
+transfer is offered one in the first cycle after each reset ends, which is
+two edges of its clock after the reset pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - During the reset
+     - First cycle after it ends
+     - Run
+   * - Core
+     - MAC words
+     - Frames in progress on every port are lost, and their words are
+       ignored.
+     - A SOF on port 0, which the disabled port ignores.
+     - ``core_reset``
+   * - Core
+     - ``axi_awready``, ``axi_wready``
+     - Both high, with ``axi_awvalid`` and ``axi_wvalid`` low until the
+       synchronized reset ends.
+     - Both high, and no burst appears before the rings are set up.
+     - ``core_reset``
+   * - Core
+     - ``axi_bvalid``, ``axi_bresp``
+     - A SLVERR response offered until the synchronized reset ends, which
+       must not count in ``BUS_ERRORS``.
+     - ``axi_bready`` must be high.
+     - ``core_reset``
+   * - Core
+     - ``ring_in``
+     - Accesses are answered with ``not_ready``, and a read that had started
+       before the reset does not complete during it.
+     - A write whose status byte arrives as the reset pin rises. The ring
+       clock is asynchronous, so its phase to the core's first cycle varies
+       from run to run.
+     - ``core_reset``
+   * - Ring
+     - ``ring_in``
+     - Ten resets at different points of a register write. Bytes are ignored,
+       and the register holds its old or its new value.
+     - A packet whose first byte arrives in that cycle.
+     - ``ring_reset``
+   * - Ring
+     - MAC words and AXI
+     - Line-rate traffic on every port runs through every ring reset and is
+       checked like any traffic.
+     - As during the reset.
+     - ``ring_reset``
+
+Mutants that no test can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant draws of both levels leave the mutants below. None of them
+can change an output pin, for the reason given, so no test is written for
+them. The prover of the sign-off command did not finish on them, and the
+reasons were worked out from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Place
+     - Change
+     - Reason
+   * - Top
+     - ``pce_port_config``, ``truncated_q``
+     - No reset
+     - The register loads a decode of reset registers at every edge. The
+       synchronized core reset spans at least two clock edges, so the
+       register is 0 when the reset ends.
+   * - Top
+     - ``pce_port``, ``bresp_valid_q``
+     - No reset
+     - As above, from the band register of the top, which is reset.
+   * - Top
+     - ``pce_ingress``, ``port_enable_q``
+     - No reset
+     - As above, from the band register of ``CTRL``.
+   * - Top
+     - ``pce_clock_gate`` of a rule register group
+     - Clock inverted at the cell
+     - The group loads on the falling edge after its write, half a cycle
+       early, with the same data. A rule write is applied only between frames
+       and acknowledged afterwards, so neither the filter nor a register read
+       uses the value in the next cycle.
+   * - Top
+     - ``pce_completion``, ``read_for_hold``
+     - Set in a cycle that writes the record queue
+     - Every use of ``read_for_hold`` is qualified by a queue read, and no
+       read is issued in a write cycle.
+   * - Top
+     - ``pce_staging``, ``next_half_low``
+     - Loaded when staging is full at a line's first word
+     - The frame stores nothing after that word, and the next frame loads
+       the register at its first word before any write uses it.
+   * - Top
+     - ``pce_drain``, ``main_granted``
+     - Taken from the grant alone
+     - The merge grants only a request that the port presents, and the port
+       holds the request until it sees the grant.
+   * - Top
+     - ``pce_drain``, ``stream_left``
+     - Not counted down
+     - The count matters only when a token arrives, and the merge never sends
+       a stream more tokens than it has beats. The next grant reloads it.
+   * - Partition
+     - ``pce_port_config``, ``cfg_rdata``
+     - No reset, or bit 2 inverted while it holds
+     - The top takes the port's read data only with its acknowledge, from the
+       cycle that loads them, and the ring side keeps them only for a read.
+   * - Partition
+     - ``pce_drain``, ``frame_end_ptr``
+     - No reset
+     - Every frame loads the register, when it ends or when its record is
+       fetched, before the drain uses it.
+
+The partition's draw also left a write past the last rule, which waited for
+the filter as a rule write does. The ``registers`` run now catches it.
 
 Each level is signed off with ``signoff run signoff/pce_port.toml`` and
 ``signoff run signoff/pce_top.toml``. The project's own scripts cover what that

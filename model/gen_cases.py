@@ -106,6 +106,19 @@ class Case:
         self.traffic.append("F %d %d %d %s" % (port, gap, flag_field,
                                                data.hex()))
 
+    def release(self, port, data_read=None, record_read=None):
+        # Release up to the write pointers unless told otherwise
+        block = model.run_case(self.frames_text(), self.name)
+        state = block.ports[port]
+        if data_read is None:
+            data_read = state.data_write
+        if record_read is None:
+            record_read = state.record_write
+        self.traffic.append("H %d %x %x" % (port, data_read, record_read))
+
+        # Start pacing afresh, since the bench waits for a quiet bus here
+        self.debt = [0] * model.NUM_PORTS
+
     # Output
     def ring_lines(self):
         lines = []
@@ -548,6 +561,53 @@ def record_full():
     return case
 
 
+def ring_wrap():
+    case = Case("ring_wrap", "Host pointer release, with the data ring "
+                "wrapping and the record phase flipping", 114)
+    case.ring(0, pages=1, slots=3)
+    case.ring(1, pages=1, slots=4)
+    case.ring(2, pages=2, slots=5)
+
+    case.note("first lap of every ring")
+    case.frame(0, case.wire(1518, ether()))
+    case.frame(0, case.wire(1518, ether()))
+    for _ in range(3):
+        case.frame(1, case.wire(case.rng.randint(64, 300), ether()))
+    for _ in range(3):
+        case.frame(2, case.wire(1518, ether()))
+    case.release(0)
+    case.release(1)
+    case.release(2, data_read=1520, record_read=1)
+
+    case.note("port 0 wraps a frame over the end of its one-page data ring, "
+              "ports 0 and 1 start phase 0")
+    case.frame(0, case.wire(1518, ether()))
+    case.frame(0, case.wire(64, ether()))
+    for _ in range(3):
+        case.frame(1, case.wire(case.rng.randint(64, 300), ether()))
+    case.frame(2, case.wire(1518, ether()))
+    case.frame(2, case.wire(1518, ether()))
+    case.release(0)
+    case.release(1)
+    case.release(2)
+
+    case.note("port 2 wraps its two-page data ring and starts phase 0, port 1 "
+              "starts phase 1 again")
+    case.frame(0, case.wire(1000, ether()))
+    case.frame(0, case.wire(20, ether()), flags="r")
+    for _ in range(3):
+        case.frame(1, case.wire(case.rng.randint(64, 300), ether()))
+    case.frame(2, case.wire(1518, ether()))
+    case.release(0)
+    case.release(1)
+    case.release(2)
+
+    case.note("port 0 starts phase 1 again")
+    for port in range(3):
+        case.frame(port, case.wire(64, ether()))
+    return case
+
+
 CASE_BUILDERS = (
     filter_address,
     filter_ethertype,
@@ -562,6 +622,7 @@ CASE_BUILDERS = (
     long_frame,
     data_ring_fill,
     record_full,
+    ring_wrap,
 )
 
 

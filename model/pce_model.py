@@ -337,11 +337,33 @@ class Port:
                              % self.number)
 
     def release(self, data_read=None, record_read=None):
+        # Refuse a pointer that moves backwards or past the write pointer
+        self.check_setup()
+        if data_read is not None:
+            lines = self.data_lines
+            old = self.data_read // LINE_BYTES
+            new = (data_read & 0x00FFFFF0) // LINE_BYTES
+            if new >= lines or (new - old) % lines > \
+                    (self.data_write // LINE_BYTES - old) % lines:
+                raise ModelError("port %d: DATA_READ 0x%x passes the write "
+                                 "offset 0x%x" % (self.number, data_read,
+                                                  self.data_write))
+        if record_read is not None:
+            slots = self.record_slots
+            new = record_read & 0xFFFF
+            if new >= slots or (new - self.record_read) % slots > \
+                    (self.record_write - self.record_read) % slots:
+                raise ModelError("port %d: RECORD_READ %d passes the write "
+                                 "slot %d" % (self.number, record_read,
+                                              self.record_write))
+        if self.framer.open:
+            raise ModelError("port %d: pointers released inside a frame"
+                             % self.number)
+
         if data_read is not None:
             self.write(0x008, data_read)
         if record_read is not None:
             self.write(0x014, record_read)
-        self.check_setup()
 
     def ring_spans(self):
         data = self.data_base * PAGE_BYTES
@@ -514,6 +536,10 @@ class Block:
 
     def run(self, frames):
         for frame in frames:
+            if isinstance(frame, ReleaseSpec):
+                self.ports[frame.port].release(frame.data_read,
+                                               frame.record_read)
+                continue
             self.ports[frame.port].send(frame.data, frame.mac_error, frame.eof)
         for port in self.ports:
             if port.framer.open:
@@ -550,6 +576,13 @@ class FrameSpec:
         return not self.flags & 2
 
 
+@dataclass
+class ReleaseSpec:
+    port: int
+    data_read: int
+    record_read: int
+
+
 def parse_frames(text, name="frames"):
     registers = []
     frames = []
@@ -570,6 +603,12 @@ def parse_frames(text, name="frames"):
                 if spec.gap < 0 or not 0 <= spec.flags <= 3:
                     raise ModelError("bad gap or flags")
                 frame_words(spec.data, spec.mac_error, spec.eof)
+                frames.append(spec)
+            elif fields[0] == "H" and len(fields) == 4:
+                spec = ReleaseSpec(int(fields[1]), int(fields[2], 16),
+                                   int(fields[3], 16))
+                if not 0 <= spec.port < NUM_PORTS:
+                    raise ModelError("no port %d" % spec.port)
                 frames.append(spec)
             else:
                 raise ModelError("cannot read '%s'" % line.strip())

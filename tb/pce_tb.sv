@@ -64,6 +64,8 @@ module pce_tb;
 
   logic        ring_in_valid = 1'b0;
   logic [7:0]  ring_in_data = 8'h00;
+  logic        ring_drive_valid = 1'b0;
+  logic [7:0]  ring_drive_data = 8'h00;
   logic        ring_out_valid;
   logic [7:0]  ring_out_data;
   logic [19:0] scan_out;
@@ -392,6 +394,7 @@ module pce_tb;
   bit          idle_noise = 1'b0;
   longint      pace_next [NUM_PORTS];
   longint      pace_end [NUM_PORTS];
+  longint      last_frame_end = 0;
 
   function automatic bit drivers_idle();
     for (int p = 0; p < NUM_PORTS; p++)
@@ -480,6 +483,7 @@ module pce_tb;
           mac_eof[p] <= !f.no_eof;
           mac_bytes[p] <= f.no_eof ? 2'd3 : 2'((f.bytes.size() - 1) % 4);
           f.end_cycle = cycle;
+          last_frame_end = cycle;
           drive_frame[p] = null;
         end else begin
           mac_eof[p] <= 1'b0;
@@ -553,6 +557,13 @@ module pce_tb;
     bit [1:0] resp;
   } inject_t;
 
+  typedef struct {
+    int port;
+    int kind;
+    int line;
+    int cycles;
+  } hold_t;
+
   int         awready_pct = 100;
   int         wready_pct = 100;
   int         b_latency_min = 1;
@@ -576,9 +587,21 @@ module pce_tb;
   int         stall_limit = 0;
   bit         stall_reported = 1'b0;
   inject_t    injections [$];
+  hold_t      b_holds [$];
   int         injected = 0;
   bit         reset_outputs_checked = 1'b0;
   int         reset_low_edges = 0;
+  bit         axi_reset_noise = 1'b0;
+  longint     bready_rise = -1;
+
+  // Return whether a burst writes the given data line or record slot of a port
+  function automatic bit burst_hits(pce_tb_burst b, int port, int kind, int line);
+    if (b.port != port || b.kind != kind)
+      return 1'b0;
+    if (kind == KIND_DATA)
+      return line >= int'((b.addr - data_base_addr[port]) >> 4) && line < int'((b.addr - data_base_addr[port]) >> 4) + b.beats;
+    return int'((b.addr - record_base_addr[port]) >> 4) == line;
+  endfunction
 
   // Check a burst's address when its AW is taken, and find its ring
   function automatic void classify(pce_tb_burst b);
@@ -603,6 +626,15 @@ module pce_tb;
     end
     if (b.kind == KIND_STRAY)
       fail($sformatf("burst at %0h of %0d beats lies in no host ring", b.addr, b.beats));
+
+    // Apply an armed response delay
+    foreach (b_holds[i])
+      if (burst_hits(b, b_holds[i].port, b_holds[i].kind, b_holds[i].line)) begin
+        b.hold = b_holds[i].cycles;
+        $display("note: response of port %0d burst at %0h held for %0d cycles", b.port, b.addr, b.hold);
+        b_holds.delete(i);
+        break;
+      end
 
     // Apply an armed error response
     foreach (injections[i]) begin
@@ -647,9 +679,11 @@ module pce_tb;
       aw_hold = 1'b0;
       w_hold = 1'b0;
       aw_valid_since = -1;
-      axi_bvalid <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
+      axi_bvalid <= axi_reset_noise;
+      axi_bresp <= 2'b10;
+      axi_awready <= axi_reset_noise;
+      axi_wready <= axi_reset_noise;
+      bready_rise = -1;
     end else begin
       pce_tb_burst b;
       automatic bit presenting = axi_bvalid;
@@ -687,6 +721,8 @@ module pce_tb;
             fail($sformatf("WLAST=%b on beat %0d of a %0d-beat burst at %0h", axi_wlast, b.data.size(), b.beats, b.addr));
           if (b.data.size() == b.beats) begin
             automatic longint due = cycle + $urandom_range(b_latency_max, b_latency_min);
+            if (b.hold > 0)
+              due = cycle + b.hold;
             void'(w_queue.pop_front());
             b.last_w_cycle = cycle;
             if (b_due.size() != 0 && due <= b_due[$])
@@ -710,6 +746,7 @@ module pce_tb;
           b.aw_valid_cycle = aw_valid_since;
           b.aw_cycle = cycle;
           b.resp = 2'b00;
+          b.hold = 0;
           aw_valid_since = -1;
           classify(b);
           bursts[b.id] = b;
@@ -723,7 +760,12 @@ module pce_tb;
       end
 
       // Return write responses in issue order
-      if (axi_bvalid && axi_bready === 1'b1) begin
+      if (axi_bready === 1'b1 && bready_rise < 0)
+        bready_rise = cycle;
+      if (axi_bvalid && axi_bready === 1'b1 && b_queue.size() == 0) begin
+        fail("write response taken with no burst waiting for one");
+        presenting = 1'b0;
+      end else if (axi_bvalid && axi_bready === 1'b1) begin
         b = b_queue.pop_front();
         void'(b_due.pop_front());
         b.b_cycle = cycle;
@@ -750,6 +792,22 @@ module pce_tb;
       w_hold_last = axi_wlast;
       axi_awready <= $urandom_range(99) < awready_pct;
       axi_wready <= $urandom_range(99) < wready_pct;
+
+      // Offer a response and both ready inputs until the synchronized reset ends, and the ready inputs after it
+      if (axi_reset_noise && cycle < reset_release_cycle + RESET_SYNC_STAGES) begin
+        if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0)
+          fail($sformatf("AXI outputs before the synchronized core reset ends: awvalid=%b wvalid=%b bready=%b",
+                         axi_awvalid, axi_wvalid, axi_bready));
+        axi_bvalid <= 1'b1;
+        axi_bresp <= 2'b10;
+        axi_awready <= 1'b1;
+        axi_wready <= 1'b1;
+      end else if (axi_reset_noise) begin
+        if (b_queue.size() == 0)
+          axi_bvalid <= 1'b0;
+        axi_awready <= 1'b1;
+        axi_wready <= 1'b1;
+      end
     end
   end
 
@@ -1000,6 +1058,14 @@ module pce_tb;
     return !ring_rst_sample[n] || !ring_rst_sample[(n + 255) % 256] || !ring_rst_sample[(n + 254) % 256];
   endfunction
 
+  // Drive the ring inputs from a static process on the falling edge. Verilator can miss a nonblocking
+  // write made by a task in the time step of the sampling edge, and netlist gates fed by it then keep
+  // the old value for a whole ring cycle.
+  always @(negedge ring_clk) begin
+    ring_in_valid <= ring_drive_valid;
+    ring_in_data <= ring_drive_data;
+  end
+
   // Compare ring_out with ring_in two cycles earlier, except the bytes that node 1 replaces
   always @(posedge ring_clk) begin
     automatic int n = int'(ring_cycle % 256);
@@ -1181,8 +1247,8 @@ module pce_tb;
         @(posedge ring_clk);
       start = ring_cycle;
       foreach (bytes[i]) begin
-        ring_in_valid <= 1'b1;
-        ring_in_data <= bytes[i];
+        ring_drive_valid <= 1'b1;
+        ring_drive_data <= bytes[i];
         ring_byte_index = i % 8;
         if (i % 8 == 6)
           packet_issue_cycle = cycle;
@@ -1191,8 +1257,8 @@ module pce_tb;
         @(posedge ring_clk);
       end
       ring_byte_index = -1;
-      ring_in_valid <= 1'b0;
-      ring_in_data <= 8'($urandom);
+      ring_drive_valid <= 1'b0;
+      ring_drive_data <= 8'($urandom);
       ring_last_end = start + bytes.size() - 1;
       while (ring_cycle < start + bytes.size() + 4)
         @(posedge ring_clk);
@@ -1320,7 +1386,17 @@ module pce_tb;
       in_core_reset = 1'b1;
       clear_epoch();
       reset_shadow();
-      repeat (30) @(posedge core_clk);
+
+      // Raise the core reset briefly and lower it again, so that the synchronized reset falls once. A reset
+      // that is low from time zero has no falling edge, and flops that get no clock edge in reset (the filter
+      // rules behind their clock gates) would keep their random start.
+      repeat (4) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      repeat (RESET_SYNC_STAGES + 1) @(posedge core_clk);
+      assert_core_reset();
+
+      // Release the ring reset 30 core cycles from time zero, so that the runs keep their timing
+      repeat (30 - 4 - (RESET_SYNC_STAGES + 1)) @(posedge core_clk);
       @(posedge ring_clk);
       ring_rst_n <= 1'b1;
       repeat (3) @(posedge ring_clk);
@@ -1359,8 +1435,8 @@ module pce_tb;
           if ((!hold_data[p] && data_consumed_abs[p] != data_release_abs[p]) ||
               (!hold_record[p] && record_consumed_abs[p] != record_release_abs[p]))
             host_done = !host_run;
-        if (drivers_idle() && cycle - last_activity > quiet && w_queue.size() == 0 && b_queue.size() == 0 &&
-            host_done && !host_busy)
+        if (drivers_idle() && cycle - last_activity > quiet && cycle - last_frame_end > quiet && w_queue.size() == 0 &&
+            b_queue.size() == 0 && host_done && !host_busy)
           return;
         if (cycle - start > limit)
           fatal($sformatf("no quiet state within %0d cycles: %0d AW without W, %0d B waiting", limit, w_queue.size(), b_queue.size()));
@@ -1649,10 +1725,14 @@ module pce_tb;
 
       // Storm with slow responses, where the 32 outstanding bursts limit the merge
       $display("overload: back-to-back frames with write responses 150 to 250 cycles late");
-      set_host(90, 90, 150, 250);
+      set_host(0, 90, 150, 250);
       back_to_back_traffic(1000);
+      wait_cycles(300);
+      set_host(90, 90, 150, 250);
       wait_drivers();
       $display("overload: at most %0d bursts waited for their responses", outstanding_peak);
+      if (outstanding_peak != 32)
+        fail($sformatf("at most %0d bursts waited for responses, so the limit of 32 was never reached", outstanding_peak));
       stall_limit = 0;
       wait_quiet();
 
@@ -1848,7 +1928,9 @@ module pce_tb;
                              '{2000, 1536, 1537, 1518, 64},
                              '{64, 100, 101, 1518, 64}};
       set_host(95, 95, 1, 10);
-      setup_all(4, 64);
+      for (int p = 0; p < NUM_PORTS; p++)
+        setup_port(p, p == 2 ? 1 : 4, 64);
+      reg_write(REG_CTRL, 4'hF);
       host_run = 1'b1;
       calibrate_run();
       reg_write(port_reg(0, P_MAX_LENGTH), 9600);
@@ -1873,7 +1955,18 @@ module pce_tb;
         send(f);
       end
       wait_quiet();
+
+      // Give port 2's one-page data ring the largest MAX_LENGTH that it allows, so that frames take all 255 lines
+      $display("long: MAX_LENGTH 4076 on port 2's one-page data ring");
+      reg_write(port_reg(2, P_MAX_LENGTH), 4076);
+      pace_restart(2);
+      foreach (lengths[2][i])
+        send(new_frame(2, i % 2 == 0 ? 9000 : 4076));
+      wait_quiet();
       account();
+      foreach (sent[2][i])
+        if (sent[2][i].done && sent[2][i].max_length == 4076 && sent[2][i].done_beat[79:64] != 4076)
+          fail($sformatf("port 2 frame %0d stored %0d bytes in a one-page ring, not 4076", i, sent[2][i].done_beat[79:64]));
     endtask
 
     // A SOF inside open frames of 1 to 20 words
@@ -1968,9 +2061,44 @@ module pce_tb;
       foreach (sent[2][i])
         if (sent[2][i].done && sent[2][i].done_beat[118] != (i == 3 || i == 6))
           fail($sformatf("port 2 frame %0d host_error %0b", i, sent[2][i].done_beat[118]));
+
+      // Check that the rewrite answered with SLVERR left port 2's slot 8 posted, ahead of a done slot
+      begin
+        bit [35:0] slot8 = record_base_addr[2][39:4] + 8;
+        if (sent[2].size() < 10 || !memory.exists(slot8) || memory[slot8] != sent[2][8].post_beat ||
+            !memory.exists(slot8 + 1) || !memory[slot8 + 1][112])
+          fail("port 2 slot 8, whose rewrite failed, does not hold its posted record ahead of a done slot 9");
+      end
       reg_expect(REG_BUS_ERRORS, 5, " (BUS_ERRORS)");
       reg_write(REG_BUS_ERRORS, 32'h1234_5678);
       reg_expect(REG_BUS_ERRORS, 0, " (BUS_ERRORS after clear)");
+      run_post_held();
+    endtask
+
+    // Hold a post's response back until long after its frame has ended and the response of its one data burst,
+    // a SLVERR, has returned. The rewrite's address must follow both responses.
+    task automatic run_post_held();
+      pce_tb_frame f = new_frame(0, 200);
+      pce_tb_burst post_burst;
+      pce_tb_burst data_burst;
+      int first_line = int'(data_next_abs[0] % data_lines[0]);
+      $display("errors: post response held 400 cycles, SLVERR on the frame's data burst");
+      b_holds.push_back('{port: 0, kind: KIND_POST, line: int'(post_next_abs[0] % record_slots[0]), cycles: 400});
+      injections.push_back('{port: 0, kind: KIND_DATA, line: (first_line + 12) % data_lines[0], skip: 0, resp: 2'b10});
+      pace_restart(0);
+      send(f);
+      wait_done(f);
+      wait_quiet();
+      post_burst = bursts[f.post_burst];
+      data_burst = bursts[line_owner[0][(first_line + 12) % data_lines[0]]];
+      if (b_holds.size() != 0 || injections.size() != 0)
+        fail("the held post or the failing data burst never came");
+      else if (post_burst.b_cycle - f.end_cycle < 300 || data_burst.b_cycle > post_burst.b_cycle)
+        fail($sformatf("post response in cycle %0d, too soon after the frame's end in cycle %0d or before its data burst's",
+                       post_burst.b_cycle, f.end_cycle));
+      if (!f.done_beat[118])
+        fail("frame with SLVERR on a data burst behind a held post has host_error clear");
+      reg_expect(REG_BUS_ERRORS, 1, " (BUS_ERRORS after the held post)");
     endtask
 
     // One port's host data ring held full, one port's record ring held full
@@ -2023,6 +2151,49 @@ module pce_tb;
         fail("drops counted under the wrong cause");
       run_queue_fill(110, 15, 0);
       run_queue_fill(129, 0, 1);
+      run_stuck_frame();
+    endtask
+
+    // Leave port 0's data ring room for one burst, so that a long frame is posted and ends with most of its lines
+    // still waiting. Its rewrite waits in port 0's holding slot, and the host, which waits for a record of port 1
+    // before it releases port 0's ring, must get that record.
+    task automatic run_stuck_frame();
+      pce_tb_frame stuck;
+      pce_tb_frame other;
+      longint start;
+      $display("ring_full: port 0 frame stopped at its held data ring while the host waits on port 1");
+      if (data_next_abs[0] != data_release_abs[0])
+        fail("port 0 host data ring not empty before the stopped frame");
+      hold_data[0] = 1'b1;
+      pace_restart(0);
+      send(new_frame(0, 1504));
+      send(new_frame(0, 1504));
+      send(new_frame(0, 816));
+      wait_quiet();
+      if (data_next_abs[0] - data_release_abs[0] != 239)
+        fail($sformatf("port 0 filled %0d lines, not 239", data_next_abs[0] - data_release_abs[0]));
+
+      stuck = new_frame(0, 1518);
+      send(stuck);
+      start = cycle;
+      while (!stuck.posted || stuck.end_cycle < 0 || cycle - stuck.end_cycle < 50) begin
+        @(posedge core_clk);
+        if (cycle - start > 5000)
+          fatal("port 0 frame was never posted at its held data ring");
+      end
+      other = new_frame(1, 64);
+      pace_restart(1);
+      send(other);
+      wait_done(other, 2000);
+      if (stuck.done)
+        fail("port 0 frame completed although its data ring was held");
+      if (data_next_abs[0] - data_release_abs[0] < 240 || data_next_abs[0] - data_release_abs[0] > 255)
+        fail($sformatf("port 0 wrote %0d lines of its held ring, expected 240 to 255", data_next_abs[0] - data_release_abs[0]));
+
+      $display("ring_full: host takes port 1's record and releases port 0's data ring");
+      hold_data[0] = 1'b0;
+      wait_quiet();
+      account();
     endtask
 
     // Fill every host data ring exactly, so that the drains wait, then send one-line frames that wait with their
@@ -2226,6 +2397,57 @@ module pce_tb;
           set_known_values();
       end
       line_rate_traffic(60, 64);
+      wait_quiet();
+      account();
+      run_stale_record();
+    endtask
+
+    // Leave a done record of the first lap in slot 0 across a core reset. The port starts again at slot 0 with
+    // phase 1, so the record would look current to the analyzer unless the host clears the ring before enabling.
+    task automatic run_stale_record();
+      bit [127:0] saved [bit [35:0]];
+      bit [35:0] slot0 = record_base_addr[1][39:4];
+      pce_tb_frame f;
+      $display("core_reset: reset with a done record of the first lap in port 1 slot 0");
+      host_pause();
+      if (!memory.exists(slot0) || !memory[slot0][112] || !memory[slot0][113])
+        fail("port 1 slot 0 holds no done record of the first lap before the reset");
+
+      // Keep host memory through the block's reset, and offer a response and both ready inputs until the
+      // synchronized reset ends
+      saved = memory;
+      axi_reset_noise = 1'b1;
+      assert_core_reset();
+      memory = saved;
+      wait_cycles(6);
+      release_core_reset();
+      wait_cycles(10);
+      axi_reset_noise = 1'b0;
+      $display("core_reset: BREADY high from cycle %0d after core_rst_n rose", bready_rise - 1 - reset_release_cycle);
+      if (bready_rise - 1 != reset_release_cycle + RESET_SYNC_STAGES)
+        fail($sformatf("BREADY high from cycle %0d after core_rst_n rose, not in the first cycle after the synchronized reset (%0d)",
+                       bready_rise - 1 - reset_release_cycle, RESET_SYNC_STAGES));
+      reg_expect(REG_BUS_ERRORS, 0, " (BUS_ERRORS after responses offered in reset)");
+
+      // Clear the record rings, then enable
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        setup_port(p, 4, 256);
+        for (int slot = 0; slot < 256; slot++)
+          memory[record_base_addr[p][39:4] + slot] = '0;
+      end
+      reg_write(REG_CTRL, 4'hF);
+      host_run = 1'b1;
+      reg_expect(port_reg(1, P_RECORD_WRITE), 32'h0001_0000, " (RECORD_WRITE after the reset)");
+      if (memory[slot0][112] && memory[slot0][113])
+        fail("port 1 slot 0 looks done in phase 1 before any frame after the reset, so the analyzer would take an old record");
+
+      // Post the first frame after the reset over slot 0
+      f = new_frame(1, 64);
+      pace_restart(1);
+      send(f);
+      wait_done(f);
+      if (f.slot_abs != 0 || memory[slot0] != f.done_beat)
+        fail($sformatf("first record after the reset in slot %0d, or slot 0 does not hold it", f.slot_abs));
       wait_quiet();
       account();
     endtask
@@ -2438,6 +2660,13 @@ module pce_tb;
         send(f, 1'b0);
       end
       wait_cycles(100);
+
+      // Write just past the last rule, which must not wait for the busy filter
+      reg_write(port_reg(0, P_RULE_CTRL + NUM_RULES * RULE_STRIDE), 32'hFFFF_FFFF);
+      ring_access(OP_READ, REG_ID, 32'h0, status, data);
+      if (!status[ST_ACCEPTED])
+        fail($sformatf("read after a write past the last rule answered %0h, so that write waited for the filter", status));
+
       reg_write(rule_reg(0, 5, P_RULE_CTRL), 32'h0502);
       ring_access(OP_READ, REG_ID, 32'h0, status, data);
       if (status[ST_ACCEPTED] || !status[ST_BUSY])
@@ -2550,6 +2779,29 @@ module pce_tb;
         run_case(folder, names[i]);
     endtask
 
+    // Move a port's read pointers as the case's host does, with the scoreboard's release points
+    task automatic host_release(int p, int unsigned data_read, int unsigned record_read);
+      longint lines = data_lines[p];
+      longint slots = record_slots[p];
+      longint data_abs;
+      longint record_abs;
+      if (lines == 0 || slots == 0) begin
+        fail($sformatf("port %0d releases pointers in rings that are not set up", p));
+        return;
+      end
+      data_abs = data_next_abs[p] - ((data_next_abs[p] - longint'(data_read / 16)) % lines + lines) % lines;
+      record_abs = post_next_abs[p] - ((post_next_abs[p] - longint'(record_read)) % slots + slots) % slots;
+      if (data_abs < data_release_abs[p] || data_abs > data_consumed_abs[p] ||
+          record_abs < record_release_abs[p] || record_abs > record_consumed_abs[p])
+        fail($sformatf("port %0d: DATA_READ %0h or RECORD_READ %0d releases space that the host has not read", p,
+                       data_read, record_read));
+      $display("cases: port %0d host writes DATA_READ %0h and RECORD_READ %0d", p, data_read, record_read);
+      reg_write(port_reg(p, P_DATA_READ), data_read);
+      reg_write(port_reg(p, P_RECORD_READ), record_read);
+      data_release_abs[p] = data_abs;
+      record_release_abs[p] = record_abs;
+    endtask
+
     // Compare a line '# port N NAME=VALUE ...' of register totals from the model with those read at the end
     task automatic check_totals(string name, string line);
       string names [8] = '{"FRAMES_SEEN", "FRAMES_FILTERED", "FRAMES_NO_SLOT", "FRAMES_OVERFLOW", "FRAMES_TRUNCATED",
@@ -2591,9 +2843,16 @@ module pce_tb;
       string totals [$];
       int count [NUM_PORTS] = '{0, 0, 0, 0};
       pce_tb_frame frames [NUM_PORTS][$];
+      int frame_phase [NUM_PORTS][$];
+      int release_port [$];
+      int unsigned release_data [$];
+      int unsigned release_record [$];
+      int release_phase [$];
+      int phase = 0;
+      bit released = 1'b0;
       int expected = 0;
 
-      // Start each case from a core reset. The case sets up its own rings, and the host releases nothing.
+      // Start each case from a core reset. The case sets up its own rings, and the host releases only what it says.
       $display("cases: %s", name);
       host_pause();
       assert_core_reset();
@@ -2650,7 +2909,24 @@ module pce_tb;
           f.gap = gap;
           f.error_word = flags[0] ? 0 : -1;
           f.no_eof = flags[1];
+          if (released)
+            phase++;
+          released = 1'b0;
           frames[port].push_back(f);
+          frame_phase[port].push_back(phase);
+        end else if (kind == "H") begin
+          int port;
+          int unsigned data_read;
+          int unsigned record_read;
+          if ($sscanf(line, "H %d %h %h", port, data_read, record_read) != 3 || port < 0 || port >= NUM_PORTS) begin
+            fail($sformatf("%s: bad line: %s", name, line));
+            continue;
+          end
+          release_port.push_back(port);
+          release_data.push_back(data_read);
+          release_record.push_back(record_read);
+          release_phase.push_back(phase);
+          released = 1'b1;
         end else if (kind != "")
           fail($sformatf("%s: unknown line: %s", name, line));
       end
@@ -2692,8 +2968,7 @@ module pce_tb;
       end
       $fclose(file);
 
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        pace_restart(p);
+      for (int p = 0; p < NUM_PORTS; p++)
         foreach (frames[p][i]) begin
           if (frames[p][i].expect_outcome == OUT_FREE)
             fail($sformatf("%s: port %0d frame %0d has no expected outcome", name, p, i));
@@ -2701,10 +2976,21 @@ module pce_tb;
             may_no_slot[p] = 1'b1;
           if (frames[p][i].expect_outcome == OUT_OVERFLOW)
             may_overflow[p] = 1'b1;
-          send(frames[p][i], 1'b0);
         end
+
+      // Send the frames up to each release, let them finish, then move the read pointers
+      for (int step = 0; step <= phase; step++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          pace_restart(p);
+          foreach (frames[p][i])
+            if (frame_phase[p][i] == step)
+              send(frames[p][i], 1'b0);
+        end
+        wait_quiet();
+        foreach (release_phase[i])
+          if (release_phase[i] == step)
+            host_release(release_port[i], release_data[i], release_record[i]);
       end
-      wait_quiet();
       account();
       foreach (totals[i])
         check_totals(name, totals[i]);
@@ -2796,6 +3082,9 @@ module pce_tb;
     w_hold_last = 1'b0;
     anchor_cycle = 0;
     anchor_value = 0;
+    last_frame_end = 0;
+    axi_reset_noise = 1'b0;
+    bready_rise = -1;
   endfunction
 
   initial begin

@@ -213,6 +213,7 @@ package pce_tb_pkg;
     longint last_w_cycle = -1;
     longint b_cycle = -1;
     bit [1:0] resp;
+    int hold;
     int kind = KIND_STRAY;
     int port = -1;
     longint abs_line;

@@ -195,6 +195,36 @@ class PlacementTest(unittest.TestCase):
                          [0x0003, 0x0003, 0x0001])
         self.assertEqual(block.read(0x110C), 0x00001)
 
+    def test_release_past_write_pointer(self):
+        block = ready_block(pages=1, slots=4)
+        port = block.ports[0]
+        port.send(lldp(64))
+        with self.assertRaises(model.ModelError):
+            port.release(data_read=5 * 16)
+        with self.assertRaises(model.ModelError):
+            port.release(record_read=2)
+        port.release(data_read=4 * 16, record_read=1)
+        with self.assertRaises(model.ModelError):
+            port.release(data_read=0)
+
+    def test_release_line(self):
+        frame = lldp(64).hex()
+        text = "\n".join([
+            "C 1000 00000100", "C 1004 00000001", "C 100c 00000200",
+            "C 1010 00000002", "C 0004 00000001",
+            "F 0 12 0 " + frame, "H 0 40 1", "F 0 12 0 " + frame,
+            "H 0 80 0", "F 0 12 0 " + frame])
+        block = model.run_case(text)
+        results = block.ports[0].results
+        self.assertEqual([result.slot for result in results], [0, 1, 0])
+        self.assertEqual([result.status for result in results],
+                         [0x0003, 0x0003, 0x0001])
+        self.assertEqual(block.read(0x110C), 0x00001)
+        with self.assertRaises(model.ModelError):
+            model.run_case(text.replace("H 0 40 1", "H 0 40"))
+        with self.assertRaises(model.ModelError):
+            model.run_case(text.replace("H 0 80 0", "H 0 90 0"))
+
 
 class RegisterTest(unittest.TestCase):
 

@@ -1,0 +1,128 @@
+Closure round
+=============
+
+This round takes the misses of the first full pass (``port_route_4`` and
+``top_route_5``) at their causes. Each idea was judged on a trial of the top
+in a scratch work folder, through placement, the clock tree or global route,
+and the committed flow was then run in the main work folder. The run table is
+``runs/runs.csv``.
+
+AXI, clock and reset pins
+-------------------------
+
+The top's pin script took a memory for the south pair only within 1 um of the
+core's lower edge. The south pair stands 2.5 um above it, so both pairs counted
+as north and the AXI, clock and reset pins were placed beside the north pair.
+The script now tells the pairs by their centres against the core's middle and
+places the 183 pins within 150 um of the middle of the gap between them. The
+floorplan check has a new item, ``axi_pins``, which failed on the placement of
+``top_route_5``::
+
+   FAIL axi_pins: 183 of 183 pins outside 807.16 to 2186.60 um: axi_awaddr[0] at 2503.94; ...
+
+Descriptor write path
+---------------------
+
+The worst setup paths of ``top_route_5`` (-1.028 ns, 354 endpoints) ran from
+``u_merge.desc_rewrite`` into the 16 descriptor entries. The RTL selected the
+port first and the channel (request or rewrite address) after it, and
+synthesis moved the channel select ahead of the port select, into each port's
+band. The single select flop then drove all four bands, about 2,900 um apart,
+and their outputs came back to the entries, so the path crossed the block
+twice. A register stage beside the descriptors was not needed: each port now
+keeps its own copy of the channel choice (``desc_rewrite[port]``, loaded every
+cycle from ``pick_rewrite``), selects its address beside its band, and the
+registered port select picks one of the four. The cycle behaviour is the
+same, so the bench (12 runs, merge load 66.9%), the latency bench and both
+Murphi models were run again and pass. In the trial ``top_trial4`` no
+descriptor path was left among the violating endpoints after global routing.
+
+Time base after synthesis
+-------------------------
+
+``top_trial4`` synthesized the changed merge RTL and mapped the time base's
+32-bit fraction add as a chain of 35 cells, which missed setup by 1.111 ns at
+placement and by 2.194 ns after global routing
+(``u_time_base.inc_frac[1]`` to ``u_time_base.next_frac[31]``). The same RTL
+in ``top_route_5`` had +0.429 ns at placement. ABC maps the flattened block as
+one network, so a change elsewhere altered the adder's structure. The
+synthesis of the final RTL (``top_trial5``) gave +0.012 ns at placement on
+that path, and the flow run keeps that netlist, since synthesis repeats
+exactly for the same RTL and settings. The adder's structure is not pinned,
+and a later RTL change can bring the long chain back.
+
+Clock tree across the hierarchy
+-------------------------------
+
+The partition's slow view carries its insertion as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs (1.269 and 1.644 ns), and the tree builder
+uses them: it delayed the top's register tree by 117 buffers, 11 of them in a
+chain at the root (``CTS-0036 inserted 117 delay buffers``). After routing,
+the partitions' clock pins still came at 1.615, 1.990, 1.624 and 1.635 ns
+(slow corner, no derating), so their registers ran from 2.88 to 3.63 ns,
+ahead of the top's own at 3.52 to 4.06 ns. After the tree is built, each
+partition's clock pin is now moved to the core clock net near it, and given
+clock buffers in front where no net is late enough, so that the middle of the
+partition's insertion meets the mean of the top's free registers. In
+``top_trial5`` this took the four pins from 1.260, 1.123, 1.201 and 1.104 ns
+to 1.547, 1.590, 1.542 and 1.557 ns against 1.569 ns wanted, with three to
+five buffers each.
+
+The views were written from the nominal extraction at every corner. Each
+corner's view now takes its own extraction, scaled as sign-off scales it, and
+the slow insertion reads 1.323 to 1.736 ns (1.269 to 1.644 before), the fast
+0.581 to 0.756 ns (0.605 to 0.805). The flow's own extraction for the repair
+on the routed database scaled the fast corner by 0.786 instead of 0.88,
+because ``adjust_rc`` scales the extracted values and not the last
+adjustment. Each corner now takes its own factor.
+
+Ring clock leaves
+-----------------
+
+The ring clock's 197 registers lie in a strip 192 um wide and 1,962 um tall
+beside the band, and the tree builder's leaves took loads up to 1,200 um
+apart, which gave 439.6 ps of clock slew at the typical corner. After the
+tree is built, the loads of any leaf that spread over more than 120 um are
+grouped along its long side, and each group away from the leaf buffer gets a
+buffer of its own, driven from the leaf buffer's input. In ``top_trial5`` this
+added 175 buffers over both clocks, and the ring clock's estimated skew was
+0.089 ns at the slow corner.
+
+Electrical
+----------
+
+- Scan-out gates. The gate at the end of each of the top's own chains is held
+  constant by the functional case analysis (``scan_mode`` low), so no repair
+  touches its net, and it drove 660.9 fF to the south edge. The gate is now
+  placed beside its port buffer, so that the long wire is the last flop's
+  output, which repair buffers.
+- Tie cells. The placer left the burst buffer memories' tie cells up to
+  845 um from their pins. Each tie cell of a macro pin is now placed just
+  outside the halo, facing its pin.
+- Routed nets. The repair on the routed database judged the extracted wires
+  but rebuffered by its own estimate, and left 3 slew pins (2.56 ns) and
+  2 load pins in the partition. With twice the flow's margins it left one net,
+  ``_00369_``, driven by an ``sg13g2_xnor2_1`` over 198 fF of detoured wire.
+  Each net that still misses on its extracted wires now gets a buffer beside
+  its driver::
+
+     repair: before, worst setup -0.504 ns, hold 0.086 ns, 23 slew and 3 load violations
+     repair: _00369_ buffered beside its driver
+     repair: after, estimated, worst setup 0.350 ns, hold 0.086 ns, 0 slew and 0 load violations
+
+Gate-level bench failures
+-------------------------
+
+Both failures lay in the testbench. The bench drove ``ring_in_valid`` and
+``ring_in_data`` with nonblocking writes from a class task at the ring clock
+edge, and Verilator did not evaluate the netlist's gates behind them until the
+next ring cycle. The ring side's byte index then never returned to 0 and every
+later packet was misread (``ring_out_data 1, expected 4 forwarded
+unchanged``). The RTL has no gate between the pin and the index flop, so it
+passed. The ring inputs are now driven from a process on the falling edge.
+The bench also held ``core_rst_n`` low from time zero, so that flops that see
+no clock edge during reset (behind their clock gates) kept their random start
+value, which ``ring_reset`` read back (register 1200 reads 0xd03). The bench
+now pulses the reset high for three cycles before asserting it. Both runs pass
+on the synthesized netlist at seeds 1 to 5, and the old bench fails on the
+same netlists, each fault only for its own failure.
