@@ -267,7 +267,8 @@ puts "clock: $spread_buffers buffers added to spread leaves"
 # partition 0.33 ns behind the other three (make clock-tree on top_route_5).
 # Each partition pin goes to the core clock tree net, near the pin, that
 # brings the middle of the partition's insertion nearest to the mean of the
-# top's free registers.
+# top's free registers without passing it, and gets clock buffers in front
+# for the rest. In top_route_6 the pin of u_port3 took a net 0.336 ns late.
 set view ""
 foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
     if {[string match *pce_port_slow.lib $lib]} {
@@ -291,6 +292,17 @@ set middle [sta::time_ui_sta [expr {([lindex $insertion 0] + [lindex $insertion 
 puts [format "clock: partition insertion %.3f to %.3f ns in its slow view" {*}$insertion]
 estimate_parasitics -placement
 set partition_reach [ord::microns_to_dbu 600.0]
+
+# Rank a tap, any net that is not late ahead of any late one
+# Clock buffers in front can only delay a pin, so the latest net that is not
+# late wins, and a late net only when no other is in reach.
+proc tap_error {arrival wanted tolerance} {
+    if {$arrival <= $wanted + $tolerance} {
+        return [expr {($wanted - $arrival) / 1000.0}]
+    }
+    return [expr {$arrival - $wanted}]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pce_port"} {
         continue
@@ -313,18 +325,19 @@ foreach inst [$block getInsts] {
             lappend candidates [list $distance $net]
         }
     }
-    set best [$clock_pin getNet]
-    set best_error [expr {abs([slow_arrival $clock_pin] - $wanted)}]
+    set tolerance [sta::time_ui_sta 0.03]
     set before [slow_arrival $clock_pin]
+    set best [$clock_pin getNet]
+    set best_error [tap_error $before $wanted $tolerance]
     foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 23] {
         set net [lindex $candidate 1]
         $clock_pin disconnect
         $clock_pin connect $net
         estimate_parasitics -placement
         set arrival [slow_arrival $clock_pin]
-        if {$arrival ne "" && abs($arrival - $wanted) < $best_error} {
+        if {$arrival ne "" && [tap_error $arrival $wanted $tolerance] < $best_error} {
             set best $net
-            set best_error [expr {abs($arrival - $wanted)}]
+            set best_error [tap_error $arrival $wanted $tolerance]
         }
     }
     $clock_pin disconnect
