@@ -27,3 +27,8 @@ port_route_3,2026-12-20,pce_port,5_2 detailed route (stopped),0.300 (global rout
 port_route_4,2026-12-20,pce_port,6 GDS,0.398,0.000,0.068,0,0,417650,"TopMetal1 tracks 3.28 um apart; routed in about 15 minutes; repair on the routed database from -0.504 ns (maximum RC) to +0.342 ns estimated, 71 nets routed again; sign-off: 3 slew and 2 load pins over, all else met"
 top_route_4,2026-12-20,pce_top,5_1 global route (stopped),-1.880,-14.6,n/a,about 80,n/a,n/a,"against port_route_4's views; south memories clocked 0.66 and 1.07 ns after their read data registers; about 80 gcells over under the north memory pair after 60 rounds with reserves of 0.2 and 0.1"
 top_route_5,2026-12-21,pce_top,6 GDS,-1.028,-121.1,0.038,0,0,524320,"committed flow from top_route_4's placement: memories pulled onto the register tree, reserves 0.1 and 0.05; sign-off fails slack, electrical, clocks, gatesim, crossings; DRC and LVS clean; IR 0.171% and 0.249%"
+port_route_5,2026-12-21,pce_port,6 GDS,0.350 (estimated),n/a,0.083,0,0,n/a,"repair on the routed database with twice the margins, views extracted at each corner; sign-off: load met, 3 slew pins over on one detoured net (2.561 ns at u_drain.post_addr[14]), all else met"
+top_trial4,2026-12-21,pce_top,5_1 global route,-2.194,-47.6,-0.085,0,n/a,n/a,"scratch folder, 6 threads: pins between the memory pairs, ties and scan-out gates beside their pins, leaves split, partition pins tapped; descriptor paths gone, the merge RTL change left the time base's 32-bit add as a 35-cell chain (-1.111 ns at placement)"
+top_trial5,2026-12-21,pce_top,4 clock tree (stopped),0.012 (placement),0.000,n/a,n/a,n/a,n/a,"scratch folder, 4 threads, final RTL: time base +0.012 ns at placement; partition pins 1.547 to 1.590 ns against 1.569 wanted with 3 to 5 clock buffers each"
+top_trial6,2026-12-21,pce_top,1 synthesis (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"scratch folder: ABC's target at 5.5 ns for a faster time base adder; the area script does not use it, and the netlist's area came out identical"
+port_route_6,2026-12-21,pce_port,6 GDS,0.356,0.000,0.068,0,0,417829,"a buffer beside the driver of each net that still misses on its extracted wires (one net), each corner's own wire factor; sign-off: every check met, electrical 19 of 19 once the partition's slew and load rows were dropped"

@@ -89,7 +89,7 @@ foreach line [split $violations "\n"] {
         continue
     }
     set net [get_nets -of_objects $pin]
-    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "SIGNAL"} {
         dict set missed_nets [get_full_name $net] 1
     }
@@ -102,7 +102,7 @@ foreach name [dict keys $missed_nets] {
         puts "repair: $name has no single driver pin, left as it is"
         continue
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name route_buffer -net_name route_net

@@ -125,3 +125,14 @@ foreach inst [$block getInsts] {
     incr ties_moved
 }
 puts "place: $ties_moved tie cells set beside their macro pins"
+
+# Buffer the scan mode net to the fanout limit
+# Case analysis holds scan_mode in both modes, so repair_design left its net
+# unbuffered from the port to the reset multiplexers, the scan-out gates and
+# the partitions, at up to 3.6 ns of slew at the slow corner (top_route_5).
+# The case analysis is lifted for this one repair, as for scan_en.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(PCE_SDC)
+global_connect
