@@ -1,27 +1,27 @@
 name,figure,value
-pce_port,bench_cycles,18265
-pce_port,bench_load_from_ns,31425
-pce_port,bench_load_to_ns,80925
+pce_port,bench_cycles,18281
+pce_port,bench_load_from_ns,31305
+pce_port,bench_load_to_ns,80805
 pce_port,bench_lost_frames,0
-pce_port,bench_merge_load_pct,66.9
-pce_port,cell_area_um2,4.1765e+05
-pce_port,core_area_um2,9.1874e+05
-pce_port,die_area_um2,9.4629e+05
+pce_port,bench_merge_load_pct,67
+pce_port,cell_area_um2,417829
+pce_port,core_area_um2,918741
+pce_port,die_area_um2,946288
 pce_port,excepted_endpoints,0
 pce_port,exceptions,4
-pce_port,hold_slack_ns,0.067767
+pce_port,hold_slack_ns,0.067782
 pce_port,period_ns,7.5
-pce_port,power_mw,28.942
-pce_port,setup_slack_ns,0.39784
+pce_port,power_mw,28.9482
+pce_port,setup_slack_ns,0.355894
 pce_port,synth_cells,17408
 pce_port,timed_endpoints,18458
-pce_port,wire_length_um,1.4659e+06
+pce_port,wire_length_um,1.46508e+06
 pce_top,bench_cycles,18265
 pce_top,bench_load_from_ns,31425
 pce_top,bench_load_to_ns,80925
 pce_top,bench_lost_frames,0
 pce_top,bench_merge_load_pct,66.9
-pce_top,cell_area_um2,5.2432e+05
+pce_top,cell_area_um2,524320
 pce_top,core_area_um2,5.8053e+06
 pce_top,die_area_um2,5.9549e+06
 pce_top,excepted_endpoints,5812
