@@ -97,12 +97,15 @@ export LAYER_PARASITICS_FILE = $(PCE_FLOW)/common/parasitics.tcl
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.2
-# Setup repair without new buffers
+# Setup repair without new buffers, and without taking buffers out
 # The buffer move strung 20 sg13g2_buf_1 (about 2 ns) on the path from
 # axi_wready to the AXI queue pointers after the tree, which then missed
 # setup by 0.67 ns and had 1.17 ns of hold to spare at the fast corner.
+# The unbuffer move took the port buffers off all 152 MAC inputs in the
+# repair after global routing, once the setup margin was 0.2 ns
+# (top_route_6), and sign-off wants a buffer at every switching port.
 # repair_design still buffers long nets for slew and load.
-export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
+export SETUP_MOVE_SEQUENCE = sizedown,sizeup,swap,clone,split
 
 # Routing
 # The hook sets the top's own layer reserves and adds the antenna cells.
