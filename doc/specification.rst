@@ -1061,3 +1061,11 @@ its clock gate enables do not wait for ``axi_wready``, and ``axi_wlast`` stays
 low between beats, which the four-state simulation found unknown. A later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and is recorded with that reason.
+
+Two changes followed, each with its reason from the top's sign-off. The ring
+side's request is a flop of its own, and the core side loads its copy of the
+access fields with the synchronized request (the crossings report, and row F1
+of the design review). The descriptor write chooses each port's address beside
+its band before the port select, with the same cycle behaviour, because the
+single channel select sent its wire to all four bands and back (setup
+-1.028 ns at 354 descriptor bits, run record *Closure round*).

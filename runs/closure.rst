@@ -126,3 +126,66 @@ value, which ``ring_reset`` read back (register 1200 reads 0xd03). The bench
 now pulses the reset high for three cycles before asserting it. Both runs pass
 on the synthesized netlist at seeds 1 to 5, and the old bench fails on the
 same netlists, each fault only for its own failure.
+
+The committed flow run
+----------------------
+
+``top_route_6`` ran the committed flow in the main work folder at eight
+threads, against ``port_route_6``'s views. Global routing ended with no
+overflow, detailed routing with no marker, and the repair on the routed
+database read::
+
+   repair: before, worst setup -0.278 ns, hold 0.017 ns, 6 slew and 0 load violations
+   repair: scan_port_net_21 buffered beside its driver
+   repair: after, estimated, worst setup 0.070 ns, hold 0.052 ns, 0 slew and 0 load violations
+
+Its whole sign-off run and the checks across both levels gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_route_5``
+     - ``top_route_6``
+   * - Setup, func, slow
+     - -1.028 ns at 354 endpoints
+     - -0.445 ns at 5 endpoints, all in the time base
+   * - Hold, top alone
+     - +0.038 ns
+     - +0.047 ns
+   * - Hold across partition edges, flat
+     - -0.164 ns (slow), -0.078 ns (fast)
+     - +0.135 ns (slow), +0.026 ns (fast)
+   * - Block clock skew, flat
+     - 1.401 ns
+     - 1.242 ns
+   * - Block insertion delay, flat
+     - 4.248 ns
+     - 3.884 ns
+   * - Ring clock slew at clock pins, typical
+     - 439.6 ps
+     - within 150 ps
+   * - Electrical misses, slow corner
+     - 36 slew and 26 load pins
+     - 3 slew and 3 load pins
+   * - Crossings, gate-level runs
+     - fail
+     - pass
+
+The sign-off run also showed two faults of the round. The unbuffer move of
+setup repair, with the top's margin now 0.2 ns, took the port buffers off all
+152 MAC inputs after global routing (``port_buffers: 152 ports meet logic with
+no buffer or pad between``). The top's setup repair no longer takes buffers
+out. The remaining electrical misses are on two configuration write nets that
+the repair on the routed database buffered with ``sg13g2_buf_1`` (405 fF at
+``wire16187/X`` against 300 fF). Those buffers' nets were routed after the
+only extraction, so the repair never saw them. The partition pin of
+``u_port3`` took a net 0.336 ns late, which left that partition's registers
+behind the others (3.131 to 3.884 ns, against 2.641 to 3.530 ns). The tap is
+now chosen among the nets that are not late.
+
+The clock skew stays above 0.6 ns because the top's own registers spread from
+2.811 to 3.775 ns, with 5% derating early and late, and with the partitions
+inside that window the block cannot come below it. A tree built for the
+hierarchy from the start, with the partitions tapped off a spine, was not
+tried.
