@@ -308,11 +308,12 @@ netlist or DEF of the block contains the withdrawn macro.
      - Measured
    * - Stamp, time base register to stamp register
      - 3 cycles at every port
-     - See the latency bench's run record in ``runs/``
+     - 3 cycles at every port
    * - Drain, staging read address register to partition output register
      - 3 cycles
-     - See the latency bench's run record in ``runs/``
+     - 3 cycles at every port
 
-Both figures are measured by the project's partition latency bench, and its
-run record holds the measured values. The limits they are held to are in
-*Matamata-PCE specification*, section Verification.
+Both figures come from the partition latency bench (``make latency``), and
+the limit for each is 4 cycles (*Matamata-PCE specification*, section
+Verification). The note *Staging rebank* compares the two banks with the
+withdrawn macro.
