@@ -189,3 +189,57 @@ The clock skew stays above 0.6 ns because the top's own registers spread from
 inside that window the block cannot come below it. A tree built for the
 hierarchy from the start, with the partitions tapped off a spine, was not
 tried.
+
+Release run
+-----------
+
+``make signoff`` ran in a clean checkout of commit 1c62d49 with an empty
+``build/``, at eight threads. The partition (``port_release``) came out
+identical to ``port_route_6``. The top (``top_release``) differs from
+``top_route_6`` by the partition taps, the scan mode repair and the setup
+moves of its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run`` of ``pce_port``
+     - SIGNOFF PASS, 29 checks passed; also with ``--release``
+   * - ``signoff run`` of ``pce_top``
+     - SIGNOFF FAIL, 27 checks passed, failed electrical and record, open
+       slack. Electrical failed on two slew rows of the open list that the
+       run no longer fails, and record on the setup slack of ``top_route_6``.
+       With both brought up to date, ``--only electrical,slack,record`` read
+       OPEN on slack and electrical and PASS on record
+   * - ``signoff run --release`` of ``pce_top``
+     - SIGNOFF FAIL, as every open item fails there
+   * - Withdrawn memory, floorplan of the placed top, latency, four-state
+       simulation, scan shift through 20 chains
+     - pass
+   * - Flat timing
+     - fail: func slow setup -0.734 ns at 7 endpoints; hold across partition
+       edges +0.101 ns (slow) and +0.016 ns (fast)
+   * - Block clock tree
+     - fail: skew 1.179 ns; insertion 3.784 ns and ring clock skew 0.165 ns met
+   * - IR drop over both levels
+     - pass: 0.293% on VDD and 0.282% on VSS
+
+The top's sign-off lines::
+
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.73414 ns (at least 0), u_time_base.inc_frac[1]$_DFF_PN0_/Q to u_time_base.next_frac[31]$_DFF_PN1_/D; 7 of 10605 endpoints miss
+   FAIL  electrical   12 of 21 items passed
+           fail capacitance/func/slow_1p08V_125C: 6 pins over; worst wire16385/X 389.4 fF (at most 300)
+           fail port_buffers: 152 ports meet logic with no buffer or pad between: mac0_bytes[0], ...
+
+The setup miss moved from -0.445 ns to -0.734 ns between the two runs of the
+same synthesized netlist, with the time base's launch and capture clocks
+placed differently by the tree. The unbuffer move was taken out of the top's
+setup repair after ``top_route_6``, but the release run lost the same 152 port
+buffers: they go in the buffer removal that ``repair_timing`` runs ahead of its
+moves, which ``SKIP_BUFFER_REMOVAL`` turns off. That fix, the headroom for the
+wire buffers of the repair on the routed database (no ``sg13g2_buf_1``, or a
+second extraction after its route), and a clock gate advance for the time
+base's increment registers were identified after the release run started and
+were not run.

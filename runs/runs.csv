@@ -32,3 +32,6 @@ top_trial4,2026-12-21,pce_top,5_1 global route,-2.194,-47.6,-0.085,0,n/a,n/a,"sc
 top_trial5,2026-12-21,pce_top,4 clock tree (stopped),0.012 (placement),0.000,n/a,n/a,n/a,n/a,"scratch folder, 4 threads, final RTL: time base +0.012 ns at placement; partition pins 1.547 to 1.590 ns against 1.569 wanted with 3 to 5 clock buffers each"
 top_trial6,2026-12-21,pce_top,1 synthesis (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"scratch folder: ABC's target at 5.5 ns for a faster time base adder; the area script does not use it, and the netlist's area came out identical"
 port_route_6,2026-12-21,pce_port,6 GDS,0.356,0.000,0.068,0,0,417829,"a buffer beside the driver of each net that still misses on its extracted wires (one net), each corner's own wire factor; sign-off: every check met, electrical 19 of 19 once the partition's slew and load rows were dropped"
+top_route_6,2026-12-21,pce_top,6 GDS,-0.445,-1.515,0.047,0,0,517529,"committed flow in the main work folder against port_route_6: descriptor paths closed, time base -0.445 ns at 5 endpoints; flat hold met (+0.135 and +0.026 ns), skew 1.242 ns; sign-off fails electrical (152 MAC port buffers removed after global routing, 3 load pins on wire buffers), the rest met or in the open list"
+port_release,2026-12-21,pce_port,6 GDS,0.356,0.000,0.068,0,0,417829,"make signoff in a clean checkout of 1c62d49; identical to port_route_6; SIGNOFF PASS, and SIGNOFF PASS with --release"
+top_release,2026-12-21,pce_top,6 GDS,-0.734,-3.619,0.049,0,0,521905,"make signoff in a clean checkout of 1c62d49: setup -0.734 ns at 7 time base endpoints, 6 load pins over 300 fF on wire buffers, 152 MAC port buffers removed; flat hold met (+0.101 and +0.016 ns), skew 1.179 ns, IR 0.186% and 0.189%; DRC and LVS clean"
