@@ -224,6 +224,9 @@ moves of its commit.
      - fail: skew 1.179 ns; insertion 3.784 ns and ring clock skew 0.165 ns met
    * - IR drop over both levels
      - pass: 0.293% on VDD and 0.282% on VSS
+   * - ``make handoff`` on the release databases
+     - pass: ``check_views: PASS, 19 checks`` (top cell ``pce_top``, 203
+       cells, 1989.12 x 2993.76 um, no withdrawn memory)
 
 The top's sign-off lines::
 
