@@ -1,8 +1,9 @@
 # Hand-off constraints of one mode
 
-# The project's constraints take their port budgets from the sign-off
-# helpers. They are read here on the routed block, with every corner and
-# its wires loaded, and written out resolved, so that the file stands alone.
+# The project's constraints take their port budgets from procedures of the
+# sign-off installation. They are read here on the routed block, with every
+# corner and its wires loaded, and written out resolved, so that the file
+# stands alone.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set mode $::env(SIGNOFF_MODE)
