@@ -86,3 +86,28 @@ partition netlist, the trace stopped at the gate on every copy of that
 chain::
 
    scan: port chain 0: trace ends after 896 flops at net u_ingress.time_now_q[3], which reaches no scan input
+
+AXI pins between the memory pairs
+---------------------------------
+
+The floorplan check's ``axi_pins`` item holds the AXI, clock and reset pins
+between the two memory pairs. Run on the placement of ``top_route_5``, where
+the pin script had put them beside the north pair, it failed::
+
+   FAIL axi_pins: 183 of 183 pins outside 807.16 to 2186.60 um: axi_awaddr[0] at 2503.94; ...
+
+The release run's placement passes it (``183 AXI, clock and reset pins
+between the pairs``).
+
+Hand-off views
+--------------
+
+``make check-handoff`` was run on two copies of a hand-off folder with
+defects put in by hand. The first had a LEF without ``mac0_valid``, an SDC
+naming a port ``mac4_valid`` and a cell of the withdrawn memory in the GDS,
+and read ``FAIL, 6 of 19 checks failed``. The second lacked
+``pce_top_typ.spef``, had a Liberty without ``axi_wlast``, an SDC that sources
+the sign-off installation's procedures and one output without its output
+delay, and read ``FAIL, 7 of 19``. A netlist with ``pce_port`` defined twice
+was refused by ``flow/handoff/netlist.py``, and a missing ``sta`` made the
+check fail as not run. The release run's views pass all 19 checks.
