@@ -31,6 +31,7 @@
     "top": "pce_tb",
     "files": [
       "rtl/pce_reset_sync.sv",
+      "rtl/pce_fast_add.sv",
       "rtl/pce_time_base.sv",
       "rtl/pce_port_band.sv",
       "rtl/pce_burst_buffer.sv",

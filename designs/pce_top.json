@@ -14,6 +14,7 @@
     "rtl/pce_completion.sv",
     "rtl/pce_port_config.sv",
     "rtl/pce_port.sv",
+    "rtl/pce_fast_add.sv",
     "rtl/pce_time_base.sv",
     "rtl/pce_port_band.sv",
     "rtl/pce_burst_buffer.sv",

@@ -72,26 +72,30 @@ module pce_time_base (
     logic [32:0] load_sum;
     logic [31:0] ns_sum;
 
-    // Add each half as two 16-bit adds, the upper one both with and without
-    // the carry of the lower one, which then only selects
-    logic [16:0] frac_low;
-    logic [16:0] frac_high;
-    logic [16:0] frac_high_carry;
-    logic [16:0] ns_low;
-    logic [15:0] ns_high;
-    logic [15:0] ns_high_carry;
+    // Add the fraction, the nanoseconds and the loaded fraction
+    pce_fast_add u_frac_add (
+        .a         (next_frac),
+        .b         (inc_frac),
+        .carry_in  (1'b0),
+        .sum       (ahead_sum[31:0]),
+        .carry_out (ahead_sum[32])
+    );
 
-    assign frac_low        = {1'b0, next_frac[15:0]} + {1'b0, inc_frac[15:0]};
-    assign frac_high       = {1'b0, next_frac[31:16]} + {1'b0, inc_frac[31:16]};
-    assign frac_high_carry = {1'b0, next_frac[31:16]} + {1'b0, inc_frac[31:16]} + 17'd1;
-    assign ahead_sum       = {frac_low[16] ? frac_high_carry : frac_high, frac_low[15:0]};
+    pce_fast_add u_ns_add (
+        .a         (time_value[63:32]),
+        .b         (inc_ns),
+        .carry_in  (next_carry),
+        .sum       (ns_sum),
+        .carry_out ()
+    );
 
-    assign ns_low          = {1'b0, time_value[47:32]} + {1'b0, inc_ns[15:0]} + 17'(next_carry);
-    assign ns_high         = time_value[63:48] + inc_ns[31:16];
-    assign ns_high_carry   = time_value[63:48] + inc_ns[31:16] + 16'd1;
-    assign ns_sum          = {ns_low[16] ? ns_high_carry : ns_high, ns_low[15:0]};
-
-    assign load_sum = {1'b0, load_frac} + {1'b0, inc_frac};
+    pce_fast_add u_load_add (
+        .a         (load_frac),
+        .b         (inc_frac),
+        .carry_in  (1'b0),
+        .sum       (load_sum[31:0]),
+        .carry_out (load_sum[32])
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

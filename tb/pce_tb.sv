@@ -2523,6 +2523,44 @@ module pce_tb;
       account();
     endtask
 
+    // Load the time base under a new increment and stamp frames on ports 0 and 1. The stamp checks follow the
+    // time from the first stamp exactly, and that stamp must lie on the count from the loaded value.
+    task automatic check_time_steps(longint unsigned increment, longint unsigned load_value);
+      longint load_issue;
+      longint steps = -1;
+
+      // Set the increment, then load
+      $display("registers: time base from %h_%h by %h_%h", load_value[63:32], load_value[31:0],
+               increment[63:32], increment[31:0]);
+      reg_write(REG_TIME_INC_FRAC, increment[31:0]);
+      reg_write(REG_TIME_INC_NS, increment[63:32]);
+      reg_write(REG_TIME_LOAD_FRAC, load_value[31:0]);
+      reg_write(REG_TIME_LOAD_NS, load_value[63:32]);
+      reg_write(REG_TIME_CMD, 32'h1);
+      load_issue = packet_issue_cycle;
+
+      // Stamp frames
+      line_rate_traffic(6, 64, 4'h3);
+      wait_quiet(100);
+      if (time_mode != TIME_ANCHOR) begin
+        fail($sformatf("no stamp after loading %h", load_value));
+        return;
+      end
+
+      // Count back from the first stamp to the load
+      for (longint j = 0; j <= anchor_cycle - load_issue; j++)
+        if (load_value + j * increment == anchor_value) begin
+          steps = j;
+          break;
+        end
+      if (steps < 0)
+        fail($sformatf("first stamp %h is not the load %h plus a whole number of steps of %h within %0d cycles of its write",
+                       anchor_value, load_value, increment, anchor_cycle - load_issue));
+      else
+        $display("registers: first stamp %h is %0d steps from the load, which took effect %0d cycles after its write",
+                 anchor_value, steps, anchor_cycle - steps - load_issue);
+    endtask
+
     // Register map, time base and ring status bits
     task automatic run_registers();
       int unsigned list [$];
@@ -2617,6 +2655,23 @@ module pce_tb;
         for (int p = 0; p < 2; p++)
           send(new_frame(p, random_length(64, 200)));
       wait_quiet();
+
+      // Step every 4-bit group of the adds
+      // Nibbles 1, 3, 5 and 9 in the increment, and odd nibbles in the loaded fraction, make groups that generate
+      // at bit 0 without propagating, and the all-ones values carry through whole groups. The top group of the
+      // nanoseconds add drives only its unused carry out, so no stamp can show a fault there.
+      $display("registers: time base adder groups");
+      check_time_steps(64'h1111_1111_1111_1111, 64'h0000_0000_1111_1111);
+      check_time_steps(64'h3333_3333_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF);
+      check_time_steps(64'h5555_5555_1111_1111, 64'h0000_0000_EEEE_EEEF);
+      check_time_steps(64'h9999_9999_FFFF_FFFF, 64'hEEEE_EEEE_0000_0001);
+      check_time_steps(64'hFFFF_FFFF_1111_1111, 64'hFFFF_FFFF_DB97_5313);
+
+      // Put back the load value, which the busy write check below reads
+      reg_write(REG_TIME_LOAD_FRAC, 32'h0);
+      reg_write(REG_TIME_LOAD_NS, 32'h4000_0000);
+
+      // Restore the reset increment
       reg_write(REG_TIME_INC_NS, 7);
       reg_write(REG_TIME_INC_FRAC, 32'h8000_0000);
       line_rate_traffic(6, 64, 4'h3);
