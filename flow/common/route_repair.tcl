@@ -56,6 +56,12 @@ set before [net_shapes]
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Leave out the level's own cells for this repair
+if {[info exists ::env(PCE_ROUTE_DONT_USE)]} {
+    set_dont_use $::env(PCE_ROUTE_DONT_USE)
+}
+
 # Repair with twice the flow's margins
 # repair_design finds the misses on the extracted wires but rebuffers on
 # its own wire estimate, which read short. With the flow's 15% it left 3

@@ -101,11 +101,12 @@ export SETUP_SLACK_MARGIN = 0.2
 # The buffer move strung 20 sg13g2_buf_1 (about 2 ns) on the path from
 # axi_wready to the AXI queue pointers after the tree, which then missed
 # setup by 0.67 ns and had 1.17 ns of hold to spare at the fast corner.
-# The unbuffer move took the port buffers off all 152 MAC inputs in the
-# repair after global routing, once the setup margin was 0.2 ns
-# (top_route_6), and sign-off wants a buffer at every switching port.
 # repair_design still buffers long nets for slew and load.
 export SETUP_MOVE_SEQUENCE = sizedown,sizeup,swap,clone,split
+# The repair on the routed database put sg13g2_buf_1 on long configuration
+# write nets, whose routes then loaded it with up to 389 fF against its 300 fF
+# limit (release run). That repair takes no sg13g2_buf_1.
+export PCE_ROUTE_DONT_USE = sg13g2_buf_1
 
 # Routing
 # The hook sets the top's own layer reserves and adds the antenna cells.
