@@ -238,7 +238,7 @@ $(PCE_TOP_WORK)/place.done: $(PCE_TOP_WORK)/place.key $(PCE_TOP_WORK)/floorplan.
 cts-top: $(PCE_TOP_WORK)/cts.done
 
 $(PCE_TOP_WORK)/cts.key: $(PCE_TOP_WORK)/place.key pce-flow-force
-	@$(PCE_STAMP) $@ $< $(PCE_CLOCK_IN) flow/pce_top/clock_tree_post.tcl
+	@$(PCE_STAMP) $@ $< $(PCE_CLOCK_IN) flow/common/clock_balance.tcl flow/pce_top/clock_tree_post.tcl
 
 $(PCE_TOP_WORK)/cts.done: $(PCE_TOP_WORK)/cts.key $(PCE_TOP_WORK)/place.done
 	@rm -f $@

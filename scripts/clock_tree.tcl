@@ -56,10 +56,25 @@ if {[llength $unclocked]} {
     lappend flat_failures "[llength $unclocked] flop or macro clock pins are not reached by a clock"
 }
 
-# Measure the insertion delay and skew of each clock
+# Measure every clock pin again without derating
 # Skew is the latest late arrival less the earliest early arrival, because
-# the derating spread between the partitions' separate branches is part of
-# the skew budget.
+# the targets hold at the slow corner with OCV and the derating spread
+# between the partitions' separate branches is part of the skew budget. The
+# spread without derating is reported beside it, as a tree builder would
+# give it, to show how much of the skew the tree itself leaves.
+set nominal_sinks {}
+unset_timing_derate
+sta::find_timing_cmd 1
+foreach pin [all_registers -clock_pins] {
+    dict for {key time} [clock_arrivals $pin] {
+        lassign $key clock side
+        if {$side eq "max"} {
+            dict set nominal_sinks $clock [get_full_name $pin] $time
+        }
+    }
+}
+
+# Measure the insertion delay and skew of each clock
 set insertion_limit 5.1
 set skew_limit 0.6
 set macro_advance_limit 0.1
@@ -71,6 +86,8 @@ foreach clock [lsort [dict keys $sinks]] {
     set groups {}
     set latest -1e9
     set earliest 1e9
+    set nominal_latest -1e9
+    set nominal_earliest 1e9
     dict for {name sides} [dict get $sinks $clock] {
         if {![dict exists $sides min] || ![dict exists $sides max]} {
             lappend flat_failures "$name has no early or no late arrival of $clock"
@@ -87,24 +104,43 @@ foreach clock [lsort [dict keys $sinks]] {
             set earliest $early
             set earliest_pin $name
         }
+        if {![dict exists $nominal_sinks $clock $name]} {
+            lappend flat_failures "$name has no arrival of $clock without derating"
+            continue
+        }
+        set nominal [expr {[dict get $nominal_sinks $clock $name] - $source_late}]
+        if {$nominal > $nominal_latest} {
+            set nominal_latest $nominal
+            set nominal_latest_pin $name
+        }
+        if {$nominal < $nominal_earliest} {
+            set nominal_earliest $nominal
+            set nominal_earliest_pin $name
+        }
         set cell [get_property [[get_pins $name] instance] ref_name]
         set group [expr {[string match $macro_pattern $cell] ? "macros" : "flops in [pin_level $name]"}]
-        dict lappend groups $group [list $early $late]
+        dict lappend groups $group [list $early $late $nominal]
     }
     if {![dict size $groups]} {
         continue
     }
     flat_say "$clock from its pin, in ns:"
-    flat_say [format "  %-18s %6s %9s %9s" group sinks earliest latest]
+    flat_say [format "  %-18s %6s %19s %19s" group sinks "without derating" "with derating"]
+    flat_say [format "  %-18s %6s %9s %9s %9s %9s" "" "" earliest latest earliest latest]
     foreach group [lsort [dict keys $groups]] {
         set entries [dict get $groups $group]
         set group_earliest [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 0 }]]
         set group_latest [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
-        flat_say [format "  %-18s %6d %9.3f %9.3f" $group [llength $entries] $group_earliest $group_latest]
+        set group_nominal_earliest [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 2 }]]
+        set group_nominal_latest [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 2 }]]
+        flat_say [format "  %-18s %6d %9.3f %9.3f %9.3f %9.3f" $group [llength $entries] \
+            $group_nominal_earliest $group_nominal_latest $group_earliest $group_latest]
     }
     set skew [expr {$latest - $earliest}]
     flat_say [format "%s insertion delay %.3f ns at %s (at most %.1f)" $clock $latest $latest_pin $insertion_limit]
     flat_say [format "%s skew %.3f ns, earliest at %s (at most %.1f)" $clock $skew $earliest_pin $skew_limit]
+    flat_say [format "%s spread without derating %.3f ns, from %s to %s (not judged)" $clock \
+        [expr {$nominal_latest - $nominal_earliest}] $nominal_earliest_pin $nominal_latest_pin]
     if {$latest > $insertion_limit} {
         lappend flat_failures [format "%s insertion delay %.3f ns" $clock $latest]
     }

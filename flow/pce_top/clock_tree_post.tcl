@@ -61,6 +61,111 @@ proc mean_arrival {iterms} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
+# Read the partition's insertion from its slow view
+set view ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[string match *pce_port_slow.lib $lib]} {
+        set view $lib
+    }
+}
+if {$view eq ""} {
+    utl::error FLW 943 "no slow view of pce_port in ADDITIONAL_SLOW_LIBS"
+}
+set handle [open $view]
+set text [read $handle]
+close $handle
+set insertion {}
+foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        utl::error FLW 944 "no ${kind}_clock_tree_path rise value in $view"
+    }
+    lappend insertion $value
+}
+set middle [sta::time_ui_sta [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]]
+puts [format "clock: partition insertion %.3f to %.3f ns in its slow view" {*}$insertion]
+
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# Find the latest partition registers that the tree gives now
+# Clock buffers in front of a partition pin can only delay it, so the
+# partition whose pin the tree reaches last sets the earliest time at which
+# every partition's registers can end.
+set partition_latest 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pce_port"} {
+        set time [sta::time_sta_ui [slow_arrival [$inst findITerm core_clk]]]
+        set partition_latest [expr {max($partition_latest, $time + [lindex $insertion 1])}]
+    }
+}
+puts [format "clock: partition registers can end at %.3f ns" $partition_latest]
+
+# Shorten the delay chain at the root of the register tree
+# The tree builder delays the top's registers by a chain of buffers at the
+# root of their tree to meet the partitions' insertion, but the partition
+# pins are tapped later at the registers' depth, so the chain only added
+# insertion delay (ten sg13g2_buf_8, 1.05 ns, in the release run). The
+# chain is cut where the latest free register leaf then ends nearest to the
+# latest partition registers without coming earlier.
+set chain {}
+set net [[$block findBTerm core_clk] getNet]
+while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq "" || [llength $chain] > 100} {
+        break
+    }
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+}
+set free_latest 0.0
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*core_clk_regs [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set free_latest [expr {max($free_latest, [sta::time_sta_ui [slow_arrival $iterm]])}]
+                break
+            }
+        }
+    }
+}
+set cut 0
+if {[llength $chain] > 1} {
+    set start [sta::time_sta_ui [slow_arrival [[lindex $chain 0] findITerm A]]]
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+        set saved [expr {[sta::time_sta_ui [slow_arrival [[lindex $chain $index] findITerm A]]] - $start}]
+        if {$free_latest - $saved >= $partition_latest} {
+            set cut $index
+        }
+    }
+}
+if {$cut > 0} {
+    set port_net [[$block findBTerm core_clk] getNet]
+    set kept [[lindex $chain $cut] findITerm A]
+    $kept disconnect
+    $kept connect $port_net
+    foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
+        set out [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+    }
+    estimate_parasitics -placement
+}
+puts [format "clock: %d of %d root delay buffers cut, free register leaves ended at %.3f ns before" \
+    $cut [llength $chain] $free_latest]
+
 # Find the free registers and the gates
 set gates {}
 set free {}
@@ -82,14 +187,6 @@ foreach net [$block getNets] {
 set target [mean_arrival $free]
 puts [format "clock: %d free registers at %.3f ns mean, %d gates" [llength $free] [sta::time_sta_ui $target] [llength $gates]]
 
-proc net_driver_pin {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return "NULL"
-}
 
 proc centre {iterms} {
     set sum_x 0.0
@@ -116,7 +213,39 @@ foreach net [$block getNets] {
     lappend tree_nets [list $net $driver $x $y]
 }
 
-set reach [ord::microns_to_dbu 400.0]
+# Hang each gate, then correct the gates whose registers come late
+# A gate's own delay to its registers changes with the net that it hangs
+# on, and a net found by its driver's arrival alone left the registers of
+# u_time_base.g_gate[3] 0.6 ns after the median leaf (top_trial9), and most
+# gates 0.1 to 0.2 ns late (top_trial10). The first pass therefore aims
+# 0.1 ns early, since the leaf balance below can only delay registers. Each
+# gate whose registers still come more than 0.05 ns after the free
+# registers' mean tries the three nets nearest to what it wants in turn, and
+# keeps the one that brings its registers nearest. A gate looks up to
+# 1,000 um away when no net within 400 um comes within 0.05 ns.
+proc gate_candidates {centre_x centre_y wanted tree_nets} {
+    set ranked {}
+    foreach distance {400.0 1000.0} {
+        set reach [ord::microns_to_dbu $distance]
+        set ranked {}
+        foreach entry $tree_nets {
+            lassign $entry net driver x y
+            if {abs($x - $centre_x) + abs($y - $centre_y) > $reach || [llength [$net getITerms]] - 1 >= 8} {
+                continue
+            }
+            set arrival [slow_arrival $driver]
+            if {$arrival ne ""} {
+                lappend ranked [list [expr {abs($arrival - $wanted)}] $net]
+            }
+        }
+        set ranked [lsort -real -index 0 $ranked]
+        if {$ranked ne {} && [lindex $ranked 0 0] <= [sta::time_ui_sta 0.05]} {
+            break
+        }
+    }
+    return $ranked
+}
+
 set moved 0
 foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
@@ -125,34 +254,48 @@ foreach gate $gates {
         continue
     }
     set own_delay [expr {[mean_arrival $registers] - [slow_arrival $clock_pin]}]
-    set wanted [expr {$target - $own_delay}]
     lassign [centre $registers] centre_x centre_y
-    set best ""
-    set best_error 1e30
-    foreach entry $tree_nets {
-        lassign $entry net driver x y
-        if {abs($x - $centre_x) + abs($y - $centre_y) > $reach || [llength [$net getITerms]] - 1 >= 8} {
-            continue
-        }
-        set arrival [slow_arrival $driver]
-        if {$arrival eq ""} {
-            continue
-        }
-        set error [expr {abs($arrival - $wanted)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-        }
+    set ranked [gate_candidates $centre_x $centre_y [expr {$target - $own_delay - [sta::time_ui_sta 0.1]}] $tree_nets]
+    if {$ranked ne {}} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $ranked 0 1]
+        incr moved
     }
-    if {$best eq ""} {
-        puts "clock: [$gate getName] has no register tree net in reach, left in place"
+}
+estimate_parasitics -placement
+foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+    if {$registers eq {}} {
         continue
+    }
+    set error [expr {[mean_arrival $registers] - $target}]
+    if {$error <= [sta::time_ui_sta 0.05]} {
+        continue
+    }
+    set best [$clock_pin getNet]
+    set best_error [expr {abs($error)}]
+    lassign [centre $registers] centre_x centre_y
+    set wanted [expr {[slow_arrival $clock_pin] - $error}]
+    foreach entry [lrange [gate_candidates $centre_x $centre_y $wanted $tree_nets] 0 2] {
+        set net [lindex $entry 1]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set trial [expr {abs([mean_arrival $registers] - $target)}]
+        if {$trial < $best_error} {
+            set best $net
+            set best_error $trial
+        }
     }
     $clock_pin disconnect
     $clock_pin connect $best
+    estimate_parasitics -placement
     incr moved
+    puts [format "clock: %s registers off by %.3f ns, %.3f ns on %s" [$gate getName] [sta::time_sta_ui $error] \
+        [sta::time_sta_ui $best_error] [$best getName]]
 }
-puts "clock: $moved gates hung on the register tree"
+puts "clock: $moved moves of gates on the register tree"
 
 # Split clock leaves that spread too far
 # The ring clock's 197 registers lie along a strip 192 um wide and 1,962 um
@@ -260,36 +403,23 @@ foreach net [$block getNets] {
 }
 puts "clock: $spread_buffers buffers added to spread leaves"
 
+# Balance the register leaves up to the partitions' latest registers
+source $::env(PCE_FLOW)/common/clock_balance.tcl
+set balance_window 0.15
+set balanced_latest [pce_balance_leaves $balance_window $partition_latest]
+
+# Aim the partitions at the middle of the window
+set target [sta::time_ui_sta [expr {$balanced_latest - $balance_window / 2.0}]]
+
 # Tap each partition's clock pin at the depth of the top's registers
 # The tree builder balances a partition by the insertion delay that its
 # view carries (min_clock_tree_path and max_clock_tree_path), but it put
 # the partitions' registers 0.3 to 0.5 ns ahead of the top's own and one
 # partition 0.33 ns behind the other three (make clock-tree on top_route_5).
 # Each partition pin goes to the core clock tree net, near the pin, that
-# brings the middle of the partition's insertion nearest to the mean of the
-# top's free registers without passing it, and gets clock buffers in front
+# brings the middle of the partition's insertion nearest to the middle of
+# the balanced window without passing it, and gets clock buffers in front
 # for the rest. In top_route_6 the pin of u_port3 took a net 0.336 ns late.
-set view ""
-foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
-    if {[string match *pce_port_slow.lib $lib]} {
-        set view $lib
-    }
-}
-if {$view eq ""} {
-    utl::error FLW 943 "no slow view of pce_port in ADDITIONAL_SLOW_LIBS"
-}
-set handle [open $view]
-set text [read $handle]
-close $handle
-set insertion {}
-foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-        utl::error FLW 944 "no ${kind}_clock_tree_path rise value in $view"
-    }
-    lappend insertion $value
-}
-set middle [sta::time_ui_sta [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]]
-puts [format "clock: partition insertion %.3f to %.3f ns in its slow view" {*}$insertion]
 estimate_parasitics -placement
 set partition_reach [ord::microns_to_dbu 600.0]
 
@@ -400,9 +530,11 @@ source $::env(PCE_FLOW)/common/clock_tree_post.tcl
 # registers spread over many leaves, and the leaf taken lay so far from a
 # south memory that its clock came 0.66 to 1.07 ns after the registers, and
 # the read path missed setup by 1.9 ns. Each memory that lags by more than
-# 0.1 ns is moved to the register tree net, near its clock pin, whose
-# arrival there comes nearest to its read data registers, and the timing is
-# repaired again.
+# 0.1 ns is moved to the register tree net or balance net, near its clock
+# pin, whose arrival there comes nearest to its read data registers, and the
+# timing is repaired again. Without the balance nets, which end the tree
+# once the leaves are balanced, a memory moved 0.18 ns ahead of its
+# registers (top_trial10).
 estimate_parasitics -placement
 set moved_memories 0
 foreach entry $::pce_hung_macros {
@@ -428,7 +560,9 @@ foreach entry $::pce_hung_macros {
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set candidates {}
     foreach net [$block getNets] {
-        if {![string match *core_clk_regs* [$net getName]] || [llength [$net getITerms]] - 1 >= 8} {
+        set name [$net getName]
+        if {(![string match *core_clk_regs* $name] && ![string match clock_balance_net* $name])
+            || [llength [$net getITerms]] - 1 >= 8} {
             continue
         }
         set driver [net_driver_pin $net]
