@@ -690,7 +690,11 @@ Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 The partitions sit in a column on the west edge, port 0 at the south, with
-channels of at most 40 um between them. Each partition has its logic on the
+channels of at most 40 um between them. A strip of rows 12 um (25 sites)
+wide runs between the block's west margin and the column and holds the top's
+MAC port buffers beside the partitions' MAC pins. It comes out of the 40 um
+gap to the top strip, which leaves 28 um, so the outline and the top strip
+keep their places. Each partition has its logic on the
 west side, next to its MAC pins, and its three macros in a column on the east
 side, flush with the east edge.
 

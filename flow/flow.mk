@@ -43,7 +43,7 @@ PCE_ROUTE_IN =
 PCE_PORT_PLACE_IN = flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/common/detail_place.tcl flow/common/place_checks.tcl
 PCE_TOP_SYNTH_IN = flow/pce_top/config.mk flow/constraints/pce_top.sdc $(PCE_TOP_RTL)
 PCE_TOP_FLOORPLAN_IN = flow/pce_top/floorplan.tcl flow/pce_top/macros.tcl flow/pce_top/pins.tcl \
-	flow/pce_top/pdn.tcl flow/common/outline.tcl flow/common/pins.tcl flow/common/tapcell.tcl
+	flow/pce_top/tapcell.tcl flow/pce_top/pdn.tcl flow/common/outline.tcl flow/common/pins.tcl flow/common/tapcell.tcl
 
 # Technology setup
 platform: $(PCE_PLATFORM)/memories.mk

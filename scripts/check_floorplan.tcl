@@ -236,14 +236,22 @@ if {![file readable $outline_file]} {
 }
 
 # Keep-outs around the macros
+# At the top, the buffer strip takes the place of the partitions' halo on
+# their west side.
+set keepouts {}
+foreach macro $macros {
+    set mbox [$macro getBBox]
+    set west_halo [expr {$level eq "top" && [[$macro getMaster] getName] eq "pce_port" ? 0 : $halo}]
+    lappend keepouts [list $macro [expr {[$mbox xMin] - $west_halo}] [expr {[$mbox yMin] - $halo}] \
+        [expr {[$mbox xMax] + $halo}] [expr {[$mbox yMax] + $halo}]]
+}
 set intruders {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
-    foreach macro $macros {
-        set mbox [$macro getBBox]
-        if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
-            [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+    foreach keepout $keepouts {
+        lassign $keepout macro x_min y_min x_max y_max
+        if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
             lappend intruders "[$inst getName] near [$macro getName]"
             break
         }
@@ -252,10 +260,9 @@ foreach inst [$block getInsts] {
 set near_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    foreach macro $macros {
-        set mbox [$macro getBBox]
-        if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
-            [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+    foreach keepout $keepouts {
+        lassign $keepout macro x_min y_min x_max y_max
+        if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
             lappend near_rows [$row getName]
             break
         }
@@ -303,7 +310,8 @@ if {$level eq "port"} {
             [expr {$misplaced eq {} ? "MAC pins west, the rest east at the mouths of C1 and C2" : [join [lrange $misplaced 0 5] "; "]}]
     }
 } else {
-    # Partitions in a column on the west edge, port 0 at the south
+    # Partitions in a column east of the buffer strip, port 0 at the south
+    set strip_east [expr {[$core xMin] + [ord::microns_to_dbu $::env(PCE_PORT_BUFFER_STRIP)]}]
     set ports {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] eq "pce_port"} {
@@ -320,8 +328,8 @@ if {$level eq "port"} {
         foreach entry $ports {
             lassign $entry number inst
             set box [$inst getBBox]
-            if {abs([$box xMin] - [$core xMin]) > $tolerance} {
-                lappend problems "u_port$number west edge at [um [$box xMin]], core at [um [$core xMin]]"
+            if {abs([$box xMin] - $strip_east) > $tolerance} {
+                lappend problems "u_port$number west edge at [um [$box xMin]], strip ends at [um $strip_east]"
             }
             if {[$inst getOrient] ne "R0"} {
                 lappend problems "u_port$number is [$inst getOrient]"
@@ -335,8 +343,51 @@ if {$level eq "port"} {
             set previous $box
         }
         verdict partitions [expr {$problems eq {}}] \
-            [expr {$problems eq {} ? "four partitions at the west edge, port 0 at the south, channels of at most 40 um" : [join $problems "; "]}]
+            [expr {$problems eq {} ? "four partitions east of the $::env(PCE_PORT_BUFFER_STRIP) um buffer strip, port 0 at the south, channels of at most 40 um" : [join $problems "; "]}]
     }
+
+    # A buffer in the strip on each MAC input, beside its partition pin
+    set unbuffered {}
+    set count 0
+    set farthest 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^mac\d_} [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+        incr count
+        set loads {}
+        if {[$bterm getNet] ne "NULL"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend loads $iterm
+                }
+            }
+        }
+        set pin ""
+        if {[llength $loads] == 1 && [regexp {^sg13g2_buf} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set buffer [[lindex $loads 0] getInst]
+            foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq "pce_port"} {
+                    set pin $iterm
+                }
+            }
+        }
+        if {$pin eq ""} {
+            set names {}
+            foreach iterm $loads {
+                lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+            lappend unbuffered "[$bterm getName] drives '[join $names {, }]', not one buffer to its partition"
+            continue
+        }
+        set box [$buffer getBBox]
+        if {[$box xMin] < [$core xMin] || [$box xMax] > $strip_east} {
+            lappend unbuffered "[$bterm getName] buffered at x [um [$box xMin]], outside the strip"
+        } else {
+            set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+            set farthest [expr {max($farthest, abs(([$box yMin] + [$box yMax]) / 2 - $pin_y))}]
+        }
+    }
+    verdict mac_buffers [expr {$unbuffered eq {} && $count > 0}] \
+        [expr {$unbuffered eq {} ? "$count MAC inputs buffered in the strip, at most [um $farthest] um from their partition pins" : "[llength $unbuffered] of $count MAC inputs: [join [lrange $unbuffered 0 3] {; }]"}]
 
     # Burst buffer macros in two pairs facing a common channel
     set buffers {}

@@ -26,10 +26,6 @@ foreach inst [$block getInsts] {
             continue
         }
         if {[$iterm isInputSignal]} {
-            # A pin joined straight to a port across the margin needs none.
-            if {[llength [$net getBTerms]] > 0 && [llength [$net getITerms]] == 1} {
-                continue
-            }
             lassign [$iterm getAvgXY] found x y
             add_diode $net $x $y
         } elseif {[$iterm isOutputSignal]} {

@@ -55,7 +55,12 @@ export MACRO_PLACEMENT_TCL = $(PCE_FLOW)/pce_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PCE_FLOW)/pce_top/pins.tcl
 export PCE_MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(PCE_MACRO_HALO) $(PCE_MACRO_HALO)
-export TAPCELL_TCL = $(PCE_FLOW)/common/tapcell.tcl
+export TAPCELL_TCL = $(PCE_FLOW)/pce_top/tapcell.tcl
+# A strip of rows 25 sites wide between the west margin and the partitions
+# holds the MAC port buffers beside the partitions' MAC pins. It comes out
+# of the 40 um gap between the partitions and the top strip, so that the
+# band, the memories and the outline keep their places.
+export PCE_PORT_BUFFER_STRIP = 12
 export PDN_TCL = $(PCE_FLOW)/pce_top/pdn.tcl
 
 # Routing layers

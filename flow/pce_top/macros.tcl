@@ -18,14 +18,15 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-# Stack the partitions on the west edge, port 0 at the south
+# Stack the partitions east of the buffer strip, port 0 at the south
 set partition [[ord::get_db] findMaster pce_port]
 set partition_width [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
+set partition_left [expr {$core_left + $::env(PCE_PORT_BUFFER_STRIP)}]
 foreach number {0 1 2 3} {
     set inst [find_macro "u_port$number" pce_port]
     set y [expr {$core_bottom + $number * ($partition_height + $::env(PCE_PARTITION_CHANNEL))}]
-    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $partition_left $y] -orientation R0 -exact
 }
 
 # Stand the burst buffer memories on end in two pairs

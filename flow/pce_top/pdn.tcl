@@ -22,6 +22,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 1
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
+# Strap the buffer strip west of the partitions
+# The strip's rails end at the partitions and no core TopMetal1 strap
+# crosses them, so the strip gets a pair of its own.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -spacing 1.8 -pitch 75.6 -offset 2.0 -number_of_straps 1
+
 # Partitions
 # Their supply pins are TopMetal1 straps, joined where TopMetal2 crosses them.
 define_pdn_grid -name partition_grid -macro -cells pce_port -grid_over_pg_pins
