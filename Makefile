@@ -44,7 +44,7 @@ signoff-early: ci-place-port synth-top
 
 # Both levels to GDS, their sign-off runs and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
-signoff: $(PCE_PORT_WORK)/views.done $(PCE_TOP_WORK)/final.done
+signoff: $(PCE_PORT_WORK)/views.done $(PCE_TOP_WORK)/eco.done
 	@failed=""; \
 	for step in signoff-port signoff-top check-withdrawn check-floorplan-top latency \
 			"xcheck XCHECK_STAGE=6_final" "scan-shift SCAN_SHIFT_STAGE=6_final" \
