@@ -221,14 +221,16 @@ Clocks
      - Asynchronous to ``core_clk``, clocks the ring ports
 
 The block's limits are an insertion delay of at most 5.1 ns and a skew of at
-most 0.6 ns from its clock pin to any flop or macro clock pin. In release 1.0
-the core clock's insertion delay is 3.784 ns at the slow corner, but its skew
-over the flattened block is 1.179 ns, with 5% derating early and late, so the
-skew limit is not met. The registers at the block's ports arrive within
-0.174 ns of their mean. The ring clock's insertion delay is 0.875 ns and its
-skew 0.165 ns. The port budgets count from the mean clock arrival at the
-block's port registers, so balance the clocks of the MACs and of the AXI
-fabric to that arrival (3.307 ns at the slow corner in release 1.0). The part of each port path that the block leaves to its neighbours is
+most 0.6 ns from its clock pin to any flop or macro clock pin. In release 2.0
+the core clock's insertion delay is 4.150 ns at the slow corner, but its skew
+over the flattened block is 0.820 ns, with 5% derating early and late, so the
+skew limit is not met. Without derating the arrivals spread over 0.448 ns.
+The registers at the block's ports arrive within 0.162 ns of their mean. The
+ring clock's insertion delay is 0.716 ns and its skew 0.090 ns. The port
+budgets count from the mean clock arrival at the block's port registers, so
+balance the clocks of the MACs and of the AXI fabric to that arrival
+(3.738 ns at the slow corner in release 2.0). The part of each port path
+that the block leaves to its neighbours is
 given in *Matamata-PCE specification*, section Timing budgets.
 
 Resets
@@ -261,8 +263,8 @@ TopMetal1, and TopMetal2 carries the block's own straps.
 
 The block's static IR drop, from its supply pins to any cell at the workload's
 power, is within 3% a rail: 1.5% in the top's grid and 1.5% in a partition's
-grid. Release 1.0 measures 0.293% on ``VDD`` and 0.282% on ``VSS`` over both
-levels, at 164.5 mW for the block. The drop of the chip grid up to the
+grid. Release 2.0 measures 0.316% on ``VDD`` and 0.317% on ``VSS`` over both
+levels, at 169.2 mW for the block. The drop of the chip grid up to the
 block's pins comes on top of this, and you must budget it at chip level.
 
 Besides the TopMetal2 straps, the block has short supply shapes on TopMetal1
@@ -330,16 +332,14 @@ withdrawn macro.
 What was checked
 ----------------
 
-Release 1.0 was built by one ``make signoff`` in a clean checkout. The
-partition passes every check of the sign-off command. The block passes every
-check but setup timing and the electrical check, and four items stay open:
-a setup miss of 0.734 ns in the time base, six load pins over 300 fF on wire
-buffers, the missing buffers at the 152 MAC inputs, and the block clock skew
-above. These are listed with their causes in ``signoff/pending`` and in the
-README. Flat timing over both levels meets hold at every corner and shows only
-the same setup miss. The four-state simulation, the scan shift simulation
-through all 20 chains, the latency bench, the floorplan check and the
-withdrawn memory check pass on the release run's netlists.
+Release 2.0 was built by ``make signoff`` in a clean checkout, with the
+memory clock repair on the routed database (``make eco-top``) after the
+top's first sign-off run. Both levels pass every check of the sign-off
+command. One item stays open: the block clock skew above, listed with its
+cause in ``signoff/pending`` and in the README. Flat timing over both levels
+meets setup and hold at every corner. The four-state simulation, the scan
+shift simulation through all 20 chains, the latency bench, the floorplan
+check and the withdrawn memory check pass on the release run's netlists.
 
 The GDS was checked with the kit's main DRC rules and LVS, with the partition
 and the SRAM macros as black boxes at the top. The kit's density and extra

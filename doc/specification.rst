@@ -606,6 +606,14 @@ arrivals by up to 0.45 ns across them, which is why macro clocks cannot be
 advanced by more than 0.1 ns. The top balances its own registers to the
 partitions' latency, which it reads from their timing views.
 
+After the tree builder, the top shortens the chain of delay buffers that the
+builder puts at the root of the top's register tree, down to the latest
+partition registers that the tree can reach. It hangs each clock gate where
+its registers meet the free registers' mean, and then puts clock buffers
+between every early leaf and its registers, so that all leaves end within
+0.15 ns of the latest. Each partition clock pin is tapped so that the middle
+of the partition's insertion meets the middle of that window.
+
 The twelve partition macros block Metal1 to Metal4 and have their pins on one
 edge, so the partition tree reaches them from the channels that their pins
 face.

@@ -111,3 +111,19 @@ the sign-off installation's procedures and one output without its output
 delay, and read ``FAIL, 7 of 19``. A netlist with ``pce_port`` defined twice
 was refused by ``flow/handoff/netlist.py``, and a missing ``sta`` made the
 check fail as not run. The release run's views pass all 19 checks.
+
+MAC port buffers in the strip
+-----------------------------
+
+The floorplan check's ``mac_buffers`` item wants each MAC input to drive one
+buffer in the strip west of the partitions, which drives the partition pin.
+On the placement of ``top_trial9``, made before the strip, it failed with the
+``partitions`` item::
+
+   FAIL partitions: u_port0 west edge at 10.08, strip ends at 22.08; ...
+   FAIL mac_buffers: 152 of 152 MAC inputs: mac0_bytes[0] buffered at x 1373.28, outside the strip; ...
+
+On the release run's global route database, where the buffers had been
+taken off, it read ``mac0_bytes[0] drives 'u_port0/mac_bytes[0]', not one
+buffer to its partition``. The placement of ``top_trial11`` and of the
+release run pass it.

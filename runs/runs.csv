@@ -35,3 +35,11 @@ port_route_6,2026-12-21,pce_port,6 GDS,0.356,0.000,0.068,0,0,417829,"a buffer be
 top_route_6,2026-12-21,pce_top,6 GDS,-0.445,-1.515,0.047,0,0,517529,"committed flow in the main work folder against port_route_6: descriptor paths closed, time base -0.445 ns at 5 endpoints; flat hold met (+0.135 and +0.026 ns), skew 1.242 ns; sign-off fails electrical (152 MAC port buffers removed after global routing, 3 load pins on wire buffers), the rest met or in the open list"
 port_release,2026-12-21,pce_port,6 GDS,0.356,0.000,0.068,0,0,417829,"make signoff in a clean checkout of 1c62d49; identical to port_route_6; SIGNOFF PASS, and SIGNOFF PASS with --release"
 top_release,2026-12-21,pce_top,6 GDS,-0.734,-3.619,0.049,0,0,521905,"make signoff in a clean checkout of 1c62d49: setup -0.734 ns at 7 time base endpoints, 6 load pins over 300 fF on wire buffers, 152 MAC port buffers removed; flat hold met (+0.101 and +0.016 ns), skew 1.179 ns, IR 0.186% and 0.189%; DRC and LVS clean"
+top_trial8,2026-12-21,pce_top,5_1 global route,-0.958,-27.0,0.050,0,n/a,n/a,"scratch folder from the release placement: clock gates hung in one pass, early leaves delayed by buffers ahead of their drivers; 3,025 buffers overshot the leaves below them (2nd round 3.673 to 4.620 ns), so the buffers went between leaf and registers instead"
+top_trial9,2026-12-21,pce_top,3 placement,0.001,0.000,n/a,n/a,n/a,n/a,"scratch folder: prefix adders in the time base; worst endpoint -0.224 ns before the placement repair (AXI address), no time base path among them; its clock tree run was stopped after the time base gate's registers came 0.6 ns late and the balance took 4,064 buffers"
+port_trial1,2026-12-21,pce_port,5_1 global route,0.225,0.000,0.050,0,n/a,n/a,"scratch folder from port_route_6's placement: leaf balance in the partition, 10 buffers (1.567-1.813 to 1.664-1.813 ns at placement estimates); not taken, since the partition's spread comes after routing"
+top_trial10,2026-12-21,pce_top,5_4 repair on the routed database (stopped),0.089,n/a,0.051,0,0,n/a,"scratch folder from top_trial9's placement: root chain cut 2 of 10, gate correction, 2,547 balance buffers (leaves 3.399-3.549 ns); global route -0.330 ns (outstanding, bus_errors); extracted -0.014 ns before and +0.089 ns estimated after the repair; stopped during its reroute"
+top_strip,2026-12-21,pce_top,5_1 global route,-0.550,-10.51,0.050,0,n/a,n/a,"helper folder: 12 um buffer strip west of the partitions, 152 MAC port buffers in it within 6.19 um of their pins, no overflow; the baseline without the strip read -0.382 ns"
+top_trial11,2026-12-21,pce_top,3 placement,n/a,n/a,n/a,n/a,n/a,n/a,"scratch folder: the strip as committed (gap unchanged in the common settings); outline 1,989.12 x 2,993.76 um, 780 strip rows, floorplan check all passed (mac_buffers 152 in the strip)"
+port_release2,2026-12-21,pce_port,6 GDS,0.356,0.000,0.068,0,0,417829,"make signoff in a clean checkout (partition stages at 6e5414f); same 6_final.odb as port_release; SIGNOFF PASS"
+top_release2,2026-12-21,pce_top,6 GDS,0.026,0.000,0.028,0,0,548105,"make signoff in a clean checkout at 6b0ec21, then make eco-top at 7d6ef3c (two bank 1 memories moved off gated balance nets after equiv and gatesim failed); every sign-off check met, record renewed; flat timing met, skew 0.820 ns (0.448 ns without derating), IR 0.316% and 0.317%"

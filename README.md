@@ -19,75 +19,71 @@ specification, the partition boundary, the specification with its floorplan
 and clocking, the integration notes, the staging rebank note, the design
 review and the protocol models.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is the layout that one `make signoff` built from commit 1c62d49,
-in a clean checkout with an empty `build/` (runs `port_release` and
-`top_release` in `runs/runs.csv`, run record *Closure round* in `runs/`). The
-commits after it change only the run records, the list of open items and the
-documents.
+Release 2.0 is the layout of commit 7d6ef3c, built by `make signoff` in a
+clean checkout with an empty `build/` (runs `port_release2` and
+`top_release2` in `runs/runs.csv`, run record *Second closure round* in
+`runs/`). The partition's stages ran at commit 6e5414f, whose partition
+inputs are the same, and make's content keys left them in place at 7d6ef3c.
+The top's clock tree step put both bank 1 memories on gated clocks, which
+sign-off's equivalence and netlist simulations caught. The scripted stage
+`make eco-top` then moved them to ungated clock nets on the routed database,
+and the top's sign-off and the project's own checks were run again on that
+layout. The partition's sign-off was not repeated after it, since the stage
+does not touch the partition. Release 1.0 (commit 1c62d49) remains described
+in the run record *Closure round*.
 
-The partition `pce_port` is signed off. Its sign-off run reads SIGNOFF PASS,
-and so does its run with `--release`.
+The partition `pce_port` is signed off: SIGNOFF PASS (29 checks). Its
+database is identical to release 1.0's.
 
-The block `pce_top` is not signed off. Apart from the items below, every
-check of its sign-off run passes, DRC and LVS included. Its run read SIGNOFF
-FAIL, because the list of open items still held two slew rows that the run no
-longer fails and an older recorded setup slack. With the list brought up to
-date, the electrical, slack and record checks were run again and read OPEN on
-slack and electrical, and PASS on record. Its run with `--release` reads
-SIGNOFF FAIL, since that run allows no open item. These items are open, each
-with its figure and cause in `signoff/pending`:
+The block `pce_top` passes every check of the sign-off command. Its first
+run read SIGNOFF FAIL on `record` alone, because every main figure had
+moved, and its run with `--record`, which renewed `runs/signoff.csv`, read
+SIGNOFF PASS.
 
-- Setup misses by 0.734 ns at 7 endpoints, all from the time base's increment
-  registers into its 32-bit fraction add. Synthesis maps that add as a chain of
-  about 30 cells, and the increment registers are clocked about 0.4 ns late
-  through their clock gate.
-- Six load pins are over 300 fF (worst 389.4 fF) at the slow corner. Each is
-  an `sg13g2_buf_1` that the repair on the routed database puts on a long
-  configuration write net, routed after the only extraction.
-- The 152 MAC inputs have no port buffer, because the buffer removal that
-  setup repair runs first takes them off after global routing.
-- The block clock skew is 1.179 ns against 0.6 ns, over the flattened block
-  with 5% derating (the own check `make clock-tree`).
-- Flat timing shows the same setup miss. Hold across the partition edges is
-  met at every corner.
+One item stays open, in `signoff/pending`: the block clock skew over the
+flattened block, with 5% derating early and late, is 0.820 ns against 0.6 ns
+(the own check `make clock-tree`). The derating alone spreads early and late
+arrivals by about a tenth of the 3.9 ns insertion delay, and a partition's
+own registers spread over 0.40 ns. Without derating the whole block spreads
+over 0.448 ns (0.862 ns in release 1.0).
 
-Closed in this release: the descriptor write path (setup -1.028 ns at 354
-endpoints before), the hold misses across partition edges, the ring clock's
-leaf slew, the slew and load of the scan-out, scan mode and tie nets, the
-partition's slew and load pins, the ring node's request crossing, the AXI pin
-placement, and the gate-level `registers` and `ring_reset` failures, which lay
-in the testbench.
+Closed in this release: the time base setup (prefix adders, +0.026 ns worst
+setup for the block now), the load pins on wire buffers, and the MAC port
+buffers, which now stand in a strip of rows west of the partitions.
 
 ## Targets and results
 
-Every flow figure below comes from the release run of commit 1c62d49.
+Every flow figure below comes from the release run of commit 7d6ef3c
+(`port_release2`, `top_release2`, after the stage `eco-top`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns | partition +0.356 ns; top -0.734 ns at 7 endpoints, missed | `port_release`, `top_release` |
-| Hold, all corners | 0 ns or more | partition +0.068 ns; top +0.049 ns; flat timing across partition edges +0.101 ns (slow) and +0.016 ns (fast) | `port_release`, `top_release`, `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | partition 1.315 to 1.728 ns (slow view); block 3.784 ns over the flattened routed block | `port_release`, `make clock-tree` |
-| Clock skew over the block | 0.6 ns | partition port registers 0.136 ns; block 1.179 ns over the flattened routed block, missed; ring clock 0.165 ns | `port_release`, `make clock-tree` |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.107% on VDD and 0.093% on VSS; top 0.186% and 0.189%; together 0.293% and 0.282% | `make ir-share` |
-| DRC and LVS | clean | clean at both levels (KLayout main rules, LVS), with the partitions and memories as black boxes in the top | `port_release`, `top_release` |
-| Slew, load and fanout | the kit's limits | partition met; top 6 load pins over 300 fF and 152 ports without a buffer, missed | `port_release`, `top_release` |
+| Core clock, slow corner | 7.5 ns | partition +0.356 ns; top +0.026 ns; flat timing +0.026 ns | `port_release2`, `top_release2`, `make flat-timing` |
+| Hold, all corners | 0 ns or more | partition +0.068 ns; top +0.028 ns; flat timing across partition edges +0.108 ns (slow) and +0.074 ns (fast) | `port_release2`, `top_release2`, `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | partition 1.315 to 1.728 ns (slow view); block 4.150 ns over the flattened routed block | `port_release2`, `make clock-tree` |
+| Clock skew over the block | 0.6 ns | partition port registers 0.136 ns; block 0.820 ns over the flattened routed block with derating, missed (0.448 ns without); ring clock 0.090 ns | `port_release2`, `make clock-tree` |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.107% on VDD and 0.093% on VSS; top 0.209% and 0.224%; together 0.316% and 0.317% | `make ir-share` |
+| DRC and LVS | clean | clean at both levels (KLayout main rules, LVS), with the partitions and memories as black boxes in the top | `port_release2`, `top_release2` |
+| Slew, load and fanout | the kit's limits | met at both levels, with a buffer at every switching port | `port_release2`, `top_release2` |
 | Merge load at four ports of 64-byte frames | under 70% | 67.0% | bench run `workload` |
 | Lost frames at line rate | 0 | 0 | bench run `workload` |
 | Stamp latency, time base to stamp register | at most 4 cycles, equal at all ports | 3 cycles at every port | `make latency` |
 | Drain latency, staging read address to partition output | at most 4 cycles | 3 cycles | `make latency` |
-| Partition size | about 16,000 cells | 15,968 logic cells | `port_release` |
-| Top size | about 12,000 cells of its own | 14,380 logic cells | `top_release` |
-| Starting utilization | 54% in each partition | 53.9% | `port_release` |
-| Block outline | 1.5:1 tall | 1,989.12 x 2,993.76 um (1.505:1), 5,954,947 um2 | `top_release` |
+| Partition size | about 16,000 cells | 15,968 logic cells | `port_release2` |
+| Top size | about 12,000 cells of its own | 14,386 logic cells | `top_release2` |
+| Starting utilization | 54% in each partition | 53.9% | `port_release2` |
+| Block outline | 1.5:1 tall | 1,989.12 x 2,993.76 um (1.505:1), 5,954,947 um2 | `top_release2` |
 | Withdrawn 512x64 memory | none in any netlist or DEF | none | `make check-withdrawn` |
-| Bench mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 and 16, partition 27 and 20 | `port_release`, `top_release` |
-| Bench coverage | 90% of lines and branches | top 99.7% and 99.1%, partition 99.5% and 98.7% | `port_release`, `top_release` |
+| Bench mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 and 16, partition 27 and 20 | `port_release2`, `top_release2` |
+| Bench coverage | 90% of lines and branches | top 99.7% and 99.1%, partition 99.5% and 98.7% | `port_release2`, `top_release2` |
 
 The four-state simulation and the scan shift simulation through all 20 chains
 pass on the final netlists of the release run, as do the floorplan check of
-the placed top and the withdrawn memory check.
+the placed top (with the new `mac_buffers` item) and the withdrawn memory
+check. The hand-off views were not written again from the release 2.0
+databases.
 
 ## Hand-off views
 
