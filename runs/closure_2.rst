@@ -175,7 +175,8 @@ sign-off and the project's own checks were run again.
 
 The partition's run reads SIGNOFF PASS (29 checks). The top's run after the
 stage passed 29 checks and failed only ``record``, since every main figure
-had moved; its run with ``--record`` renewed ``runs/signoff.csv``. Flat
+had moved; its run with ``--record`` renewed ``runs/signoff.csv`` and read
+SIGNOFF PASS (29 checks, ``record`` not applicable while it records). Flat
 timing passes in all four sessions (worst setup +0.026 ns, hold across
 partition edges +0.108 ns slow and +0.074 ns fast). The clock tree check
 fails on skew alone, and the macro clock advance is at most 0.009 ns. The

@@ -21,16 +21,16 @@ pce_top,bench_load_from_ns,31305
 pce_top,bench_load_to_ns,80805
 pce_top,bench_lost_frames,0
 pce_top,bench_merge_load_pct,67
-pce_top,cell_area_um2,5.219e+05
-pce_top,core_area_um2,5.8053e+06
-pce_top,die_area_um2,5.9549e+06
-pce_top,excepted_endpoints,2980
+pce_top,cell_area_um2,548105
+pce_top,core_area_um2,5.80528e+06
+pce_top,die_area_um2,5.95495e+06
+pce_top,excepted_endpoints,2988
 pce_top,exceptions,10
-pce_top,hold_slack_ns,0.049467
+pce_top,hold_slack_ns,0.02783
 pce_top,max_delays_ns,47.5
 pce_top,period_ns,7.5
-pce_top,power_mw,164.45
-pce_top,setup_slack_ns,-0.73414
-pce_top,synth_cells,15473
-pce_top,timed_endpoints,24166
-pce_top,wire_length_um,3.6989e+06
+pce_top,power_mw,169.201
+pce_top,setup_slack_ns,0.025653
+pce_top,synth_cells,15571
+pce_top,timed_endpoints,24170
+pce_top,wire_length_um,3.68252e+06

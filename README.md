@@ -40,7 +40,7 @@ database is identical to release 1.0's.
 The block `pce_top` passes every check of the sign-off command. Its first
 run read SIGNOFF FAIL on `record` alone, because every main figure had
 moved, and its run with `--record`, which renewed `runs/signoff.csv`, read
-SIGNOFF PASS.
+SIGNOFF PASS (29 checks, `record` not applicable while it records).
 
 One item stays open, in `signoff/pending`: the block clock skew over the
 flattened block, with 5% derating early and late, is 0.820 ns against 0.6 ns
