@@ -200,6 +200,7 @@ registers spread over 0.40 ns and the insertion delay is near 4 ns. What is
 left to try: balance the partition's leaves after routing, keep the split
 leaves from ending late, and the gated balance nets out of the memory move.
 
-Not run on this layout: the hand-off views' check unless noted in the
-README, and the partition's sign-off after the memory clock stage, which
-does not touch the partition.
+``make handoff`` on the release databases wrote the views, and their check
+reads ``check_views: PASS, 19 checks``. Not run on this layout: the
+partition's sign-off after the memory clock stage, which does not touch the
+partition.

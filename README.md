@@ -82,8 +82,7 @@ Every flow figure below comes from the release run of commit 7d6ef3c
 The four-state simulation and the scan shift simulation through all 20 chains
 pass on the final netlists of the release run, as do the floorplan check of
 the placed top (with the new `mac_buffers` item) and the withdrawn memory
-check. The hand-off views were not written again from the release 2.0
-databases.
+check.
 
 ## Hand-off views
 
@@ -93,7 +92,7 @@ merged in, an abstract LEF, Liberty at the slow, typical and fast corners,
 the netlist with the `pce_port` module, SPEF of each level at each corner,
 resolved SDC for the `func` and `shift` modes, the pin order file and a
 manifest. It ends with `make check-handoff`, which checks the views against
-each other, and on the release run's databases that check reads
+each other, and on the release 2.0 databases that check reads
 `check_views: PASS, 19 checks`. The integration notes tell how to use them.
 
 ## Tools
