@@ -292,6 +292,118 @@ $(PCE_TOP_WORK)/eco.done: $(PCE_TOP_WORK)/eco.key $(PCE_TOP_WORK)/final.done
 	$(PCE_ORFS_TOP_ROUTED) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds
 	@touch $@
 
+# Clock ECO on the release databases
+# clock_eco.tcl moves each clock net's sinks that lie outside a window back
+# towards the aim, on the extracted routed database (runs/clock_eco.rst). It
+# runs as an ECO on the frozen release: the release stages stay as they are
+# and make rebuilds their databases, and this stage copies each level's
+# final results to the variant clock_eco and works there. The partition
+# takes its rounds first, then its report, GDS and views are written again
+# from the result; the top then takes its rounds against those views: the
+# first takes the same number of delay buffers off every path from the clock
+# pin, the others balance. The top stays routed against the release
+# partition's abstract; the ECO's sign-off (signoff/*_eco.toml) judges the
+# GDS with the new partition in it. The stage reads the release databases
+# as they are and does not build them, so that no release stage is redone
+# under it.
+PCE_ECO_VARIANT := clock_eco
+PCE_ECO_PORT_RESULTS := $(PCE_PORT_WORK)/results/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)
+PCE_ECO_TOP_RESULTS := $(PCE_TOP_WORK)/results/ihp-sg13g2/pce_top/$(PCE_ECO_VARIANT)
+PCE_ECO_VIEWS := $(PCE_PORT_WORK)/views_$(PCE_ECO_VARIANT)
+PCE_ECO_WINDOW := 0.14
+PCE_ECO_PORT_ROUNDS := 1 2 3
+PCE_ECO_TOP_ROUNDS := 2 3
+# The partition's view counts its insertion from an ideal edge at its pin,
+# while the top drives the pin through its own wire and buffer: flat timing
+# of release 2.0 put the partitions' registers 0.07 to 0.095 ns later than
+# the pin arrival in the top plus the middle of the view's insertion.
+PCE_ECO_AIM_SHIFT := 0.08
+PCE_ORFS_PORT_ECO = $(PCE_ORFS_PORT) FLOW_VARIANT=$(PCE_ECO_VARIANT)
+PCE_ORFS_TOP_ECO = $(PCE_ORFS_TOP) FLOW_VARIANT=$(PCE_ECO_VARIANT) PCE_PARTITION=$(CURDIR)/$(PCE_ECO_VIEWS) \
+	PCE_CLOCK_ECO_AIM=partition PCE_CLOCK_ECO_AIM_SHIFT=$(PCE_ECO_AIM_SHIFT)
+
+# Rounds of extraction, plan and apply: $(1) ORFS call, $(2) results folder,
+# $(3) rounds, $(4) further settings
+define pce_eco_rounds
+	for round in $(3); do \
+		spef=$(CURDIR)/$(2)/5_6_clock_eco_r$$round.spef; \
+		$(1) CORNERS=slow PCE_CLOCK_ECO_SPEF=$$spef RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_extract.tcl \
+			RUN_LOG_NAME_STEM=5_6_clock_eco_extract_r$$round run > /dev/null || exit 1; \
+		for step in plan apply; do \
+			$(1) CORNERS=slow PCE_CLOCK_ECO_SPEF=$$spef PCE_CLOCK_ECO_WINDOW=$(PCE_ECO_WINDOW) \
+				PCE_CLOCK_ECO_ROUND=$$round PCE_CLOCK_ECO_STEP=$$step $(4) RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco.tcl \
+				RUN_LOG_NAME_STEM=5_6_clock_eco_$${step}_r$$round run > /dev/null || exit 1; \
+			grep '^clock eco:' $(subst /results/,/logs/,$(2))/5_6_clock_eco_$${step}_r$$round.log || exit 1; \
+		done; \
+	done
+endef
+
+.PHONY: clock-eco clock-eco-base-check signoff-eco signoff-eco-port signoff-eco-top
+PCE_ECO_DONE := build/flow/clock_eco.done
+clock-eco: $(PCE_ECO_DONE)
+
+build/flow/clock_eco.key: $(PCE_PORT_WORK)/views.key $(PCE_TOP_WORK)/eco.key pce-flow-force
+	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key $(PCE_TOP_WORK)/eco.key flow/common/clock_eco.tcl \
+		flow/common/clock_eco_extract.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS) \
+		$(PCE_ECO_TOP_ROUNDS) $(PCE_ECO_AIM_SHIFT)
+
+$(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_PORT_WORK)/views.done $(PCE_TOP_WORK)/eco.done
+	@rm -f $@
+	for level in pce_port pce_top; do \
+		for kind in results logs reports objects; do \
+			folder=build/flow/$$level/$$kind/ihp-sg13g2/$$level; \
+			rm -rf $$folder/$(PCE_ECO_VARIANT); \
+			if [ -d $$folder/base ]; then cp -a $$folder/base $$folder/$(PCE_ECO_VARIANT); fi; \
+		done; \
+	done
+	$(call pce_eco_rounds,$(PCE_ORFS_PORT_ECO),$(PCE_ECO_PORT_RESULTS),$(PCE_ECO_PORT_ROUNDS),)
+	$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
+	rm -rf $(PCE_ECO_VIEWS)
+	mkdir -p $(PCE_ECO_VIEWS)
+	for corner in slow typ fast; do \
+		$(PCE_ORFS_PORT_ECO) ABSTRACT_SOURCE=6_final PCE_VIEWS_DIR=$(CURDIR)/$(PCE_ECO_VIEWS) CORNERS=$$corner \
+			RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null || exit 1; \
+		grep '^views:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/views_$$corner.log || exit 1; \
+	done
+	cp $(PCE_ECO_PORT_RESULTS)/6_final.gds $(PCE_ECO_VIEWS)/pce_port.gds
+	$(call pce_eco_rounds,$(PCE_ORFS_TOP_ECO),$(PCE_ECO_TOP_RESULTS),1,PCE_CLOCK_ECO_SHIFT=1)
+	$(call pce_eco_rounds,$(PCE_ORFS_TOP_ECO),$(PCE_ECO_TOP_RESULTS),$(PCE_ECO_TOP_ROUNDS),)
+	$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
+	@touch $@
+
+# The ECO's sign-off runs and the project's own checks on its databases
+# Every step runs, and the target fails at the end if any of them failed.
+PCE_ECO_CHECKS = PCE_PORT_RESULTS=$(PCE_ECO_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_ECO_TOP_RESULTS) \
+	PCE_PORT_SIGNOFF=build/signoff/pce_port_eco PCE_TOP_SIGNOFF=build/signoff/pce_top_eco \
+	CROSS_OUT=build/cross_level/clock_eco
+signoff-eco-port: $(PCE_ECO_DONE)
+	$(SIGNOFF) run signoff/pce_port_eco.toml -j $(SIGNOFF_CORES)
+
+signoff-eco-top: $(PCE_ECO_DONE)
+	$(SIGNOFF) run signoff/pce_top_eco.toml -j $(SIGNOFF_CORES)
+
+signoff-eco: $(PCE_ECO_DONE)
+	@failed=""; \
+	for step in signoff-eco-port signoff-eco-top "xcheck XCHECK_STAGE=6_final" "scan-shift SCAN_SHIFT_STAGE=6_final" \
+			flat-timing clock-tree ir-share; do \
+		echo "signoff-eco: make $$step"; \
+		$(MAKE) --no-print-directory $$step $(PCE_ECO_CHECKS) || failed="$$failed $${step%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "signoff-eco: every step passed"
+
+# Flat clock tree and timing of the release databases on the flow's own
+# extraction, for a like comparison with the ECO's rounds
+PCE_ECO_BASE_CHECK := build/cross_level/clock_eco_base
+clock-eco-base-check:
+	$(PCE_ORFS_PORT) PCE_TRIAL_DIR=$(CURDIR)/$(PCE_ECO_BASE_CHECK)/port RUN_SCRIPT=$(CURDIR)/flow/common/trial_netlist.tcl \
+		RUN_LOG_NAME_STEM=trial_netlist run > /dev/null
+	$(PCE_ORFS_TOP_ROUTED) PCE_TRIAL_DIR=$(CURDIR)/$(PCE_ECO_BASE_CHECK)/top RUN_SCRIPT=$(CURDIR)/flow/common/trial_netlist.tcl \
+		RUN_LOG_NAME_STEM=trial_netlist run > /dev/null
+	$(MAKE) --no-print-directory clock-tree CROSS_OUT=$(PCE_ECO_BASE_CHECK) \
+		CROSS_TOP_NETLIST=$(PCE_ECO_BASE_CHECK)/top/final.v CROSS_PORT_NETLIST=$(PCE_ECO_BASE_CHECK)/port/final.v \
+		CROSS_TOP_PARASITICS=$(PCE_ECO_BASE_CHECK)/top CROSS_PORT_PARASITICS=$(PCE_ECO_BASE_CHECK)/port
+
 # Top timing in both modes at both corners, one session each
 timing-top: $(PCE_TOP_WORK)/eco.done
 	for mode in func shift; do for corner in slow fast; do \

@@ -1,0 +1,12 @@
+# Port partition sign-off of the clock ECO on the release databases
+# The ECO (make clock-eco) balances the routed clock tree on the release's
+# final database; the synthesized netlist, logic, pins and outline stay.
+include = "signoff/pce_port.common.toml"
+
+[vars]
+results = "build/flow/pce_port/results/ihp-sg13g2/pce_port/clock_eco"
+
+[frozen]
+start = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "the clock ECO adds, removes, resizes and moves clock buffers only"

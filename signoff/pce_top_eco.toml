@@ -1,0 +1,15 @@
+# Block top sign-off of the clock ECO on the release databases
+# The ECO (make clock-eco) balances the routed clock tree of both levels on
+# the release's final databases; the top is judged with the ECO partition's
+# views and GDS. The synthesized netlist, logic, pins and outline stay.
+include = "signoff/pce_top.common.toml"
+
+[vars]
+results = "build/flow/pce_top/results/ihp-sg13g2/pce_top/clock_eco"
+partition_views = "build/flow/pce_port/views_clock_eco"
+partition_gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/clock_eco/6_final.gds"
+
+[frozen]
+start = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "the clock ECO adds, removes, resizes and moves clock buffers only"
