@@ -338,7 +338,7 @@ define pce_eco_rounds
 	done
 endef
 
-.PHONY: clock-eco clock-eco-base-check signoff-eco signoff-eco-port signoff-eco-top
+.PHONY: clock-eco clock-eco-base-check signoff-eco signoff-eco-port signoff-eco-top handoff-eco
 PCE_ECO_DONE := build/flow/clock_eco.done
 clock-eco: $(PCE_ECO_DONE)
 
@@ -391,6 +391,11 @@ signoff-eco: $(PCE_ECO_DONE)
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "signoff-eco: every step passed"
+
+# Hand-off views of the block from the ECO's databases
+handoff-eco: $(PCE_ECO_DONE)
+	$(MAKE) --no-print-directory handoff PCE_PORT_RESULTS=$(PCE_ECO_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_ECO_TOP_RESULTS) \
+		PCE_PORT_VIEWS=$(PCE_ECO_VIEWS) PCE_HANDOFF_DATABASES=$(PCE_ECO_DONE)
 
 # Flat clock tree and timing of the release databases on the flow's own
 # extraction, for a like comparison with the ECO's rounds
