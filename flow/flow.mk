@@ -301,9 +301,10 @@ $(PCE_TOP_WORK)/eco.done: $(PCE_TOP_WORK)/eco.key $(PCE_TOP_WORK)/final.done
 # takes its rounds first, then its report, GDS and views are written again
 # from the result; the top then takes its rounds against those views: the
 # first takes the same number of delay buffers off every path from the clock
-# pin, the others balance. The top stays routed against the release
-# partition's abstract; the ECO's sign-off (signoff/*_eco.toml) judges the
-# GDS with the new partition in it. The stage reads the release databases
+# pin, the others balance, and a clean-up (clock_eco_finish.tcl) mends the
+# clock slew and timing that the rounds left. The top stays routed against
+# the release partition's abstract; the ECO's sign-off (signoff/*_eco.toml)
+# judges the GDS with the new partition in it. The stage reads the release databases
 # as they are and does not build them, so that no release stage is redone
 # under it.
 PCE_ECO_VARIANT := clock_eco
@@ -339,22 +340,21 @@ define pce_eco_rounds
 endef
 
 .PHONY: clock-eco clock-eco-base-check signoff-eco signoff-eco-port signoff-eco-top handoff-eco
+PCE_ECO_PORT_DONE := build/flow/clock_eco_port.done
 PCE_ECO_DONE := build/flow/clock_eco.done
 clock-eco: $(PCE_ECO_DONE)
 
-build/flow/clock_eco.key: $(PCE_PORT_WORK)/views.key $(PCE_TOP_WORK)/eco.key pce-flow-force
-	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key $(PCE_TOP_WORK)/eco.key flow/common/clock_eco.tcl \
-		flow/common/clock_eco_extract.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS) \
-		$(PCE_ECO_TOP_ROUNDS) $(PCE_ECO_AIM_SHIFT)
+# The partition's rounds, then its report, GDS and views
+build/flow/clock_eco_port.key: $(PCE_PORT_WORK)/views.key pce-flow-force
+	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key flow/common/clock_eco.tcl flow/common/clock_eco_extract.tcl \
+		flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS)
 
-$(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_PORT_WORK)/views.done $(PCE_TOP_WORK)/eco.done
+$(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 	@rm -f $@
-	for level in pce_port pce_top; do \
-		for kind in results logs reports objects; do \
-			folder=build/flow/$$level/$$kind/ihp-sg13g2/$$level; \
-			rm -rf $$folder/$(PCE_ECO_VARIANT); \
-			if [ -d $$folder/base ]; then cp -a $$folder/base $$folder/$(PCE_ECO_VARIANT); fi; \
-		done; \
+	for kind in results logs reports objects; do \
+		folder=build/flow/pce_port/$$kind/ihp-sg13g2/pce_port; \
+		rm -rf $$folder/$(PCE_ECO_VARIANT); \
+		if [ -d $$folder/base ]; then cp -a $$folder/base $$folder/$(PCE_ECO_VARIANT); fi; \
 	done
 	$(call pce_eco_rounds,$(PCE_ORFS_PORT_ECO),$(PCE_ECO_PORT_RESULTS),$(PCE_ECO_PORT_ROUNDS),)
 	$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
@@ -366,8 +366,29 @@ $(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_PORT_WORK)/views.done $(PCE_TOP_
 		grep '^views:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/views_$$corner.log || exit 1; \
 	done
 	cp $(PCE_ECO_PORT_RESULTS)/6_final.gds $(PCE_ECO_VIEWS)/pce_port.gds
+	@touch $@
+
+# The top's rounds against the partition's new views, its clean-up
+# (clock_eco_finish.tcl), report and GDS
+build/flow/clock_eco.key: build/flow/clock_eco_port.key $(PCE_TOP_WORK)/eco.key pce-flow-force
+	@$(PCE_STAMP) $@ build/flow/clock_eco_port.key $(PCE_TOP_WORK)/eco.key flow/common/clock_eco.tcl \
+		flow/common/clock_eco_extract.tcl flow/pce_top/clock_eco_finish.tcl -- $(PCE_ECO_WINDOW) \
+		$(PCE_ECO_TOP_ROUNDS) $(PCE_ECO_AIM_SHIFT)
+
+$(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/eco.done
+	@rm -f $@
+	for kind in results logs reports objects; do \
+		folder=build/flow/pce_top/$$kind/ihp-sg13g2/pce_top; \
+		rm -rf $$folder/$(PCE_ECO_VARIANT); \
+		if [ -d $$folder/base ]; then cp -a $$folder/base $$folder/$(PCE_ECO_VARIANT); fi; \
+	done
 	$(call pce_eco_rounds,$(PCE_ORFS_TOP_ECO),$(PCE_ECO_TOP_RESULTS),1,PCE_CLOCK_ECO_SHIFT=1)
 	$(call pce_eco_rounds,$(PCE_ORFS_TOP_ECO),$(PCE_ECO_TOP_RESULTS),$(PCE_ECO_TOP_ROUNDS),)
+	for step in extract repair; do \
+		$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/pce_top/clock_eco_finish.tcl \
+			RUN_LOG_NAME_STEM=5_7_clock_eco_finish_$$step run > /dev/null || exit 1; \
+		grep '^finish:' $(PCE_TOP_WORK)/logs/ihp-sg13g2/pce_top/$(PCE_ECO_VARIANT)/5_7_clock_eco_finish_$$step.log || exit 1; \
+	done
 	$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
 	@touch $@
 

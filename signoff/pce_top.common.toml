@@ -1,6 +1,7 @@
 # Block top sign-off: what the release and its clock ECO share
 # The including file names the results folder of its databases ($results),
-# the partition's views ($partition_views) and its GDS ($partition_gds).
+# the partition's timing views ($partition_views), the abstract that the top
+# was routed with ($partition_lef) and the partition's GDS ($partition_gds).
 include = "signoff/pce_top.limits.toml"
 design = "designs/pce_top.json"
 patience = 4
@@ -23,7 +24,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "pce_port"
-lef = "$partition_views/pce_port.lef"
+lef = "$partition_lef"
 gds = "$partition_gds"
 lib = { slow = "$partition_views/pce_port_slow.lib", typical = "$partition_views/pce_port_typ.lib", fast = "$partition_views/pce_port_fast.lib" }
 

@@ -6,4 +6,5 @@ include = "signoff/pce_top.common.toml"
 [vars]
 results = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base"
 partition_views = "build/flow/pce_port/views"
+partition_lef = "build/flow/pce_port/views/pce_port.lef"
 partition_gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/base/6_final.gds"

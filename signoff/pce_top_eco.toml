@@ -1,12 +1,16 @@
 # Block top sign-off of the clock ECO on the release databases
 # The ECO (make clock-eco) balances the routed clock tree of both levels on
 # the release's final databases; the top is judged with the ECO partition's
-# views and GDS. The synthesized netlist, logic, pins and outline stay.
+# timing views and GDS. The top stays routed against the release partition's
+# abstract, which is the one named here: the ECO changed only wires inside
+# the partition, and DRC and LVS judge the GDS with the ECO partition merged
+# in. The synthesized netlist, logic, pins and outline stay.
 include = "signoff/pce_top.common.toml"
 
 [vars]
 results = "build/flow/pce_top/results/ihp-sg13g2/pce_top/clock_eco"
 partition_views = "build/flow/pce_port/views_clock_eco"
+partition_lef = "build/flow/pce_port/views/pce_port.lef"
 partition_gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/clock_eco/6_final.gds"
 
 [frozen]
