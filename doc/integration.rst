@@ -221,15 +221,15 @@ Clocks
      - Asynchronous to ``core_clk``, clocks the ring ports
 
 The block's limits are an insertion delay of at most 5.1 ns and a skew of at
-most 0.6 ns from its clock pin to any flop or macro clock pin. In release 2.0
-the core clock's insertion delay is 4.150 ns at the slow corner, but its skew
-over the flattened block is 0.820 ns, with 5% derating early and late, so the
-skew limit is not met. Without derating the arrivals spread over 0.448 ns.
-The registers at the block's ports arrive within 0.162 ns of their mean. The
-ring clock's insertion delay is 0.716 ns and its skew 0.090 ns. The port
-budgets count from the mean clock arrival at the block's port registers, so
-balance the clocks of the MACs and of the AXI fabric to that arrival
-(3.738 ns at the slow corner in release 2.0). The part of each port path
+most 0.6 ns from its clock pin to any flop or macro clock pin. In release 2.1
+the core clock's insertion delay is 2.882 ns at the slow corner and its skew
+over the flattened block 0.474 ns, with 5% derating early and late; without
+derating the arrivals spread over 0.211 ns. The registers at the block's
+ports arrive within 0.077 ns of their mean. The ring clock's insertion delay
+is 0.716 ns and its skew 0.090 ns. The port budgets count from the mean
+clock arrival at the block's port registers, so balance the clocks of the
+MACs and of the AXI fabric to that arrival (2.630 ns at the slow corner in
+release 2.1, against 3.738 ns in release 2.0). The part of each port path
 that the block leaves to its neighbours is
 given in *Matamata-PCE specification*, section Timing budgets.
 
@@ -263,8 +263,8 @@ TopMetal1, and TopMetal2 carries the block's own straps.
 
 The block's static IR drop, from its supply pins to any cell at the workload's
 power, is within 3% a rail: 1.5% in the top's grid and 1.5% in a partition's
-grid. Release 2.0 measures 0.316% on ``VDD`` and 0.317% on ``VSS`` over both
-levels, at 169.2 mW for the block. The drop of the chip grid up to the
+grid. Release 2.1 measures 0.315% on ``VDD`` and 0.315% on ``VSS`` over both
+levels, at 169.0 mW for the block. The drop of the chip grid up to the
 block's pins comes on top of this, and you must budget it at chip level.
 
 Besides the TopMetal2 straps, the block has short supply shapes on TopMetal1
@@ -334,12 +334,16 @@ What was checked
 
 Release 2.0 was built by ``make signoff`` in a clean checkout, with the
 memory clock repair on the routed database (``make eco-top``) after the
-top's first sign-off run. Both levels pass every check of the sign-off
-command. One item stays open: the block clock skew above, listed with its
-cause in ``signoff/pending`` and in the README. Flat timing over both levels
-meets setup and hold at every corner. The four-state simulation, the scan
-shift simulation through all 20 chains, the latency bench, the floorplan
-check and the withdrawn memory check pass on the release run's netlists.
+top's first sign-off run. Release 2.1 is the clock ECO on those databases
+(``make clock-eco``), signed off by its own configurations: both levels pass
+every check of the sign-off command (``pce_port_eco`` 29 checks,
+``pce_top_eco`` 30), and no item is open. Flat timing over both levels meets
+setup and hold at every corner in both modes, and the block clock tree meets
+its insertion and skew limits. The four-state simulation, the scan shift
+simulation through all 20 chains and the withdrawn memory check pass on the
+ECO's final netlists; the latency bench and the floorplan check were run on
+release 2.0, whose RTL and floorplan the ECO keeps. Use the hand-off views
+that ``make handoff-eco`` writes from the ECO's databases.
 
 The GDS was checked with the kit's main DRC rules and LVS, with the partition
 and the SRAM macros as black boxes at the top. The kit's density and extra

@@ -614,6 +614,23 @@ between every early leaf and its registers, so that all leaves end within
 0.15 ns of the latest. Each partition clock pin is tapped so that the middle
 of the partition's insertion meets the middle of that window.
 
+The tree is balanced on placement estimates, and routing moves it: a leaf
+net that goes round a memory, or balance buffers whose wires come out
+longer than estimated. The release is therefore finished by a clock ECO on
+the routed databases of both levels. In rounds on the extracted wires at the
+slow corner, every group of clock sinks on one net that lies outside a
+window of 0.14 ns around the aim is moved back towards it: by a clock buffer
+in front of its sinks, a smaller or larger driver, a larger driver one level
+up, its leaf buffer hung on another clock net nearby, or a chain buffer
+taken out. In the partition the aim is the median register arrival. In the
+top it is the middle of the partitions' insertion as their views give it,
+and the top's first round takes the same number of delay buffers off every
+path from the clock pin, since the delay chains at the root of the
+register tree and at the partition taps only delay each side to meet the
+other, and the derating counts a tenth of the whole insertion delay into the
+skew. A clean-up then makes every small clock driver of several sinks an
+``sg13g2_buf_4`` and repairs setup and hold with the derating.
+
 The twelve partition macros block Metal1 to Metal4 and have their pins on one
 edge, so the partition tree reaches them from the channels that their pins
 face.

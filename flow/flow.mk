@@ -577,3 +577,11 @@ runs/pce_port_route.png: $(PCE_PORT_WORK)/final.done
 runs/pce_top_route.png: $(PCE_TOP_WORK)/eco.done
 	PCE_IMAGE_ODB=$(PCE_TOP_RESULTS)/6_final.odb PCE_IMAGE_PNG=build/flow/pce_top_route.png PCE_IMAGE_PIXELS=700 $(PCE_IMAGE)
 	convert build/flow/pce_top_route.png -colors 64 PNG8:$@
+
+runs/pce_port_eco_route.png: $(PCE_ECO_PORT_DONE)
+	PCE_IMAGE_ODB=$(PCE_ECO_PORT_RESULTS)/6_final.odb PCE_IMAGE_PNG=build/flow/pce_port_eco_route.png PCE_IMAGE_PIXELS=360 $(PCE_IMAGE)
+	convert build/flow/pce_port_eco_route.png -colors 64 PNG8:$@
+
+runs/pce_top_eco_route.png: $(PCE_ECO_DONE)
+	PCE_IMAGE_ODB=$(PCE_ECO_TOP_RESULTS)/6_final.odb PCE_IMAGE_PNG=build/flow/pce_top_eco_route.png PCE_IMAGE_PIXELS=700 $(PCE_IMAGE)
+	convert build/flow/pce_top_eco_route.png -colors 64 PNG8:$@

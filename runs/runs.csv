@@ -43,3 +43,7 @@ top_strip,2026-12-21,pce_top,5_1 global route,-0.550,-10.51,0.050,0,n/a,n/a,"hel
 top_trial11,2026-12-21,pce_top,3 placement,n/a,n/a,n/a,n/a,n/a,n/a,"scratch folder: the strip as committed (gap unchanged in the common settings); outline 1,989.12 x 2,993.76 um, 780 strip rows, floorplan check all passed (mac_buffers 152 in the strip)"
 port_release2,2026-12-21,pce_port,6 GDS,0.356,0.000,0.068,0,0,417829,"make signoff in a clean checkout (partition stages at 6e5414f); same 6_final.odb as port_release; SIGNOFF PASS"
 top_release2,2026-12-21,pce_top,6 GDS,0.026,0.000,0.028,0,0,548105,"make signoff in a clean checkout at 6b0ec21, then make eco-top at 7d6ef3c (two bank 1 memories moved off gated balance nets after equiv and gatesim failed); every sign-off check met, record renewed; flat timing met, skew 0.820 ns (0.448 ns without derating), IR 0.316% and 0.317%"
+eco_trial,2026-12-21,pce_top,clock ECO trial,n/a,n/a,n/a,n/a,n/a,n/a,"scratch copy of the release 2.0 build: partition three rounds (no reparent in the first two), top delay chain round and one balancing round; make clock-tree on the flow's extraction 0.487 ns skew and 2.894 ns insertion, against 0.832 and 4.182 ns for the release databases the same way"
+port_eco,2026-12-21,pce_port,6 GDS,0.371,0.000,0.041,0,0,418005,"make clock-eco at 9a61614, three rounds: registers 1.513 to 1.947 ns before, 1.634 to 1.773 ns after; slow view insertion 1.422 to 1.562 ns; SIGNOFF PASS (29) with --record; frozen: 14 cells added, 29 resized, 193 moved"
+top_eco_first,2026-12-21,pce_top,6 GDS,-0.022,-0.033,n/a,0,0,n/a,"make clock-eco at 9a61614: 54 delay buffers out, two balancing rounds; SIGNOFF FAIL on slack (2 endpoints), clocks (153 ps at ten pins at the typical corner, behind sg13g2_buf_2) and macros (abstract); 27 passed, DRC and LVS with the ECO partition merged in"
+top_eco,2026-12-21,pce_top,6 GDS,0.159,0.000,0.041,0,0,547584,"top_eco_first plus clock_eco_finish.tcl at 1692c31 (56 clock drivers to sg13g2_buf_4, 2 cells resized by setup repair); SIGNOFF PASS (30) with --record; make clock-tree skew 0.474 ns, insertion 2.882 ns; flat timing 4 of 4; IR 0.315% and 0.315%"

@@ -16,6 +16,23 @@ pce_port,setup_slack_ns,0.355894
 pce_port,synth_cells,17408
 pce_port,timed_endpoints,18458
 pce_port,wire_length_um,1.46508e+06
+pce_port_eco,bench_cycles,18281
+pce_port_eco,bench_load_from_ns,31305
+pce_port_eco,bench_load_to_ns,80805
+pce_port_eco,bench_lost_frames,0
+pce_port_eco,bench_merge_load_pct,67
+pce_port_eco,cell_area_um2,418005
+pce_port_eco,core_area_um2,918741
+pce_port_eco,die_area_um2,946288
+pce_port_eco,excepted_endpoints,0
+pce_port_eco,exceptions,4
+pce_port_eco,hold_slack_ns,0.040612
+pce_port_eco,period_ns,7.5
+pce_port_eco,power_mw,29.1204
+pce_port_eco,setup_slack_ns,0.371177
+pce_port_eco,synth_cells,17408
+pce_port_eco,timed_endpoints,18458
+pce_port_eco,wire_length_um,1.46729e+06
 pce_top,bench_cycles,18281
 pce_top,bench_load_from_ns,31305
 pce_top,bench_load_to_ns,80805
@@ -34,3 +51,21 @@ pce_top,setup_slack_ns,0.025653
 pce_top,synth_cells,15571
 pce_top,timed_endpoints,24170
 pce_top,wire_length_um,3.68252e+06
+pce_top_eco,bench_cycles,18281
+pce_top_eco,bench_load_from_ns,31305
+pce_top_eco,bench_load_to_ns,80805
+pce_top_eco,bench_lost_frames,0
+pce_top_eco,bench_merge_load_pct,67
+pce_top_eco,cell_area_um2,547584
+pce_top_eco,core_area_um2,5.80528e+06
+pce_top_eco,die_area_um2,5.95495e+06
+pce_top_eco,excepted_endpoints,2988
+pce_top_eco,exceptions,10
+pce_top_eco,hold_slack_ns,0.041464
+pce_top_eco,max_delays_ns,47.5
+pce_top_eco,period_ns,7.5
+pce_top_eco,power_mw,169.044
+pce_top_eco,setup_slack_ns,0.159269
+pce_top_eco,synth_cells,15571
+pce_top_eco,timed_endpoints,24170
+pce_top_eco,wire_length_um,3.69043e+06
