@@ -198,6 +198,14 @@ both of the top's were made with ``--record``, the second top run's rows
 replacing the first's in ``runs/signoff.csv``; the release rows are
 unchanged.
 
+``make signoff-eco`` then ran as one command at commit 7aab91d on that
+state; make found both parts of the ECO in place and ran the two sign-off
+runs and the own checks: ``pce_port_eco`` SIGNOFF PASS (30 checks, the
+record compared), ``pce_top_eco`` SIGNOFF PASS (31), and every own check
+below again with the same figures; it ended ``signoff-eco: every step
+passed``. ``make handoff-eco`` on the same databases ended
+``check_views: PASS, 19 checks``.
+
 Own checks on the ECO's layout
 ------------------------------
 

@@ -35,14 +35,17 @@ limits and a `[frozen]` table against release 2.0 (logic, ports, pins, pin
 order and outline kept); `make signoff-eco` runs them and the project's own
 checks on the ECO's layout.
 
-The block is signed off:
+The block is signed off. `make signoff-eco`, run as one command on the
+ECO's databases, read:
 
-- `pce_port_eco`: SIGNOFF PASS (29 checks).
-- `pce_top_eco`: SIGNOFF PASS (30 checks), with DRC and LVS on the GDS with
+- `pce_port_eco`: SIGNOFF PASS (30 checks, `record` among them).
+- `pce_top_eco`: SIGNOFF PASS (31 checks), with DRC and LVS on the GDS with
   the ECO partition merged in. Its first run failed on setup (-0.022 ns at
   two endpoints), clock slew (153 ps at the typical corner at ten pins) and
   the partition abstract; the clean-up stage and the configuration fixed all
-  three, and the second run, with `--record`, passed.
+  three. Both levels' figures in `runs/signoff.csv` come from their runs with
+  `--record` before it.
+- `signoff-eco: every step passed`.
 - The project's own checks on the ECO's layout pass: the block clock tree
   (skew 0.474 ns with 5% derating early and late, against 0.6 ns; insertion
   2.882 ns), flat timing in both modes at both corners, IR share, the
@@ -55,7 +58,9 @@ The open list in `signoff/pending` is empty.
 The partition's rounds and the top's rounds ran by make at commit 9a61614 in
 the release 2.0 work folder; the top's clean-up stage, its report and GDS
 then ran with the stage's commands at commit 1692c31, on the database from
-those rounds, and the stage's keys were written for the files as committed.
+those rounds, and the stage's keys were written for the files as committed. `make signoff-eco` then ran at commit 7aab91d and found every
+stage in place. One clean checkout running `make signoff`, `make clock-eco`
+and `make signoff-eco` end to end has not been run.
 
 Release 2.0 (commit 7d6ef3c, runs `port_release2` and `top_release2`, run
 record *Second closure round*) passed every check of the sign-off command
@@ -96,8 +101,10 @@ merged in, an abstract LEF, Liberty at the slow, typical and fast corners,
 the netlist with the `pce_port` module, SPEF of each level at each corner,
 resolved SDC for the `func` and `shift` modes, the pin order file and a
 manifest. It ends with `make check-handoff`, which checks the views against
-each other, and on the release 2.0 databases that check reads
-`check_views: PASS, 19 checks`. The integration notes tell how to use them.
+each other. `make handoff-eco` writes them from the ECO's databases, which
+are release 2.1's; on those, and on the release 2.0 databases before them,
+that check reads `check_views: PASS, 19 checks`. The integration notes tell
+how to use them.
 
 ## Tools
 
