@@ -27,8 +27,8 @@ ECO on release 2.0* in `runs/`). `make clock-eco` copies both levels' final
 databases of release 2.0 to the flow variant `clock_eco` and balances the
 routed clock trees there on their extraction: the partition first, whose
 report, GDS and views are then written again, and then the top against the
-new views, whose first round takes the eleven delay buffers that every path
-from the clock pin carried, and a clean-up. Release 2.0's stages and
+new views, whose first round takes eleven delay buffers off every path from
+the clock pin, and a clean-up. Release 2.0's stages and
 databases stay as they were. The ECO has its own sign-off configurations,
 `signoff/pce_port_eco.toml` and `signoff/pce_top_eco.toml`, with the same
 limits and a `[frozen]` table against release 2.0 (logic, ports, pins, pin
