@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
 .PHONY: all check model model-check cases bench reset-capture latency
-.PHONY: signoff-function signoff-early signoff
+.PHONY: signoff-function signoff-early signoff signoff-base
 
 all: check
 
@@ -42,18 +42,59 @@ signoff-early: ci-place-port synth-top
 	$(SIGNOFF) run signoff/pce_port.toml -j $(SIGNOFF_CORES) --early $(PCE_PORT_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES) --early $(PCE_TOP_RESULTS)/1_synth.v
 
-# Both levels to GDS, their sign-off runs and the project's own checks
-# Every step runs, and the target fails at the end if any of them failed.
-signoff: $(PCE_PORT_WORK)/views.done $(PCE_TOP_WORK)/eco.done
+# The release: both levels to GDS, the clock ECO on them, the ECO's sign-off
+# runs and the project's own checks
+# Each step runs as soon as its databases are there, in a make of its own
+# with its output in build/signoff/steps/STEP.log, and writes pass or fail
+# to build/signoff/steps/STEP.status; the target fails at the end if any
+# step failed. Run it as make -j2 signoff, so that the partition's ECO and
+# checks run beside the top's flow (eight threads each).
+PCE_STEPS := build/signoff/steps
+PCE_RELEASE_STEPS := latency check-withdrawn check-floorplan-top check-withdrawn-final signoff-eco-port \
+	signoff-eco-top xcheck scan-shift flat-timing clock-tree ir-share
+PCE_STEP_SETTINGS_xcheck = XCHECK_STAGE=6_final $(PCE_ECO_CHECKS)
+PCE_STEP_SETTINGS_scan-shift = SCAN_SHIFT_STAGE=6_final $(PCE_ECO_CHECKS)
+PCE_STEP_SETTINGS_flat-timing = $(PCE_ECO_CHECKS)
+PCE_STEP_SETTINGS_clock-tree = $(PCE_ECO_CHECKS)
+PCE_STEP_SETTINGS_ir-share = $(PCE_ECO_CHECKS)
+
+$(PCE_STEPS)/%.status: pce-flow-force
+	@mkdir -p $(PCE_STEPS)
+	@echo "signoff: make $* $(filter %_STAGE=6_final,$(PCE_STEP_SETTINGS_$*)), log in $(PCE_STEPS)/$*.log"
+	@if $(MAKE) --no-print-directory $* $(PCE_STEP_SETTINGS_$*) > $(PCE_STEPS)/$*.log 2>&1; \
+	then echo pass > $@; else echo fail > $@; fi
+	@tail -n 4 $(PCE_STEPS)/$*.log | sed 's/^/signoff: $*: /'
+	@echo "signoff: $* `cat $@`"
+
+# What each step waits for
+$(PCE_STEPS)/check-withdrawn.status $(PCE_STEPS)/check-floorplan-top.status: $(PCE_TOP_WORK)/place.done
+$(PCE_STEPS)/signoff-eco-port.status: $(PCE_ECO_PORT_DONE)
+$(PCE_STEPS)/signoff-eco-top.status $(PCE_STEPS)/xcheck.status $(PCE_STEPS)/check-withdrawn-final.status: $(PCE_ECO_DONE)
+$(PCE_STEPS)/scan-shift.status: $(PCE_ECO_DONE) $(PCE_STEPS)/xcheck.status
+$(PCE_STEPS)/flat-timing.status $(PCE_STEPS)/clock-tree.status $(PCE_STEPS)/ir-share.status: \
+	$(PCE_STEPS)/signoff-eco-port.status $(PCE_STEPS)/signoff-eco-top.status
+$(PCE_STEPS)/clock-tree.status: $(PCE_STEPS)/flat-timing.status
+
+signoff: $(addprefix $(PCE_STEPS)/,$(addsuffix .status,$(PCE_RELEASE_STEPS)))
+	@failed=""; \
+	for step in $(PCE_RELEASE_STEPS); do \
+		grep -qx pass $(PCE_STEPS)/$$step.status || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Release 2.0 without the clock ECO: its sign-off runs and the own checks
+# on its final databases, one step after another
+signoff-base: $(PCE_PORT_WORK)/views.done $(PCE_TOP_WORK)/eco.done
 	@failed=""; \
 	for step in signoff-port signoff-top check-withdrawn check-floorplan-top latency \
 			"xcheck XCHECK_STAGE=6_final" "scan-shift SCAN_SHIFT_STAGE=6_final" \
 			flat-timing clock-tree ir-share; do \
-		echo "signoff: make $$step"; \
+		echo "signoff-base: make $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff-base: failed:$$failed"; exit 1; fi; \
+	echo "signoff-base: every step passed"
 
 # The CI suite
 check: model-check reset-capture signoff-function ci-place-port check-floorplan-port check-withdrawn-port signoff-early

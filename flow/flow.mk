@@ -25,7 +25,7 @@ PCE_ORFS_TOP = $(PCE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_top/config.mk WORK_H
 PCE_CORNERS = CORNERS="slow fast"
 
 .PHONY: platform synth-port floorplan-port ci-place-port place-port abstract-port
-.PHONY: synth-top floorplan-top place-top check-withdrawn check-withdrawn-port
+.PHONY: synth-top floorplan-top place-top check-withdrawn check-withdrawn-port check-withdrawn-final
 .PHONY: check-floorplan-port check-floorplan-top pce-flow-force
 .PHONY: cts-port grt-port route-port final-port views-port cts-top grt-top route-top final-top
 .PHONY: views-top signoff-port signoff-top handoff timing-port timing-top
@@ -397,7 +397,7 @@ $(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/e
 PCE_ECO_CHECKS = PCE_PORT_RESULTS=$(PCE_ECO_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_ECO_TOP_RESULTS) \
 	PCE_PORT_SIGNOFF=build/signoff/pce_port_eco PCE_TOP_SIGNOFF=build/signoff/pce_top_eco \
 	CROSS_OUT=build/cross_level/clock_eco
-signoff-eco-port: $(PCE_ECO_DONE)
+signoff-eco-port: $(PCE_ECO_PORT_DONE)
 	$(SIGNOFF) run signoff/pce_port_eco.toml -j $(SIGNOFF_CORES)
 
 signoff-eco-top: $(PCE_ECO_DONE)
@@ -550,6 +550,11 @@ check-withdrawn-port: $(PCE_PORT_WORK)/place.done
 check-withdrawn: $(PCE_PORT_WORK)/place.done $(PCE_TOP_WORK)/place.done
 	tclsh scripts/check_withdrawn_macro.tcl -macro $(PCE_WITHDRAWN) -platform $(PCE_PLATFORM) \
 		$(PCE_PORT_CHECKED) $(PCE_TOP_CHECKED)
+
+# The same on the ECO's final netlists and DEFs
+check-withdrawn-final: $(PCE_ECO_DONE)
+	tclsh scripts/check_withdrawn_macro.tcl -macro $(PCE_WITHDRAWN) \
+		$(foreach results,$(PCE_ECO_PORT_RESULTS) $(PCE_ECO_TOP_RESULTS),$(results)/6_final.v $(results)/6_final.def)
 
 # Floorplan and scan targets on the placed designs
 check-floorplan-port: $(PCE_PORT_WORK)/place.done
