@@ -13,8 +13,10 @@ PCE_TOP_RESULTS := $(PCE_TOP_WORK)/results/ihp-sg13g2/pce_top/base
 PCE_WITHDRAWN := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # ORFS runs
-# The kit variable of the shell names another kit, so it is set here.
-PCE_ORFS = env PDK=ihp-sg13g2 $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The kit variable of the shell names another kit, so it is set here. The
+# flow's own steps run one after another (-j1) also under make -j, since its
+# do- targets do not name the steps they follow.
+PCE_ORFS = env PDK=ihp-sg13g2 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 PCE_ORFS_PORT = $(PCE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_port/config.mk WORK_HOME=$(CURDIR)/$(PCE_PORT_WORK) \
 	$(if $(PCE_PORT_FILES),PCE_PORT_FILES="$(PCE_PORT_FILES)")
@@ -476,7 +478,7 @@ PCE_KIT ?= $(PDK_ROOT)/ihp-sg13g2
 PCE_HANDOFF_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 PCE_GDS_ALLOW_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PCE_PLATFORM)/config.mk)
 
-PCE_HANDOFF_ORFS = env PDK=ihp-sg13g2 $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+PCE_HANDOFF_ORFS = env PDK=ihp-sg13g2 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(PCE_HANDOFF_CORES) PCE_HANDOFF_DIR=$(abspath $(PCE_HANDOFF))
 PCE_HANDOFF_TOP = $(PCE_HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_top/config.mk \
 	WORK_HOME=$(abspath $(PCE_HANDOFF_WORK))/pce_top PCE_PARTITION=$(abspath $(PCE_PORT_VIEWS)) \
