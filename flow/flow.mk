@@ -415,10 +415,14 @@ signoff-eco: $(PCE_ECO_DONE)
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "signoff-eco: every step passed"
 
-# Hand-off views of the block from the ECO's databases
-handoff-eco: $(PCE_ECO_DONE)
-	$(MAKE) --no-print-directory handoff PCE_PORT_RESULTS=$(PCE_ECO_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_ECO_TOP_RESULTS) \
+# Hand-off views of the block from the release's databases, which are the
+# ECO's, and from release 2.0's (handoff-base)
+handoff handoff-eco: $(PCE_ECO_DONE)
+	$(MAKE) --no-print-directory handoff-views PCE_PORT_RESULTS=$(PCE_ECO_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_ECO_TOP_RESULTS) \
 		PCE_PORT_VIEWS=$(PCE_ECO_VIEWS) PCE_HANDOFF_DATABASES=$(PCE_ECO_DONE)
+
+handoff-base: $(PCE_TOP_WORK)/eco.done
+	$(MAKE) --no-print-directory handoff-views
 
 # Flat clock tree and timing of the release databases on the flow's own
 # extraction, for a like comparison with the ECO's rounds
@@ -464,7 +468,8 @@ signoff-port: $(PCE_PORT_WORK)/final.done
 signoff-top: $(PCE_TOP_WORK)/eco.done
 	$(SIGNOFF) run signoff/pce_top.toml -j $(SIGNOFF_CORES)
 
-# Hand-off views of the block
+# Hand-off views of the block from the databases that the results variables
+# name (release 2.0's unless set)
 # Each view is written from the final databases in OpenROAD sessions of its
 # own, with at most PCE_HANDOFF_CORES threads. A run on copies of the
 # databases points the results variables at them and sets
@@ -490,9 +495,9 @@ PCE_HANDOFF_PORT = $(PCE_HANDOFF_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pce_port/con
 pce_handoff_log_top = $(PCE_HANDOFF_WORK)/pce_top/logs/ihp-sg13g2/pce_top/base/$(1).log
 pce_handoff_log_port = $(PCE_HANDOFF_WORK)/pce_port/logs/ihp-sg13g2/pce_port/base/$(1).log
 
-.PHONY: check-handoff
+.PHONY: check-handoff handoff-views handoff-base
 
-handoff: $(PCE_HANDOFF_DATABASES)
+handoff-views: $(PCE_HANDOFF_DATABASES)
 	rm -rf $(PCE_HANDOFF) $(PCE_HANDOFF_WORK)
 	mkdir -p $(PCE_HANDOFF) $(PCE_HANDOFF_WORK)
 
