@@ -11,8 +11,9 @@ interface*, and its design in *Matamata-PCE specification*.
 Hand-off views
 --------------
 
-Run ``make handoff`` in a clean checkout. It builds both levels to GDS, or uses
-the databases of an earlier ``make signoff``, and writes the views below into
+Run ``make handoff`` in a clean checkout. It builds both levels to GDS with the
+clock ECO, or uses the databases of an earlier ``make signoff``, and writes
+the views below into
 ``build/handoff/`` (or the folder that ``PCE_HANDOFF`` names). None of these
 files is kept in the repository. The target ends with ``make check-handoff``,
 which checks the views against each other, and it fails if any check fails.
@@ -332,18 +333,19 @@ withdrawn macro.
 What was checked
 ----------------
 
-Release 2.0 was built by ``make signoff`` in a clean checkout, with the
-memory clock repair on the routed database (``make eco-top``) after the
-top's first sign-off run. Release 2.1 is the clock ECO on those databases
-(``make clock-eco``), signed off by its own configurations: both levels pass
-every check of the sign-off command (``pce_port_eco`` 29 checks,
-``pce_top_eco`` 30), and no item is open. Flat timing over both levels meets
-setup and hold at every corner in both modes, and the block clock tree meets
-its insertion and skew limits. The four-state simulation, the scan shift
-simulation through all 20 chains and the withdrawn memory check pass on the
-ECO's final netlists; the latency bench and the floorplan check were run on
-release 2.0, whose RTL and floorplan the ECO keeps. Use the hand-off views
-that ``make handoff-eco`` writes from the ECO's databases.
+Release 2.1 is release 2.0's layout with a clock ECO on both levels. It was
+built and signed off by one ``make -j2 signoff`` in a clean checkout with an
+empty ``build/``: both levels to GDS by release 2.0's stages (with the memory
+clock repair on the top's routed database), the clock ECO
+(``make clock-eco``), and the ECO's sign-off configurations, under which
+both levels pass every check of the sign-off command (``pce_port_eco`` 30
+checks, ``pce_top_eco`` 31), with no item open. Flat timing over both levels
+meets setup and hold at every corner in both modes, and the block clock tree
+meets its insertion and skew limits. The four-state simulation, the scan
+shift simulation through all 20 chains and the withdrawn memory check pass on
+the ECO's final netlists, and the latency bench and the floorplan check
+passed in the same run. ``make handoff`` writes the hand-off views from the
+ECO's databases.
 
 The GDS was checked with the kit's main DRC rules and LVS, with the partition
 and the SRAM macros as black boxes at the top. The kit's density and extra

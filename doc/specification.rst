@@ -1073,8 +1073,12 @@ reasons were worked out from the RTL.
 The partition's draw also left a write past the last rule, which waited for
 the filter as a rule write does. The ``registers`` run now catches it.
 
-Each level is signed off with ``signoff run signoff/pce_port.toml`` and
-``signoff run signoff/pce_top.toml``. The project's own scripts cover what that
+Each level of the release is signed off with ``signoff run
+signoff/pce_port_eco.toml`` and ``signoff run signoff/pce_top_eco.toml``, on
+the layout after the clock ECO; ``make signoff`` runs both and the project's
+own checks. The layout before the ECO has the configurations
+``signoff/pce_port.toml`` and ``signoff/pce_top.toml``, which the function
+checks and the early sign-off also use. The project's own scripts cover what that
 command does not measure: the latencies, the skew and insertion delay over the
 flattened block, the IR drop summed over the levels, flat timing across the
 hierarchy, the withdrawn macro, the reset capture, the four-state simulation

@@ -206,6 +206,47 @@ below again with the same figures; it ended ``signoff-eco: every step
 passed``. ``make handoff-eco`` on the same databases ended
 ``check_views: PASS, 19 checks``.
 
+Release from a clean checkout
+-----------------------------
+
+``make signoff`` now builds the release with the ECO and signs it off: its
+steps are the ECO's two sign-off runs and every own check (latency,
+withdrawn memory on the placed and on the ECO's final netlists and DEFs,
+floorplan, four-state and scan shift simulations, flat timing, block clock
+tree, IR share), each in a make of its own that starts as soon as its
+databases are there and writes its log and verdict to
+``build/signoff/steps/``. Release 2.0's checks moved to ``make
+signoff-base``. Run as ``make -j2 signoff``, the partition's ECO, its
+sign-off run and the placed checks go beside the top's flow, eight threads
+each.
+
+- First try, at commit 14f8908 in a clean checkout: it stopped after two
+  minutes with ``[ERROR ORD-0007] .../3_4_place_resized.odb does not
+  exist`` in ``3_5_place_dp``. The flow's make got the job server of
+  ``-j2``, and the ``do-`` steps of one call do not name the steps they
+  follow, so detailed placement started beside resizing. Commit e4d254d
+  runs the flow's make with ``-j1``; no stage's key changed.
+- Second try, at commit e4d254d in a clean checkout with an empty
+  ``build/``: ``signoff: every step passed`` after 3 h 31 min (wall clock
+  from ``/usr/bin/time``). ``pce_port_eco`` SIGNOFF PASS, 30 checks;
+  ``pce_top_eco`` SIGNOFF PASS, 31 checks; both ``record`` checks passed
+  against the rows of the runs above. The partition's release
+  ``6_final.odb`` is the same file as release 2.0's; the top's
+  ``5_route.odb`` is the same file, and its final netlist is the same,
+  while its ``6_final.odb`` differs in bytes with the same size and the
+  same log lines. Every round of the ECO printed the same lines as the
+  committed run (partition rounds from 1.513 to 1.947 ns, the top's
+  clean-up with 56 small clock drivers, setup -0.052 to +0.133 ns
+  estimated), and the ECO's final netlists and DEFs of both levels are the
+  same files as those of the runs above. The own checks read the same
+  figures as below. The ``lock`` check reads not applicable in a checkout
+  with no lock beside it; ``signoff run --only lock`` passes for both ECO
+  configurations in the project's work folder. The excerpt is in
+  ``runs/release_2_1_signoff.log``.
+- ``make handoff``, which now writes the views from the ECO's databases,
+  ended ``check_views: PASS, 19 checks`` at commit 72a4a8f in the work
+  folder of the runs above.
+
 Own checks on the ECO's layout
 ------------------------------
 
@@ -229,8 +270,9 @@ does:
   (stage ``6_final``): XCHECK PASS, SCAN PASS through all 20 chains.
 - ``scripts/check_withdrawn_macro.tcl`` on the ECO's final netlists and DEFs
   of both levels: all passed.
-- Not repeated on the ECO: the latency bench and the floorplan check, since
-  the ECO changes no RTL and moves no macro, pin or row.
+- The latency bench and the floorplan check, which the ECO does not touch
+  (no RTL, macro, pin or row changes), ran in the clean checkout's ``make
+  -j2 signoff`` above: LATENCY PASS and all floorplan items passed.
 
 Weaknesses and what is left
 ---------------------------

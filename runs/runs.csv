@@ -47,3 +47,5 @@ eco_trial,2026-12-21,pce_top,clock ECO trial,n/a,n/a,n/a,n/a,n/a,n/a,"scratch co
 port_eco,2026-12-21,pce_port,6 GDS,0.371,0.000,0.041,0,0,418005,"make clock-eco at 9a61614, three rounds: registers 1.513 to 1.947 ns before, 1.634 to 1.773 ns after; slow view insertion 1.422 to 1.562 ns; SIGNOFF PASS (29) with --record; frozen: 14 cells added, 29 resized, 193 moved"
 top_eco_first,2026-12-21,pce_top,6 GDS,-0.022,-0.033,n/a,0,0,n/a,"make clock-eco at 9a61614: 54 delay buffers out, two balancing rounds; SIGNOFF FAIL on slack (2 endpoints), clocks (153 ps at ten pins at the typical corner, behind sg13g2_buf_2) and macros (abstract); 27 passed, DRC and LVS with the ECO partition merged in"
 top_eco,2026-12-21,pce_top,6 GDS,0.159,0.000,0.041,0,0,547584,"top_eco_first plus clock_eco_finish.tcl at 1692c31 (56 clock drivers to sg13g2_buf_4, 2 cells resized by setup repair); SIGNOFF PASS (30) with --record; make clock-tree skew 0.474 ns, insertion 2.882 ns; flat timing 4 of 4; IR 0.315% and 0.315%"
+release_2_1_try,2026-12-21,pce_port,3 placement (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"make -j2 signoff in a clean checkout at 14f8908: stopped in 2 minutes with ORD-0007 (3_4_place_resized.odb does not exist), since the flow's do- steps of one call ran side by side under the jobserver; e4d254d runs the flow's make with -j1"
+release_2_1,2026-12-21,pce_top,6 GDS,0.159,0.000,0.041,0,0,547584,"make -j2 signoff in a clean checkout at e4d254d, 3 h 31 min, every step passed: release stages, clock ECO, pce_port_eco SIGNOFF PASS (30; setup +0.371, hold +0.041 ns) and pce_top_eco SIGNOFF PASS (31), record compared at both levels; clock tree skew 0.474 ns, insertion 2.882 ns; flat timing 4 of 4; IR 0.315% and 0.315%; final netlists and DEFs of both levels the same files as port_eco and top_eco"

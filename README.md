@@ -22,45 +22,57 @@ review and the protocol models.
 
 ## Release 2.1
 
-Release 2.1 is the layout of the clock ECO on release 2.0 (run record *Clock
-ECO on release 2.0* in `runs/`). `make clock-eco` copies both levels' final
-databases of release 2.0 to the flow variant `clock_eco` and balances the
-routed clock trees there on their extraction: the partition first, whose
-report, GDS and views are then written again, and then the top against the
-new views, whose first round takes eleven delay buffers off every path from
-the clock pin, and a clean-up. Release 2.0's stages and
-databases stay as they were. The ECO has its own sign-off configurations,
-`signoff/pce_port_eco.toml` and `signoff/pce_top_eco.toml`, with the same
-limits and a `[frozen]` table against release 2.0 (logic, ports, pins, pin
-order and outline kept); `make signoff-eco` runs them and the project's own
-checks on the ECO's layout.
+Release 2.1 is release 2.0's layout with a clock ECO on both levels (run
+record *Clock ECO on release 2.0* in `runs/`). `make -j2 signoff` builds it
+from the RTL and signs it off:
 
-The block is signed off. `make signoff-eco`, run as one command on the
-ECO's databases, read:
+1. Both levels to GDS by release 2.0's stages, with the top's memory clock
+   repair on its routed database.
+2. The clock ECO (`make clock-eco`), which copies both levels' final
+   databases to the flow variant `clock_eco` and balances the routed clock
+   trees there on their extraction: the partition first, whose report, GDS
+   and views are then written again, and then the top against the new
+   views, whose first round takes eleven delay buffers off every path from
+   the clock pin, and a clean-up. Release 2.0's databases stay as they were.
+3. `signoff run` on each level with `signoff/pce_port_eco.toml` and
+   `signoff/pce_top_eco.toml`: the release's limits and settings, and a
+   `[frozen]` table against release 2.0 (logic, ports, pins, pin order and
+   outline kept).
+4. The project's own checks: the latency bench, the withdrawn memory check
+   on the placed netlists and DEFs and on the ECO's final ones, the
+   floorplan check, and on the ECO's layout the four-state and scan shift
+   simulations, flat timing, the block clock tree and the IR share.
+
+Each step runs in a make of its own as soon as its databases are there,
+with its log and its verdict in `build/signoff/steps/`, and the target
+fails at the end if any step failed. With `-j2` the partition's ECO and
+sign-off run beside the top's flow, at eight threads each.
+
+The block is signed off. `make -j2 signoff` ran in a clean checkout of
+commit e4d254d with an empty `build/` (run `release_2_1` in
+`runs/runs.csv`, excerpt in `runs/release_2_1_signoff.log`) and ended
+`signoff: every step passed` after 3 h 31 min:
 
 - `pce_port_eco`: SIGNOFF PASS (30 checks, `record` among them).
 - `pce_top_eco`: SIGNOFF PASS (31 checks), with DRC and LVS on the GDS with
-  the ECO partition merged in. Its first run failed on setup (-0.022 ns at
-  two endpoints), clock slew (153 ps at the typical corner at ten pins) and
-  the partition abstract; the clean-up stage and the configuration fixed all
-  three. Both levels' figures in `runs/signoff.csv` come from their runs with
-  `--record` before it.
-- `signoff-eco: every step passed`.
-- The project's own checks on the ECO's layout pass: the block clock tree
-  (skew 0.474 ns with 5% derating early and late, against 0.6 ns; insertion
-  2.882 ns), flat timing in both modes at both corners, IR share, the
-  four-state and scan shift simulations, and the withdrawn memory check on the
-  final netlists and DEFs. The latency bench and the floorplan check are
-  release 2.0's: the ECO changes no RTL and no floorplan.
+  the ECO partition merged in.
+- The project's own checks: latency, withdrawn memory (placed and final
+  netlists and DEFs), floorplan, four-state and scan shift simulations,
+  flat timing (4 of 4 sessions), block clock tree (skew 0.474 ns with 5%
+  derating early and late, against 0.6 ns; insertion 2.882 ns) and IR share
+  (0.315% on each rail) all passed.
+
+The `record` checks compared every figure with `runs/signoff.csv`, whose
+ECO rows came from the first ECO run in release 2.0's work folder (run
+record *Clock ECO on release 2.0*); the clean run repeated them, and its
+final netlists and DEFs are the same files as that run's. The `lock` check
+reads not applicable in a checkout that has no lock beside it; in the
+project's work folder `signoff run --only lock` passes for both
+configurations (end of the excerpt). The first try of the target stopped in
+its first minutes, since the flow's own steps started side by side under
+`-j2`; they now run with `-j1`.
 
 The open list in `signoff/pending` is empty.
-
-The partition's rounds and the top's rounds ran by make at commit 9a61614 in
-the release 2.0 work folder; the top's clean-up stage, its report and GDS
-then ran with the stage's commands at commit 1692c31, on the database from
-those rounds, and the stage's keys were written for the files as committed. `make signoff-eco` then ran at commit 7aab91d and found every
-stage in place. One clean checkout running `make signoff`, `make clock-eco`
-and `make signoff-eco` end to end has not been run.
 
 Release 2.0 (commit 7d6ef3c, runs `port_release2` and `top_release2`, run
 record *Second closure round*) passed every check of the sign-off command
@@ -70,7 +82,8 @@ at both levels but missed the block skew (0.820 ns); release 1.0 (commit
 ## Targets and results
 
 Every flow figure below comes from release 2.1 (`port_eco`, `top_eco` in
-`runs/runs.csv`), unless a row names release 2.0.
+`runs/runs.csv`, repeated with the same figures by the clean run
+`release_2_1`), unless a row names release 2.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -83,28 +96,29 @@ Every flow figure below comes from release 2.1 (`port_eco`, `top_eco` in
 | Slew, load and fanout | the kit's limits | met at both levels; the worst clock slew 147.6 ps at the typical corner against 150 ps | `port_eco`, `top_eco` |
 | Merge load at four ports of 64-byte frames | under 70% | 67.0% | bench run `workload` |
 | Lost frames at line rate | 0 | 0 | bench run `workload` |
-| Stamp latency, time base to stamp register | at most 4 cycles, equal at all ports | 3 cycles at every port | `make latency` (release 2.0) |
-| Drain latency, staging read address to partition output | at most 4 cycles | 3 cycles | `make latency` (release 2.0) |
+| Stamp latency, time base to stamp register | at most 4 cycles, equal at all ports | 3 cycles at every port | `make latency` in `release_2_1` |
+| Drain latency, staging read address to partition output | at most 4 cycles | 3 cycles | `make latency` in `release_2_1` |
 | Partition size | about 16,000 cells | 15,968 logic cells | `port_eco` |
 | Top size | about 12,000 cells of its own | 14,386 logic cells | `top_eco` |
 | Starting utilization | 54% in each partition | 53.9% | `port_release2` |
 | Block outline | 1.5:1 tall | 1,989.12 x 2,993.76 um (1.505:1), 5,954,947 um2 | `top_eco` |
-| Withdrawn 512x64 memory | none in any netlist or DEF | none | `make check-withdrawn` (release 2.0), and the same script on the ECO's final netlists and DEFs |
+| Withdrawn 512x64 memory | none in any netlist or DEF | none | `make check-withdrawn` and `make check-withdrawn-final` in `release_2_1` |
 | Bench mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 and 16, partition 27 and 20 | `port_eco`, `top_eco` |
 | Bench coverage | 90% of lines and branches | top 99.7% and 99.1%, partition 99.5% and 98.7% | `port_eco`, `top_eco` |
 
 ## Hand-off views
 
 `make handoff` writes the views of the block into `build/handoff/` from the
-final databases of both levels: the GDS with the partitions and memories
-merged in, an abstract LEF, Liberty at the slow, typical and fast corners,
-the netlist with the `pce_port` module, SPEF of each level at each corner,
-resolved SDC for the `func` and `shift` modes, the pin order file and a
-manifest. It ends with `make check-handoff`, which checks the views against
-each other. `make handoff-eco` writes them from the ECO's databases, which
-are release 2.1's; on those, and on the release 2.0 databases before them,
-that check reads `check_views: PASS, 19 checks`. The integration notes tell
-how to use them.
+final databases of both levels, the clock ECO's: the GDS with the partitions
+and memories merged in, an abstract LEF, Liberty at the slow, typical and
+fast corners, the netlist with the `pce_port` module, SPEF of each level at
+each corner, resolved SDC for the `func` and `shift` modes, the pin order
+file and a manifest. It ends with `make check-handoff`, which checks the
+views against each other. `make handoff-base` writes them from release 2.0's
+databases. On the ECO's databases that check reads `check_views: PASS, 19 checks`
+(`make handoff` at commit 72a4a8f, in the work folder of the first ECO run);
+so did `make handoff-eco` and, before them, `make handoff` on release 2.0's
+databases. The integration notes tell how to use them.
 
 ## Tools
 
@@ -131,13 +145,14 @@ the early sign-off of both levels. Other targets:
 | `make model` | The Murphi models of the host write ordering |
 | `make place-port`, `make place-top` | The flow through placement |
 | `make check-floorplan-port`, `make check-floorplan-top` | Floorplan and scan targets on the placed designs |
-| `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks on the final netlists (withdrawn memory, floorplan, latency, four-state and scan shift simulations, flat timing, block clock tree, IR drop over both levels) |
+| `make -j2 signoff` | The release from the RTL: both levels to GDS, the clock ECO on them, `signoff run` on each level of the ECO, and the project's own checks (latency, withdrawn memory on the placed and the final netlists and DEFs, floorplan, four-state and scan shift simulations, flat timing, block clock tree, IR drop over both levels); each step's log and verdict in `build/signoff/steps/` |
+| `make signoff-base` | Release 2.0 without the ECO: `signoff run` on each level and the same own checks on its final databases, one after another |
 | `make xcheck`, `make scan-shift` | The four-state and scan shift simulations alone (placed netlists unless `XCHECK_STAGE` or `SCAN_SHIFT_STAGE` is `6_final`) |
 | `make flat-timing`, `make clock-tree`, `make ir-share` | The checks across both levels, on the sign-off runs' layouts |
-| `make handoff`, `make check-handoff` | The hand-off views from the final databases, and their check |
-| `make clock-eco` | The clock ECO on the release databases (variant `clock_eco`) |
-| `make signoff-eco` | `signoff run` on both levels of the ECO, and the own checks on its layout (four-state and scan shift simulations, flat timing, block clock tree, IR drop over both levels) |
-| `make handoff-eco` | The hand-off views from the ECO's databases |
+| `make handoff`, `make check-handoff` | The hand-off views from the release's databases, the ECO's (also `make handoff-eco`), and their check |
+| `make handoff-base` | The hand-off views from release 2.0's databases |
+| `make clock-eco` | The clock ECO on the release 2.0 databases (variant `clock_eco`) |
+| `make signoff-eco` | `signoff run` on both levels of the ECO and the own checks on its layout, one after another |
 | `make clock-eco-base-check` | The block clock tree of the release databases on the flow's own extraction, beside the ECO's rounds |
 
 Build outputs go to `build/`, which the checkout does not contain.
