@@ -286,15 +286,16 @@ $(PCE_TOP_WORK)/final.done: $(PCE_TOP_WORK)/final.key $(PCE_TOP_WORK)/route.done
 # runs as an ECO on the frozen release: the release stages stay as they are
 # and make rebuilds their databases, and this stage copies each level's
 # final results to the variant clock_eco and works there. The partition
-# takes its rounds first, then its report, GDS and views are written again
-# from the result; the top then takes its rounds against those views: the
-# first takes the same number of delay buffers off every path from the clock
-# pin, the others balance, and a clean-up (clock_eco_finish.tcl) mends the
-# clock slew and timing that the rounds left. The top stays routed against
-# the release partition's abstract; the ECO's sign-off (signoff/*_eco.toml)
-# judges the GDS with the new partition in it. The stage reads the release databases
-# as they are and does not build them, so that no release stage is redone
-# under it.
+# takes its rounds first and a clean-up (clock_eco_finish.tcl) that mends
+# the clock slew, fanout, shift-mode loads and timing that they left; its
+# report, GDS and views are then written again from the result. The top
+# takes its rounds against those views: the first takes the same number of
+# delay buffers off every path from the clock pin, the others balance, and
+# the same clean-up follows. The top stays routed against the release
+# partition's abstract; the ECO's sign-off (signoff/*_eco.toml) judges the
+# GDS with the new partition in it. The stage reads the release databases as
+# they are and does not build them, so that no release stage is redone under
+# it.
 PCE_ECO_VARIANT := clock_eco
 PCE_ECO_PORT_RESULTS := $(PCE_PORT_WORK)/results/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)
 PCE_ECO_TOP_RESULTS := $(PCE_TOP_WORK)/results/ihp-sg13g2/pce_top/$(PCE_ECO_VARIANT)
@@ -335,7 +336,7 @@ clock-eco: $(PCE_ECO_DONE)
 # The partition's rounds, then its report, GDS and views
 build/flow/clock_eco_port.key: $(PCE_PORT_WORK)/views.key pce-flow-force
 	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key flow/common/clock_eco.tcl flow/common/clock_eco_extract.tcl \
-		flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS)
+		flow/common/clock_eco_finish.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS)
 
 $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 	@rm -f $@
@@ -345,6 +346,11 @@ $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 		if [ -d $$folder/base ]; then cp -a $$folder/base $$folder/$(PCE_ECO_VARIANT); fi; \
 	done
 	$(call pce_eco_rounds,$(PCE_ORFS_PORT_ECO),$(PCE_ECO_PORT_RESULTS),$(PCE_ECO_PORT_ROUNDS),)
+	for step in extract repair; do \
+		$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl \
+			RUN_LOG_NAME_STEM=5_7_clock_eco_finish_$$step run > /dev/null || exit 1; \
+		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/5_7_clock_eco_finish_$$step.log || exit 1; \
+	done
 	$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
 	rm -rf $(PCE_ECO_VIEWS)
 	mkdir -p $(PCE_ECO_VIEWS)
@@ -360,7 +366,7 @@ $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 # (clock_eco_finish.tcl), report and GDS
 build/flow/clock_eco.key: build/flow/clock_eco_port.key $(PCE_TOP_WORK)/final.key pce-flow-force
 	@$(PCE_STAMP) $@ build/flow/clock_eco_port.key $(PCE_TOP_WORK)/final.key flow/common/clock_eco.tcl \
-		flow/common/clock_eco_extract.tcl flow/pce_top/clock_eco_finish.tcl -- $(PCE_ECO_WINDOW) \
+		flow/common/clock_eco_extract.tcl flow/common/clock_eco_finish.tcl -- $(PCE_ECO_WINDOW) \
 		$(PCE_ECO_TOP_ROUNDS) $(PCE_ECO_AIM_SHIFT)
 
 $(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/final.done
@@ -373,7 +379,7 @@ $(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/f
 	$(call pce_eco_rounds,$(PCE_ORFS_TOP_ECO),$(PCE_ECO_TOP_RESULTS),1,PCE_CLOCK_ECO_SHIFT=1)
 	$(call pce_eco_rounds,$(PCE_ORFS_TOP_ECO),$(PCE_ECO_TOP_RESULTS),$(PCE_ECO_TOP_ROUNDS),)
 	for step in extract repair; do \
-		$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/pce_top/clock_eco_finish.tcl \
+		$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl \
 			RUN_LOG_NAME_STEM=5_7_clock_eco_finish_$$step run > /dev/null || exit 1; \
 		grep '^finish:' $(PCE_TOP_WORK)/logs/ihp-sg13g2/pce_top/$(PCE_ECO_VARIANT)/5_7_clock_eco_finish_$$step.log || exit 1; \
 	done

@@ -175,7 +175,8 @@ the ECO partition's GDS merged in:
   partition's) differed from the one in the top's layout on the
   obstructions of Metal2 to Metal5.
 
-The fixes: ``flow/pce_top/clock_eco_finish.tcl`` runs after the top's rounds
+The fixes: ``flow/pce_top/clock_eco_finish.tcl`` (since release 3.0
+``flow/common/clock_eco_finish.tcl``, for both levels) runs after the top's rounds
 and makes every ``sg13g2_buf_2`` that drives more than one clock sink an
 ``sg13g2_buf_4`` (56 of them), then repairs setup and hold on the extracted
 wires of both corners with sign-off's 5% derating. It read setup -0.052 ns

@@ -299,14 +299,27 @@ proc pce_report_gates {gates target} {
 
 # Free register leaf near a memory, nearest in arrival to its readers
 # Leaves within 300 um of the memory's clock pin are ranked by the arrival
-# at their registers against the readers' mean.
+# at their registers against the readers' mean; where none is free within
+# 300 um, the search reaches 600 and then 1,000 um. With gating throughout,
+# every register within 300 um of a top burst buffer memory was gated in
+# run gate_6 (FLW-0945 at u_merge.u_buffer.u_bank0_high.u_macro).
 proc pce_free_leaf_near {inst reader_pins} {
-    set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set wanted [mean_arrival $reader_pins]
+    foreach distance {300.0 600.0 1000.0} {
+        set found [pce_free_leaf_within $inst $wanted $distance]
+        if {$found ne "NULL"} {
+            return $found
+        }
+    }
+    utl::error FLW 945 "[$inst getName] has no free register leaf within 1,000 um"
+}
+
+proc pce_free_leaf_within {inst wanted distance} {
+    set block [ord::get_db_block]
     lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
-    set reach [ord::microns_to_dbu 300.0]
+    set reach [ord::microns_to_dbu $distance]
     set best "NULL"
     set best_error 1e30
     # A free leaf is any net that clocks a register directly and is not
@@ -339,10 +352,10 @@ proc pce_free_leaf_near {inst reader_pins} {
         }
     }
     if {$best eq "NULL"} {
-        utl::error FLW 945 "[$inst getName] has no free register leaf within 300 um"
+        return "NULL"
     }
-    puts [format "clock: %s read data registers all gated, free leaf %s is %.3f ns off their mean" \
-        [$inst getName] [$best getName] [sta::time_sta_ui $best_error]]
+    puts [format "clock: %s read data registers all gated, free leaf %s within %.0f um is %.3f ns off their mean" \
+        [$inst getName] [$best getName] $distance [sta::time_sta_ui $best_error]]
     return $best
 }
 
