@@ -330,7 +330,8 @@ endef
 
 .PHONY: clock-eco signoff-eco-port signoff-eco-top
 PCE_ECO_PORT_DONE := build/flow/clock_eco_port.done
-PCE_ECO_DONE := build/flow/clock_eco.done
+PCE_ECO_ROUNDS_DONE := build/flow/clock_eco.done
+PCE_ECO_DONE := build/flow/clock_eco_second.done
 clock-eco: $(PCE_ECO_DONE)
 
 # The partition's rounds, then its report, GDS and views
@@ -369,7 +370,7 @@ build/flow/clock_eco.key: build/flow/clock_eco_port.key $(PCE_TOP_WORK)/final.ke
 		flow/common/clock_eco_extract.tcl flow/common/clock_eco_finish.tcl -- $(PCE_ECO_WINDOW) \
 		$(PCE_ECO_TOP_ROUNDS) $(PCE_ECO_AIM_SHIFT)
 
-$(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/final.done
+$(PCE_ECO_ROUNDS_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/final.done
 	@rm -f $@
 	for kind in results logs reports objects; do \
 		folder=build/flow/pce_top/$$kind/ihp-sg13g2/pce_top; \
@@ -382,6 +383,25 @@ $(PCE_ECO_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/f
 		$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl \
 			RUN_LOG_NAME_STEM=5_7_clock_eco_finish_$$step run > /dev/null || exit 1; \
 		grep '^finish:' $(PCE_TOP_WORK)/logs/ihp-sg13g2/pce_top/$(PCE_ECO_VARIANT)/5_7_clock_eco_finish_$$step.log || exit 1; \
+	done
+	$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
+	@touch $@
+
+# A second clean-up of the top on its own routed result
+# The first clean-up estimates the nets that it changes, and in gate_7 it
+# left a memory read path at -0.170 ns that its estimate put at +0.012 ns
+# with derating; read on the extracted result, the second round saw -0.182
+# ns, repaired it and routed 20 nets again. It changes nothing when nothing
+# misses.
+build/flow/clock_eco_second.key: build/flow/clock_eco.key pce-flow-force
+	@$(PCE_STAMP) $@ build/flow/clock_eco.key flow/common/clock_eco_finish.tcl
+
+$(PCE_ECO_DONE): build/flow/clock_eco_second.key $(PCE_ECO_ROUNDS_DONE)
+	@rm -f $@
+	for step in extract repair; do \
+		$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl \
+			RUN_LOG_NAME_STEM=5_8_clock_eco_second_$$step run > /dev/null || exit 1; \
+		grep '^finish:' $(PCE_TOP_WORK)/logs/ihp-sg13g2/pce_top/$(PCE_ECO_VARIANT)/5_8_clock_eco_second_$$step.log || exit 1; \
 	done
 	$(PCE_ORFS_TOP_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
 	@touch $@

@@ -462,6 +462,113 @@ fanout misses: gated subtree roots (``clkbuf_0__08794_`` and nine others)
 drive 32 loads against 8, as ``clkbuf_0__09916_`` does in the partition,
 and long signal wires left from the repair.
 
+Second full run: gate_6
+-----------------------
+
+Run ``gate_6`` is ``make -j2 signoff`` at 46563a1 in a clean clone, on a
+replaced machine that took the partition from synthesis to GDS in 60
+minutes. The partition came out as in ``port_gate_5`` but for the
+scan-out load, which no longer missed: the repair on the routed database
+went from -0.228 to -0.057 ns and left the enable of one gate
+(``_20085_/GATE``). Its sign-off (``signoff run signoff/pce_port.toml``, own
+output folder) failed on slack (-0.056 ns there), electrical
+(``clkbuf_0__09916_``, 32 loads) and clocks (``u_drain.post_phase`` at 254
+ps typical); power was 12.829 mW. The top's tree step then stopped with
+FLW-0945: every register within 300 um of the burst buffer memory
+``u_bank0_high`` was gated. The make was stopped there.
+
+Two changes followed (f9e4969):
+
+- A memory whose read data registers are all gated now looks for a free
+  register net within 300, then 600, then 1,000 um. On gate_6's top
+  placement, by hand, ``u_bank0_high`` took a balance net within 600 um,
+  0.030 ns off its readers' mean; the other three stayed within 300 um. The
+  tree had 2,347 balance buffers and register leaves from 3.719 to 3.912 ns.
+- The top's clean-up after its clock ECO rounds is now
+  ``flow/common/clock_eco_finish.tcl`` and runs at both levels. Besides
+  its release 2.1 mends (small clock drivers, setup and hold with
+  sign-off's derating on extracted wires), it splits any clock net over 8
+  loads into groups by place, each with a twin of the net's buffer on the
+  same input net; gives a register or memory clock pin over 200 ps of slew
+  at the slow corner a driver beside it (in gate_6, ``post_phase`` read 254
+  ps typical and 359 ps slow, and shared a spread buffer with a register
+  180 um away); takes the driver of any gate enable under 0.05 ns of setup
+  one size up (the two enables' wires run to gates high in the tree); and
+  repairs slew and load in shift mode, where the scan-out gates' nets are
+  no longer constant.
+
+On gate_6's base partition, without the clock ECO (trial ``fintest_port``,
+by hand), the clean-up split the root into four, mended the two clock pins
+and the two enables, estimated +0.254 ns of setup and 0.030 ns of hold,
+and routed 81 nets again. Its sign-off (a configuration of its own with a
+``[frozen]`` table against the base, own output folder) passed every check
+but ``record``, which fails because that configuration has no recorded
+figures: setup +0.259 ns, hold +0.045 ns, power 12.829 mW.
+
+Third full run: gate_7
+----------------------
+
+Run ``gate_7`` is ``make -j2 signoff`` at f9e4969 in a clean clone. The
+partition's stages repeated gate_6's to the figure (route repair -0.228 to
+-0.057 ns). Its clock ECO took the register sinks from 1.643 - 2.480 ns to
+1.868 - 2.358 ns predicted in three rounds (1,502, 555 and 573 nets routed
+again), and left setup at -0.564 ns with sign-off's derating, 71 clock
+buffers made ``sg13g2_buf_2`` and 8 slew and load misses. The clean-up
+after the rounds made the 71 buffers ``sg13g2_buf_4``, split the 32-load
+root into four, gave ``post_phase`` a twin of its spread buffer and moved
+that buffer beside ``post_slot[2]``, took the two late enables' drivers
+one size up, estimated +0.176 ns setup and 0.020 ns hold, and routed 565
+nets again.
+
+``pce_port_eco`` (the make's step ``signoff-eco-port``): 29 checks passed,
+and only ``record`` stayed open, as listed, since release 3.0's figures
+were not yet recorded: power 12.971 mW, setup +0.040 ns, hold +0.019 ns,
+cell area 408,630 um2, 13,792 synthesized cells.
+
+The top's tree step (f9e4969) hung ``u_bank0_high`` on a free balance net
+within 600 um, then moved it, as a lagging memory (0.219 ns behind its
+readers), to ``clknet_leaf_25_core_clk_regs``, 0.002 ns off their mean;
+2,347 balance buffers took the register leaves to 3.719 - 3.912 ns. The
+repair on the routed database went from +0.051 ns setup and -0.034 ns hold
+with 11 load misses to an estimated +0.200 and 0.050 ns, buffering
+``u_bank0_high.rdata[34]`` beside the memory. The top's clock ECO took the
+register sinks from 3.563 - 4.143 ns (round 1, which also takes the delay
+buffers off the root) to 3.324 - 3.463 ns predicted. Its clean-up found 94
+small clock drivers, 7 clock nets over 8 loads (two gated roots at 32 and
+five nets at 16), 12 clock pins over 200 ps slow and setup at -0.088 ns with
+derating; it estimated +0.012 ns after and routed 535 nets again.
+
+``pce_top_eco`` (the make's step ``signoff-eco-top``, read from its log
+before it had ended): every check that had ended passed but ``slack``:
+setup -0.170 ns at the slow corner on one endpoint, from ``u_bank0_high``'s
+``A_DOUT[34]`` through five buffers of the long wire to
+``u_merge.u_buffer.rdata_q[98]``, a gated register whose clock comes 0.2 ns
+before the memory's. LVS passed with the ECO partition's GDS in the layout,
+so the partition's rerouted nets did not meet the top's wires over it.
+Electrical, clocks, frozen, equivalence, the gate-level simulations, power,
+IR, routing, bench, coverage and mutants passed. The top's own power,
+summed from the sign-off's power table (``power/instances.tsv``), is
+38.54 mW, of which the four burst buffer memories take 12.15 mW.
+
+The flat checks were run by hand on the same sign-off outputs while the
+make waited on the top's DRC (``make flat-timing`` and ``make clock-tree``
+with the ECO's settings, output in a folder of their own). Flat timing
+failed in one of four sessions, functional at the slow corner, on the same
+-0.170 ns path; the worst hold across a partition edge was +0.052 ns. The
+block clock tree failed on two of its bars: skew 0.786 ns with derating
+against 0.6 ns (spread 0.460 ns without, from a filter rule register of
+``u_port0`` at 3.032 ns to ``u_port1``'s ``post_slot[4]`` at 3.492 ns;
+partition flops 3.03 - 3.49 ns, top flops 3.08 - 3.42 ns), and the
+partition memories' clock advance, up to 0.165 ns against 0.1 ns
+(``u_completion.u_queue`` of ``u_port3``), since a memory whose readers are
+all gated hangs on a free leaf that comes before them. Insertion was 3.667
+ns against 5.1 ns; ``ring_clk`` passed. With gating, the partition's clock
+ECO no longer narrows its registers to a window (1.868 - 2.358 ns
+predicted), so the flattened skew bar needs the tree itself built tighter,
+which is item 3 of the job and is not done.
+
+ROUND_2
+
 What is not done
 ----------------
 

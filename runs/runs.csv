@@ -68,3 +68,6 @@ top_gate_cts_1,2026-12-22,pce_top,4 clock tree (failed),n/a,n/a,n/a,n/a,n/a,n/a,
 top_gate_cts_2,2026-12-22,pce_top,4 clock tree (trial),n/a,n/a,n/a,n/a,n/a,n/a,"f278b01's clock_gates.tcl on port_gate_5's top placement: gates on any free core clock net, 24 gates corrected, all within 0.1 ns; 2,030 balance buffers, register leaves 3.730 - 3.942 ns (release 2.1: 2,411, 3.690 - 3.840 ns); partition pins at 2.017 - 2.072 ns; the four burst buffer memories on free balance nets, lagging their readers by 0.040 - 0.114 ns"
 top_gate_2,2026-12-22,pce_top,6 GDS (trial),-10.488,n/a,met,0,0,n/a,"top_gate_cts_2's tree through the top's release stages by hand against port_gate_5's base views, no clock ECO; signoff run signoff/pce_top.toml FAIL: 159 ring node registers on core_clk (the gate hanging moved the ring clock's gates), so equiv and rtl clocks, gatesim (12 of 24) and the workload run for power and ir fail, setup -10.488 ns from scan_in[19], 238 unlisted crossings; electrical: 10 gated subtree roots at fanout 32, 26 slew and 20 load misses; route repair with power recovery left 194 slew and 105 load misses before its buffer step; LVS, routing, clocks, macros, bench pass"
 top_gate_cts_3,2026-12-22,pce_top,4 clock tree (trial),n/a,n/a,n/a,n/a,n/a,n/a,"as top_gate_cts_2 with only core_clk gates hung (91 of 95; the ring node's 4 stay on ring_clk) and memories only on core_clk nets: 1,998 balance buffers, register leaves 3.730 - 3.942 ns; not routed"
+gate_6_port,2026-12-22,pce_port,6 GDS,-0.056,n/a,0.035,0,0,404580,"46563a1, make -j2 signoff in a clean clone on a replaced machine: partition synthesis to GDS 60 min; route repair -0.228 -> -0.057 ns estimated (the gate enable _20085_/GATE); signoff run signoff/pce_port.toml (own output folder) SIGNOFF FAIL (25 passed): power 12.829 mW, setup -0.056 ns at _20085_/GATE, clkbuf_0__09916_ fanout 32, u_drain.post_phase clock pin 254 ps typ; no scan-out load miss this time; the make was stopped in the partition's clock ECO after the top's tree step failed"
+gate_6_top_cts,2026-12-22,pce_top,4 clock tree (failed),n/a,n/a,n/a,n/a,n/a,n/a,"gate_6's top: FLW-0945, every register within 300 um of u_merge.u_buffer.u_bank0_high.u_macro gated; with f9e4969's wider search (by hand, same placement) it hung on a free balance net within 600 um, 0.030 ns off its readers' mean; 2,347 balance buffers, register leaves 3.719 - 3.912 ns"
+fintest_port,2026-12-22,pce_port,6 GDS (trial),0.259,n/a,0.045,0,0,404710,"f9e4969's clock_eco_finish.tcl (but for the one-load move) on gate_6's base partition, without the clock ECO: 32-load root split into 4 twins, post_phase given a twin of its spread buffer and post_slot[2] a new buffer, the two late gate enables' drivers one size up; estimated +0.254 ns setup, 0.030 ns hold, 81 nets routed again; signoff run on it (own configuration and output folder, [frozen] against the base) 29 passed, power 12.829 mW, failed only record (not a listed configuration)"

@@ -44,33 +44,36 @@ so far, and it is not signed off:
   0.1% of cell area in the partition and left slew and load misses in the
   top.
 
-The first full run with gating throughout (`port_gate_5`, commit f0814bc,
-`make -j2 signoff` in a clean clone) brought the partition to 12.87 mW, under
-its goal, with 3,080 of 3,555 flops behind 93 gates. Its sign-off fails on
-one gate enable path (-0.203 ns), three hold paths of up to 18 ps, one
-gated subtree root with 32 loads, the scan-out load of one chain in shift
-and one register clock pin's slew; equivalence, LVS, DRC, the gate-level
-simulations, the bench, coverage and the mutants pass. The top's tree step
-failed in that run; after the fixes above, a trial top (`top_gate_2`) was
-routed but its sign-off failed on ring node registers that the gate
-hanging had put on the core clock, which the head now prevents, so the
-block's power with gating has not been measured. Release 3.0 is not
-signed off, and `signoff/pending` lists what is open.
+The third full run with gating throughout (`gate_7`, commit f9e4969,
+`make -j2 signoff` in a clean clone) adds a clean-up after the clock ECO
+rounds at both levels (`flow/common/clock_eco_finish.tcl`: clock nets over 8
+loads split, slow register clock pins given a driver beside them, late
+clock gate enables' drivers upsized, slew and load repaired in shift mode
+too). Its partition sign-off (`pce_port_eco`) passed 29 checks with only
+the `record` check open, as listed, because release 3.0's figures are not
+recorded yet: 12.97 mW, setup +0.040 ns, hold +0.019 ns. The top's
+sign-off (`pce_top_eco`) fails on one setup path of -0.170 ns, from the
+burst buffer memory `u_bank0_high` over a long wire to `rdata_q[98]`, and
+passes the other checks that had ended when this was written; its DRC,
+and the steps that wait on it (flat timing, block clock tree, IR share),
+had not ended. See the run record for what each run left and what was
+run by hand. Release 3.0 is not signed off, and `signoff/pending` lists
+what is open.
 
 The run record *Power recovery toward release 3.0* in `runs/` holds the
 baseline of both levels by unit, the gating rule, the trials and what is
 open. `make -j2 signoff` at the head builds the present state through
-release 2.1's stages and clock ECO.
+release 2.1's stages, the clock ECO and its clean-up.
 
-| Figure at the workload | Release 2.1 (`release_2_1_baseline`) | `port_gate_1` | `port_gate_5` (`pce_port_eco`) |
+| Figure at the workload | Release 2.1 (`release_2_1_baseline`) | `port_gate_5` (`pce_port_eco`) | `gate_7` (`pce_port_eco`, `pce_top_eco`) |
 |---|---|---|---|
-| Partition power | 29.12 mW | 17.06 mW | 12.87 mW |
-| Partition clock | 9.84 mW | 6.26 mW | 4.92 mW |
-| Partition sequential | 15.17 mW | 6.80 mW | 4.11 mW |
-| Partition combinational | 1.24 mW | 1.12 mW | 1.05 mW |
-| Partition memories | 2.87 mW | 2.87 mW | 2.80 mW |
-| Top's own share | 52.56 mW | not run | not measured |
-| Block power | 169.04 mW | not run | not measured |
+| Partition power | 29.12 mW | 12.87 mW | 12.97 mW |
+| Partition clock | 9.84 mW | 4.92 mW | 5.01 mW |
+| Partition sequential | 15.17 mW | 4.11 mW | 4.11 mW |
+| Partition combinational | 1.24 mW | 1.05 mW | 1.05 mW |
+| Partition memories | 2.87 mW | 2.80 mW | 2.80 mW |
+| Top's own share | 52.56 mW | not run | TOP_OWN |
+| Block power | 169.04 mW | not run | BLOCK |
 
 ## Release 2.1
 
