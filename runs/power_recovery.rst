@@ -6,8 +6,9 @@ workload, with each partition at 29.12 mW. Release 3.0 must bring the block
 to 115 mW or less and the partition to 20 mW or less, on the same outline,
 clock and limits, and meet the requirement of clock gating throughout. This
 record holds the baseline, the gating rule and its implementation, the first
-gated partition and the clock tree trials that followed. Release 3.0 itself
-has not been built yet. The run table is ``runs.csv``.
+gated partition, the clock tree trials and the full runs that followed
+(gate_6, gate_7). Release 3.0 is not signed off; what is open is at the
+end. The run table is ``runs.csv``.
 
 Baseline
 --------
@@ -567,24 +568,49 @@ ECO no longer narrows its registers to a window (1.868 - 2.358 ns
 predicted), so the flattened skew bar needs the tree itself built tighter,
 which is item 3 of the job and is not done.
 
-ROUND_2
+The second round of the top's clean-up (97eccd8) then ran by make on
+gate_7's databases (``make build/flow/clock_eco_second.done`` in the same
+clone after a pull; the stages before it were up to date). It read the
+memory path at -0.182 ns with derating, repaired it to an estimated +0.061
+ns, moved one memory's clock buffer beside it, and routed 20 nets again,
+as the same round had on a copy (``signoff run --only`` of slack,
+electrical, clocks and frozen on that copy: all four passed, setup +0.077
+ns, hold +0.019 ns).
+
+Both levels' sign-offs then ran by hand in that clone: ``signoff run
+signoff/pce_port_eco.toml --record`` wrote the partition's figures to
+``runs/signoff.csv`` (29 checks passed; ``record`` failed only because the
+pending row for it was still listed, and the row is gone), and the top's
+run with ``--record`` followed on the second round's database.
 
 What is not done
 ----------------
 
-- Release 3.0 is not signed off. The partition meets its power goal in
-  ``port_gate_5`` (12.87 mW) but fails the slack, electrical and clock
-  checks listed above, which an ECO stage on the routed partition has yet
-  to mend. The top has not been through a full run since the tree fix.
-- The block's power with gating is not known: ``top_gate_2``'s workload run
-  failed on the ring clock fault above, which the present head mends but
-  no run has yet confirmed beyond the tree step.
-- Gated subtree roots with 32 loads, at both levels, come from the tree
-  builder and are not yet split.
-- The cell power recovery (item 4 of the job) is not in the flow: the
-  round on the routed database is off for the reasons above, and a round at
-  global route (the flow's own ``RECOVER_POWER``) has not been tried.
-- Whether the clock ECO stays: on the partition it made timing worse for no
-  power; on the top it was not run. ``make signoff`` still runs it.
-- The ``[frozen]`` table against release 2.1's final databases and the
-  flattened skew and insertion checks have not been run on a 3.0 build.
+- Release 3.0 is not signed off through ``make -j2 signoff``: gate_7 ran
+  at f9e4969, before the top's second clean-up round (97eccd8), and its
+  flat timing and block clock tree steps failed. The second round and the
+  sign-off runs with ``--record`` after it ran by hand on gate_7's
+  databases, as described above; a full ``make -j2 signoff`` at the head
+  has not been run.
+- The block clock tree over the flattened block misses its skew bar (0.786
+  ns against 0.6 ns) and the partition memories' clock advance (0.165 ns
+  against 0.1 ns). Item 3 of the job (build the tree right at the tree
+  step, so that no later stage takes out what it built) is not done: the
+  clock ECO stays at both levels, and with gating it no longer brings the
+  partition's registers into a window.
+- The partition's clock ECO and its clean-up change the partition after
+  the top was routed against the base partition's abstract (item 6). In
+  gate_7 LVS and DRC passed with the ECO partition in the layout, but
+  ``fintest_port``'s clean-up alone, merged under a top routed against the
+  base abstract, met a top wire at the partition's edge (trial sign-off by
+  hand, a wire touching the partition's inner Metal4 at 1359.36, 904.71).
+  Routing the top against the abstract of the partition that is signed
+  off, which puts the partition's ECO ahead of the top, is not done.
+- The cell power recovery (item 4) is not in the flow: the round on the
+  routed database is off (see above), and a round at global route (the
+  flow's own ``RECOVER_POWER``) has not been tried. The block meets its
+  power goal without it.
+- The ``[frozen]`` table against release 2.1's final databases has not been
+  run on a 3.0 build; the outline goal in the limits and the ECO
+  configurations' ``[frozen]`` tables against the 3.0 base databases hold.
+- ``make handoff`` has not been run on a 3.0 build.

@@ -21,18 +21,18 @@ pce_port_eco,bench_load_from_ns,31305
 pce_port_eco,bench_load_to_ns,80805
 pce_port_eco,bench_lost_frames,0
 pce_port_eco,bench_merge_load_pct,67
-pce_port_eco,cell_area_um2,418005
+pce_port_eco,cell_area_um2,408634
 pce_port_eco,core_area_um2,918741
 pce_port_eco,die_area_um2,946288
 pce_port_eco,excepted_endpoints,0
 pce_port_eco,exceptions,4
-pce_port_eco,hold_slack_ns,0.040612
+pce_port_eco,hold_slack_ns,0.019377
 pce_port_eco,period_ns,7.5
-pce_port_eco,power_mw,29.1204
-pce_port_eco,setup_slack_ns,0.371177
-pce_port_eco,synth_cells,17408
-pce_port_eco,timed_endpoints,18458
-pce_port_eco,wire_length_um,1.46729e+06
+pce_port_eco,power_mw,12.9711
+pce_port_eco,setup_slack_ns,0.039742
+pce_port_eco,synth_cells,13792
+pce_port_eco,timed_endpoints,18442
+pce_port_eco,wire_length_um,1.43832e+06
 pce_top,bench_cycles,18281
 pce_top,bench_load_from_ns,31305
 pce_top,bench_load_to_ns,80805

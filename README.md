@@ -49,21 +49,27 @@ The third full run with gating throughout (`gate_7`, commit f9e4969,
 rounds at both levels (`flow/common/clock_eco_finish.tcl`: clock nets over 8
 loads split, slow register clock pins given a driver beside them, late
 clock gate enables' drivers upsized, slew and load repaired in shift mode
-too). Its partition sign-off (`pce_port_eco`) passed 29 checks with only
-the `record` check open, as listed, because release 3.0's figures are not
-recorded yet: 12.97 mW, setup +0.040 ns, hold +0.019 ns. The top's
-sign-off (`pce_top_eco`) fails on one setup path of -0.170 ns, from the
-burst buffer memory `u_bank0_high` over a long wire to `rdata_q[98]`, and
-passes the other checks that had ended when this was written; its DRC,
-and the steps that wait on it (flat timing, block clock tree, IR share),
-had not ended. See the run record for what each run left and what was
-run by hand. Release 3.0 is not signed off, and `signoff/pending` lists
-what is open.
+too). The block came to 90.43 mW at the workload, under its goal of 115
+mW, with each partition at 12.97 mW, under its goal of 20 mW. Its
+partition sign-off (`pce_port_eco`) passed every check but `record`, which
+was open because release 3.0's figures were not yet recorded. The top's
+(`pce_top_eco`) failed on one memory read path at -0.170 ns, and the
+make's flat timing (the same path) and block clock tree steps failed: the
+flattened skew is 0.786 ns against 0.6 ns, and the partition memories'
+clock leads their registers by up to 0.165 ns against 0.1 ns.
+
+A second clean-up round of the top on its own routed result (97eccd8, the
+make stage `clock_eco_second`) then ran by make on gate_7's databases, and
+both levels' sign-offs ran by hand with `--record` after it (run record,
+section *Third full run: gate_7*).
+A full `make -j2 signoff` at the head has not been run, the block clock
+tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
+lists what is open.
 
 The run record *Power recovery toward release 3.0* in `runs/` holds the
 baseline of both levels by unit, the gating rule, the trials and what is
 open. `make -j2 signoff` at the head builds the present state through
-release 2.1's stages, the clock ECO and its clean-up.
+release 2.1's stages, the clock ECO and its two clean-up rounds.
 
 | Figure at the workload | Release 2.1 (`release_2_1_baseline`) | `port_gate_5` (`pce_port_eco`) | `gate_7` (`pce_port_eco`, `pce_top_eco`) |
 |---|---|---|---|
@@ -72,8 +78,17 @@ release 2.1's stages, the clock ECO and its clean-up.
 | Partition sequential | 15.17 mW | 4.11 mW | 4.11 mW |
 | Partition combinational | 1.24 mW | 1.05 mW | 1.05 mW |
 | Partition memories | 2.87 mW | 2.80 mW | 2.80 mW |
-| Top's own share | 52.56 mW | not run | TOP_OWN |
-| Block power | 169.04 mW | not run | BLOCK |
+| Top's own share | 52.56 mW | not run | 38.54 mW |
+| Top's own clock | 18.22 mW | not run | 13.68 mW |
+| Top's own sequential | 16.88 mW | not run | 8.55 mW |
+| Top's own combinational | 4.84 mW | not run | 4.16 mW |
+| Top's own memories (four) | 12.63 mW | not run | 12.15 mW |
+| Block power | 169.04 mW | not run | 90.43 mW |
+
+The `gate_7` column is from its make run's sign-off reports, before the
+top's second clean-up round; the top's own share is the block figure less
+four partitions, and its memories are summed from the sign-off's power
+table.
 
 ## Release 2.1
 
