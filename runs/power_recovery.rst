@@ -580,18 +580,30 @@ ns, hold +0.019 ns).
 Both levels' sign-offs then ran by hand in that clone: ``signoff run
 signoff/pce_port_eco.toml --record`` wrote the partition's figures to
 ``runs/signoff.csv`` (29 checks passed; ``record`` failed only because the
-pending row for it was still listed, and the row is gone), and the top's
-run with ``--record`` followed on the second round's database.
+pending row for it was still listed, and the row is gone). Run again
+without the row, ``pce_port_eco`` gave SIGNOFF PASS (30 checks). The top's
+run with ``--record`` on the second round's database had not ended when
+this was written: every check that had ended passed (slack with setup
++0.077 ns and hold +0.019 ns, electrical, clocks, frozen, equivalence, the
+gate-level simulations, power, IR, routing, bench, coverage, mutants); LVS
+and DRC were still running, so its figures are not recorded and the top is
+not signed off. ``make flat-timing`` and ``make clock-tree`` on these
+sign-off outputs (by hand, own output folder): flat timing passed in all
+four sessions; the block clock tree still failed on skew (0.786 ns) and
+memory clock advance (0.165 ns), as before the round. ``make handoff`` in
+the same clone wrote the hand-off views from these databases, and its check
+passed (19 checks).
 
 What is not done
 ----------------
 
 - Release 3.0 is not signed off through ``make -j2 signoff``: gate_7 ran
   at f9e4969, before the top's second clean-up round (97eccd8), and its
-  flat timing and block clock tree steps failed. The second round and the
-  sign-off runs with ``--record`` after it ran by hand on gate_7's
-  databases, as described above; a full ``make -j2 signoff`` at the head
-  has not been run.
+  top sign-off, flat timing and block clock tree steps failed. The second
+  round ran by make on gate_7's databases and the sign-off runs after it by
+  hand, as described above; the top's run had not ended, so ``pce_top_eco``
+  has no SIGNOFF PASS and its figures are not recorded. A full ``make -j2
+  signoff`` at the head has not been run.
 - The block clock tree over the flattened block misses its skew bar (0.786
   ns against 0.6 ns) and the partition memories' clock advance (0.165 ns
   against 0.1 ns). Item 3 of the job (build the tree right at the tree

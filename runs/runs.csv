@@ -71,3 +71,6 @@ top_gate_cts_3,2026-12-22,pce_top,4 clock tree (trial),n/a,n/a,n/a,n/a,n/a,n/a,"
 gate_6_port,2026-12-22,pce_port,6 GDS,-0.056,n/a,0.035,0,0,404580,"46563a1, make -j2 signoff in a clean clone on a replaced machine: partition synthesis to GDS 60 min; route repair -0.228 -> -0.057 ns estimated (the gate enable _20085_/GATE); signoff run signoff/pce_port.toml (own output folder) SIGNOFF FAIL (25 passed): power 12.829 mW, setup -0.056 ns at _20085_/GATE, clkbuf_0__09916_ fanout 32, u_drain.post_phase clock pin 254 ps typ; no scan-out load miss this time; the make was stopped in the partition's clock ECO after the top's tree step failed"
 gate_6_top_cts,2026-12-22,pce_top,4 clock tree (failed),n/a,n/a,n/a,n/a,n/a,n/a,"gate_6's top: FLW-0945, every register within 300 um of u_merge.u_buffer.u_bank0_high.u_macro gated; with f9e4969's wider search (by hand, same placement) it hung on a free balance net within 600 um, 0.030 ns off its readers' mean; 2,347 balance buffers, register leaves 3.719 - 3.912 ns"
 fintest_port,2026-12-22,pce_port,6 GDS (trial),0.259,n/a,0.045,0,0,404710,"f9e4969's clock_eco_finish.tcl (but for the one-load move) on gate_6's base partition, without the clock ECO: 32-load root split into 4 twins, post_phase given a twin of its spread buffer and post_slot[2] a new buffer, the two late gate enables' drivers one size up; estimated +0.254 ns setup, 0.030 ns hold, 81 nets routed again; signoff run on it (own configuration and output folder, [frozen] against the base) 29 passed, power 12.829 mW, failed only record (not a listed configuration)"
+gate_7_port,2026-12-23,pce_port,6 GDS and clock ECO with clean-up,0.040,n/a,0.019,0,0,408634,"f9e4969, make -j2 signoff in a clean clone: partition stages as gate_6; clock ECO sinks 1.643 - 2.480 to 1.868 - 2.358 ns predicted, then -0.564 ns setup with derating; clean-up: 71 clock buffers to buf_4, 32-load root split in 4, 2 clock pins and 2 gate enables mended, 565 nets routed again; pce_port_eco 29 passed, record open (then recorded with --record); power 12.971 mW (clock 5.012, sequential 4.110, combinational 1.055, macro 2.795)"
+gate_7_top,2026-12-23,pce_top,6 GDS and clock ECO with clean-up,-0.170,-0.170,0.018,0,0,564490,"f9e4969: tree 2,347 balance buffers, leaves 3.719 - 3.912 ns, u_bank0_high on a net within 600 um then moved as lagging; route repair +0.051 -> +0.200 ns estimated; clock ECO sinks 3.563 - 4.143 to 3.324 - 3.463 ns predicted; clean-up 94 small drivers, 7 wide clock nets, 12 clock pins, 535 nets; pce_top_eco FAIL on slack only (u_bank0_high A_DOUT[34] to rdata_q[98]), levels and record open; block 90.426 mW; make flat-timing 1 of 4 sessions failed (same path); make clock-tree FAIL: skew 0.786 ns, memory clock advance 0.165 ns, insertion 3.667 ns; ir-share, xcheck, scan-shift, clock-gating, latency, withdrawn and floorplan steps pass"
+gate_7_second,2026-12-23,pce_top,clock ECO second clean-up round,0.077,n/a,0.019,0,0,n/a,"97eccd8's stage clock_eco_second by make on gate_7's databases: -0.182 ns read with derating, +0.061 ns estimated after, 20 nets routed again; pce_top_eco with --record: all checks that had ended passed (slack setup +0.077 ns, hold +0.019 ns), LVS and DRC not ended at landing, figures not recorded; pce_port_eco SIGNOFF PASS run again after its record; make flat-timing 0 of 4 sessions failed; make clock-tree FAIL as gate_7 (skew 0.786 ns, memory advance 0.165 ns); make handoff check_views PASS (19 checks)"

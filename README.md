@@ -61,7 +61,12 @@ clock leads their registers by up to 0.165 ns against 0.1 ns.
 A second clean-up round of the top on its own routed result (97eccd8, the
 make stage `clock_eco_second`) then ran by make on gate_7's databases, and
 both levels' sign-offs ran by hand with `--record` after it (run record,
-section *Third full run: gate_7*).
+section *Third full run: gate_7*): `pce_port_eco` gave SIGNOFF PASS; the
+top's run had passed every check that had ended (slack among them, setup
++0.077 ns), but its LVS and DRC had not ended when this was written, so the
+top's figures are not recorded. Flat timing passed in all four sessions on
+that database; the block clock tree still fails its skew and memory clock
+advance bars.
 A full `make -j2 signoff` at the head has not been run, the block clock
 tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
 lists what is open.
