@@ -3053,6 +3053,13 @@ module pce_tb;
         allow_losses(p, 1'b0, 1'b0, 1'b0);
     endtask
 
+    // Directed runs of the staging release, record and ring set-up rules
+`include "pce_tb_drain_runs.svh"
+    // Directed runs of frame ends, port disable and MAX_LENGTH writes
+`include "pce_tb_ingress_runs.svh"
+    // Directed runs of drain progress under MAC cadences
+`include "pce_tb_staging_runs.svh"
+
   endclass
 
   pce_tb_steps steps = new();
@@ -3161,6 +3168,13 @@ module pce_tb;
       "ring_reset": steps.run_ring_reset();
       "registers":  steps.run_registers();
       "cases":      steps.run_cases();
+      "staging_release": steps.run_staging_release();
+      "lost_rewrite":     steps.run_lost_rewrite();
+      "ring_shrink":      steps.run_ring_shrink();
+      "sof_cut":          steps.run_sof_cut();
+      "disable_open":     steps.run_disable_open();
+      "max_length_write": steps.run_max_length_write();
+      "drain_cadence":    steps.run_drain_cadence();
       default:      steps.fatal($sformatf("unknown run '%s'", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

@@ -9,7 +9,8 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-all_runs=(workload overload runts filter long sof_abort errors ring_full core_reset ring_reset registers cases)
+all_runs=(workload overload runts filter long sof_abort errors ring_full core_reset ring_reset registers cases
+  staging_release lost_rewrite ring_shrink sof_cut disable_open max_length_write drain_cadence)
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("${all_runs[@]}")
@@ -20,7 +21,7 @@ mkdir -p $out
 echo "building the bench in $out"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique +define+FUNCTIONAL \
-    --top-module pce_tb -Mdir $out/obj -o pce_tb \
+    -Itb --top-module pce_tb -Mdir $out/obj -o pce_tb \
     tb/pce_tb_pkg.sv tb/pce_tb.sv rtl/*.sv \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v > $out/build.log 2>&1; then
