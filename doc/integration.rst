@@ -165,6 +165,10 @@ The block drives only part of the AXI4 write channels. Tie ``AWLEN[7:4]``,
 ``AWQOS`` and ``WSTRB`` at the fabric to the values given in *Matamata-PCE
 interface*, section Ports. The block has no read channels.
 
+At most 32 bursts wait for their write responses. Line rate at four ports of
+64-byte frames needs each write response within about 70 cycles of its
+burst's last beat, so a fabric that answers later loses frames at that load.
+
 Pin order file
 --------------
 

@@ -225,7 +225,9 @@ that is after the verdict of the last frame and before the next SOF word, and
 the ring access completes only then. A frame whose filter window spans a rule
 write therefore sees the rules either all before or all after that write. A
 rule is written in up to five accesses, so disable it (``RULE_CTRL``) before
-you change its value or mask, and enable it again afterwards.
+you change its value or mask, and enable it again afterwards. A write to
+``FILTER_DEFAULT`` is not held back in this way. It applies to every verdict
+after it, also that of a frame already in the filter.
 
 A dropped frame is not written to host memory, has no record, and counts in
 ``FRAMES_FILTERED``.
@@ -233,10 +235,11 @@ A dropped frame is not written to host memory, has no record, and counts in
 Frame storage and drop rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port stages frames in a 4 KB ring of 256 lines of 16 bytes. Every frame
-starts on a new line. A frame is dropped whole, with no data and no record,
+Each port stages frames in a 4 KB ring of 256 lines of 16 bytes. All 256
+lines can hold frame data. Every frame starts on a new line. A frame is dropped whole, with no data and no record,
 and counts in ``FRAMES_OVERFLOW``, when its first word finds no free staging
-line or no free entry in the port's queue of 128 records. The check is made
+line or no free entry in the port's queue of 128 records. Such a frame counts
+only in ``FRAMES_OVERFLOW``, even if the filter would have dropped it too. The check is made
 after the previous frame's verdict has been applied, so lines that a dropped
 frame frees are available to the next one. The record of each frame takes two
 cycles to enter the record queue, which holds two records waiting. Frames that
@@ -245,7 +248,8 @@ no room and are dropped whole in the same way. A port keeps every frame when
 its frames end at least two cycles apart. When staging fills
 later in a frame, the rest of the frame is lost and the frame is flagged
 truncated. Bytes beyond ``MAX_LENGTH`` are not stored either, and the frame is
-flagged truncated.
+flagged truncated. With ``MAX_LENGTH`` 0 the first word of each frame is still
+stored, and every frame is flagged truncated.
 
 A frame that is accepted is written to the port's host data ring in bursts of
 up to 16 beats (256 bytes). Its first burst is due once the data ring has room
@@ -315,7 +319,9 @@ that slot, in this order on the AXI bus:
 
 A record with ``done`` set and the ``phase`` of the current lap describes a
 frame whose data are all in host memory. ``phase`` is 1 on the first lap of
-the record ring after a core reset, 0 on the second, and so on.
+the record ring after a core reset, 0 on the second, and so on. After you read
+a done record, clear its ``done`` bit before you release the slot, because a
+write answered with SLVERR or DECERR can leave the slot as it was.
 
 Completion record
 ~~~~~~~~~~~~~~~~~
@@ -384,12 +390,14 @@ All writes use one ID, so write responses return in issue order. Each burst
 is 1 to 16 beats of 16 bytes. A data burst carries lines of one frame. A post
 or rewrite is a burst of one beat. The master follows these rules.
 
-* The first W beat of a burst is presented only after that burst's AW
+* The first W beat of a burst is presented in a cycle after that burst's AW
   handshake. W beats follow the AW order.
 * ``axi_awvalid`` and ``axi_wvalid``, once high, stay high with stable
   address and data until their handshakes.
 * At most 32 bursts wait for their write responses at any time. An address
-  is issued only while fewer than 32 bursts wait.
+  is issued only while fewer than 32 bursts wait. Line rate at four ports of
+  64-byte frames therefore needs each write response within about 70 cycles
+  of its burst's last beat.
 * ``axi_bready`` is high whenever the core is out of reset.
 
 A write response other than OKAY (SLVERR or DECERR) sets ``host_error`` in the
@@ -433,7 +441,9 @@ than eight is not a packet, and a ninth valid byte starts a new packet.
 The node forwards every byte, with its valid, from ``ring_in`` to ``ring_out``
 two ``ring_clk`` cycles later. It changes only packets that carry its node
 address, 1. In those it replaces the status byte, and for the read and fetch
-opcodes also the data bytes.
+opcodes also the data bytes. It also replaces bytes 3 to 6 of a shorter run
+that starts like a read or fetch for this node, since they leave before the
+run's length is known. Such a run starts nothing.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +493,8 @@ fetch its result with a later packet.
      - 
      - Zero
 
-Both ``busy`` and ``not_ready`` are set when an access is in progress and
-the core is in reset. A write completes when the core has applied it. An access that is in progress
+For a fetch, bits 2:0 are 0, also during a core reset. Both ``busy`` and
+``not_ready`` are set when an access is in progress and the core is in reset. A write completes when the core has applied it. An access that is in progress
 when the core reset is asserted completes after the core reset ends, in the
 order of the core's first cycles: it lands on the reset value and is applied
 like any later write. A ring reset ends the ring side's part of the access.
@@ -629,7 +639,7 @@ the ring set-up only while the port is disabled, and enable a port only once
    * - 0x10C
      - ``RECORD_WRITE``
      - RO
-     - 0
+     - 0x10000
      - Bits 15:0: next record slot; bit 16: its phase
    * - 0x110
      - ``FRAMES_SEEN``
@@ -660,7 +670,7 @@ the ring set-up only while the port is disabled, and enable a port only once
      - ``FRAMES_DONE``
      - RO
      - 0
-     - Records rewritten with ``done`` set
+     - Rewrites issued with ``done`` set, whatever their response
    * - 0x200 + r x 0x20
      - ``RULE_CTRL``
      - RW

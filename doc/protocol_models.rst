@@ -267,9 +267,10 @@ Lowering the request
    "main grant that the port does not expect").
 
 The models also confirm two points. The held beat must have its bank before
-any read, or a read and a write meet on one bank. A read then waits at most
-one cycle, when a held beat takes the bank that the read needs next, as when
-two arriving beats in a row fall on one bank. The limit on bursts waiting for
+any read, or a read and a write meet on one bank. A read then waits one
+cycle for each held beat that takes its bank, so the W beats of a burst can
+have gaps of a few cycles when arriving beats fall on one bank in consecutive
+cycles. The limit on bursts waiting for
 a response must count bursts not yet addressed, or the B routing queue
 overflows (check "B routing queue overflows").
 

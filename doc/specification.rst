@@ -260,17 +260,18 @@ sends another token for it.
 The burst buffer is the four macros used as two banks of 256 beats of 128 bits.
 Bank 0 (``u_bank0_low`` and ``u_bank0_high``) holds the even beats and bank 1
 (``u_bank1_low`` and ``u_bank1_high``) the odd beats, whatever the burst length.
-Each beat therefore costs one write and one read of one bank, and one beat a
-cycle flows in and out. Buffer slots are reserved per stream, so beats of
-different ports arrive on either bank in any order. A beat that arrives while
-the read side uses its bank waits one cycle in a holding register, which then
-has the bank before any read. Letting arriving beats go first instead blocked
+Each beat therefore costs one write and one read of one bank. Buffer slots are
+reserved per stream, so beats of different ports arrive on either bank in any
+order. A beat that arrives while the read side uses its bank waits one cycle in
+a holding register, which then has the bank before any read. A read waits one
+cycle for each held beat that takes its bank, so the W beats of a burst can
+have gaps of a few cycles. Letting arriving beats go first instead blocked
 about 27% of the reads at four ports of 65-byte frames, and the merge fell
 behind (review finding R7).
 
 A burst is written whole into the buffer before its address is sent, so the W
 beats of a burst never stall on a port. Addresses are sent in grant order, and
-the W beats follow in address order, never before their own address
+the W beats follow in address order, in a cycle after their own address
 handshake. All writes use one AXI ID, so the write responses return in address
 order, and a routing queue of up to 32 entries returns each one to the port
 that owns the burst. ``axi_bready`` is high outside reset. A non-OKAY response

@@ -33,8 +33,9 @@ module pce_burst_buffer (
     logic       out_last;
 
     // Hold an arriving beat for a cycle when a read or the held beat takes its
-    // bank. The held beat goes first in the next cycle, so a read waits at
-    // most one cycle for it and never two in a row.
+    // bank. The held beat goes first in the next cycle, so a read waits a
+    // cycle for each held beat on its bank, and beats that arrive on one bank
+    // in consecutive cycles hold the read back for as many cycles.
     logic [8:0]   hold_slot;
     logic [127:0] hold_data;
     logic         write_waits;

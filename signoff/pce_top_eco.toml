@@ -1,10 +1,12 @@
 # Block top sign-off of the clock ECO on the release databases
 # The ECO (make clock-eco) balances the routed clock tree of both levels on
-# the release's final databases; the top is judged with the ECO partition's
-# timing views and GDS. The top stays routed against the release partition's
-# abstract, which is the one named here: the ECO changed only wires inside
-# the partition, and DRC and LVS judge the GDS with the ECO partition merged
-# in. The synthesized netlist, logic, pins and outline stay.
+# the release's final databases and then repairs timing, slew and load, so
+# cells and wires change inside both outlines. The top is judged with the ECO
+# partition's timing views and GDS. It stays routed against the release
+# partition's abstract, which is the one named here, so DRC and LVS, which
+# judge the GDS with the ECO partition merged in, show any partition wire
+# that the ECO moved onto a top wire at the partition's edge. The
+# synthesized netlist, logic, pins and outline stay.
 include = "signoff/pce_top.common.toml"
 
 [vars]
@@ -16,4 +18,4 @@ partition_gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/clock_eco/6_fin
 [frozen]
 start = "build/flow/pce_top/results/ihp-sg13g2/pce_top/base/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the clock ECO adds, removes, resizes and moves clock buffers only"
+reason = "the clock ECO rebuilds clock buffers, and its clean-up repairs setup, hold, slew and load, inserts buffers on clock gate enable nets, moves cells by detailed placement and reroutes the nets that changed; logic, ports, pins, pin order and outline stay"
