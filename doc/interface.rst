@@ -180,10 +180,14 @@ the following cases.
   word is still taken.
 * After a core reset ends, and while the port is disabled, every word is
   ignored until the next SOF word that arrives while the port is enabled.
+* Clearing the port's bit of ``CTRL`` ends an open frame at once. The frame is
+  truncated and keeps the bytes taken before the disable, and its later words
+  are ignored.
 
 The frame length is the number of bytes received from the SOF word up to the
 frame's end: four for each word but the last, and ``macN_bytes`` + 1 for an
-EOF word. A frame ended by a SOF word counts four bytes for its last word.
+EOF word. A frame ended by a SOF word or by a disable counts four bytes for
+its last word.
 
 Frame checks
 ~~~~~~~~~~~~
@@ -203,8 +207,8 @@ Each frame gets these flags at its end. They go into the record's status
    * - Runt
      - The frame length is below 64 bytes.
    * - Truncated
-     - The frame was ended by a SOF word, was longer than ``MAX_LENGTH``, or
-       lost bytes because staging was full.
+     - The frame was ended by a SOF word or by a disable, was longer than
+       ``MAX_LENGTH``, or lost bytes because staging was full.
    * - MAC error
      - ``macN_error`` was high on a word of the frame.
 
@@ -248,8 +252,10 @@ no room and are dropped whole in the same way. A port keeps every frame when
 its frames end at least two cycles apart. When staging fills
 later in a frame, the rest of the frame is lost and the frame is flagged
 truncated. Bytes beyond ``MAX_LENGTH`` are not stored either, and the frame is
-flagged truncated. With ``MAX_LENGTH`` 0 the first word of each frame is still
-stored, and every frame is flagged truncated.
+flagged truncated. Each frame keeps the ``MAX_LENGTH`` in force when its SOF
+word is taken, so a write of ``MAX_LENGTH`` applies from the next frame whose
+SOF word is taken after it. With ``MAX_LENGTH`` 0 the first word of each frame
+is still stored, and every frame is flagged truncated.
 
 A frame that is accepted is written to the port's host data ring in bursts of
 up to 16 beats (256 bytes). Its first burst is due once the data ring has room
@@ -265,7 +271,7 @@ Host memory
 -----------
 
 Each port owns two rings in host memory, which you set up in its registers
-while the port is disabled.
+while the port is disabled and idle (see `Port registers`_).
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +585,12 @@ carry between them can fall between your two reads.
 Port registers
 ~~~~~~~~~~~~~~
 
-Port N's registers lie at 0x1000 + N x 0x400 plus the offsets below. Change
-the ring set-up only while the port is disabled, and enable a port only once
-``DATA_PAGES`` and ``RECORD_SLOTS`` hold legal sizes.
+Port N's registers lie at 0x1000 + N x 0x400 plus the offsets below. To
+change the ring set-up, clear the port's bit of ``CTRL``, wait until the
+port's ``PORT_STATUS`` reads 0, and only then write the set-up registers. A
+frame still arriving at the disable is ended there and written to the old
+rings before ``PORT_STATUS`` reads 0. Enable a port only once ``DATA_PAGES``
+and ``RECORD_SLOTS`` hold legal sizes.
 
 .. list-table::
    :header-rows: 1

@@ -98,14 +98,19 @@ one word every cycle for as long as the MAC sends them.
 The checker counts the frame length and runs the CRC-32 of IEEE 802.3 over
 every byte of the frame, the FCS included. A last word holds one to four bytes,
 and only those enter the CRC. At the frame's end the checker sets the frame's
-flags: FCS error, runt (shorter than 64 bytes), truncated (ended by a SOF,
-longer than ``MAX_LENGTH``, or short of staging) and MAC error. The flags are
-needed only by the record's rewrite, which cannot start before the frame's
-end, so the residue check may take a cycle or two after the last word at no
-cost.
+flags: FCS error, runt (shorter than 64 bytes), truncated (ended by a SOF or a
+disable, longer than ``MAX_LENGTH``, or short of staging) and MAC error. The
+flags are needed only by the record's rewrite, which cannot start before the
+frame's end, so the residue check may take a cycle or two after the last word
+at no cost.
 
 A SOF word that arrives while a frame is open ends that frame for every unit
-after the checker, exactly as an EOF would, and starts the next frame.
+after the checker, exactly as an EOF would, and starts the next frame. Clearing
+the port's enable ends an open frame with the timing of an EOF, and the frame
+is flagged truncated. The checker then hands the filter a last word beyond
+every rule's field, so that an undecided frame gets its verdict at its end. The
+checker takes ``MAX_LENGTH`` at the frame's SOF word and holds it to the
+frame's end, so once a word is not stored, no later word of the frame is.
 
 Stamp capture
 ~~~~~~~~~~~~~

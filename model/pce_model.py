@@ -90,6 +90,7 @@ class ReceivedFrame:
     data: bytes
     mac_error: bool
     ended_by_sof: bool
+    ended_by_disable: bool = False
 
 
 def frame_words(data, mac_error=False, eof=True):
@@ -138,6 +139,11 @@ class Framer:
             ended.append(ReceivedFrame(bytes(self.data), self.mac_error, False))
             self.data = None
         return ended
+
+    def cut(self):
+        frame = ReceivedFrame(bytes(self.data), self.mac_error, False, True)
+        self.data = None
+        return frame
 
     @property
     def open(self):
@@ -233,6 +239,7 @@ class Port:
 
         # Port state
         self.max_length = 1536
+        self.frame_limit = self.max_length
         self.filter_default = 1
         self.data_write = 0
         self.record_write = 0
@@ -376,7 +383,20 @@ class Port:
         if not self.enabled:
             raise ModelError("port %d: traffic on a disabled port"
                              % self.number)
-        return [self.end_frame(frame) for frame in self.framer.take(word)]
+
+        # A frame keeps the MAX_LENGTH of its SOF word
+        limit = self.frame_limit
+        if word.sof:
+            self.frame_limit = self.max_length
+        return [self.end_frame(frame, limit if frame.ended_by_sof
+                               else self.frame_limit)
+                for frame in self.framer.take(word)]
+
+    def disable(self):
+        # End an open frame at once, truncated
+        if self.framer.open:
+            self.end_frame(self.framer.cut(), self.frame_limit)
+        self.enabled = False
 
     def send(self, data, mac_error=False, eof=True):
         results = []
@@ -384,20 +404,20 @@ class Port:
             results += self.take_word(word)
         return results
 
-    def end_frame(self, frame):
+    def end_frame(self, frame, limit):
         self.check_setup()
         index = len(self.results)
         self.counters["FRAMES_SEEN"] += 1
 
         # Check the frame
         length = len(frame.data)
-        stored = min(length, self.max_length)
+        stored = min(length, limit)
         status = 0
         if not fcs_good(frame.data):
             status |= FCS_ERROR
         if length < RUNT_LENGTH:
             status |= RUNT
-        if frame.ended_by_sof or length > self.max_length:
+        if frame.ended_by_sof or frame.ended_by_disable or length > limit:
             status |= TRUNCATED
         if frame.mac_error:
             status |= MAC_ERROR
@@ -490,7 +510,10 @@ class Block:
         elif address == 0x0004:
             self.ctrl = value & 0xF
             for port in self.ports:
-                port.enabled = bool(self.ctrl >> port.number & 1)
+                if self.ctrl >> port.number & 1:
+                    port.enabled = True
+                elif port.enabled:
+                    port.disable()
             self.check_rings()
         elif address == 0x0008:
             self.time_inc_frac = value

@@ -37,7 +37,10 @@ module pce_ingress (
     output logic         end_fcs_error,
     output logic         end_runt,
     output logic         end_truncated,
-    output logic         end_mac_error
+    output logic         end_mac_error,
+
+    // Frame in progress, for the port's busy flag
+    output logic         frame_open
 );
 
     localparam logic [31:0] RESIDUE = 32'hDEBB20E3;
@@ -83,13 +86,17 @@ module pce_ingress (
 
     // Frame state
     logic         armed;
-    logic         frame_open;
+    logic         frame_active;
     logic [13:0]  word_count;
+    logic [11:0]  frame_words;
     logic [31:0]  crc;
     logic         error_seen;
 
     logic         take_sof;
     logic         take_next;
+    logic         take_word;
+    logic         disable_end;
+    logic [11:0]  limit_words;
     logic [1:0]   step_bytes;
     logic [31:0]  crc_seed;
     logic [31:0]  crc_next;
@@ -97,17 +104,26 @@ module pce_ingress (
 
     // Take a SOF while enabled, and later words only inside an armed frame
     assign take_sof   = mac_valid_q && mac_sof_q && port_enable_q;
-    assign take_next  = mac_valid_q && !mac_sof_q && port_enable_q && armed && frame_open;
-    assign word_valid = take_sof || take_next;
+    assign take_next  = mac_valid_q && !mac_sof_q && port_enable_q && armed && frame_active;
+    assign take_word  = take_sof || take_next;
+
+    // End an open frame when its port is disabled. The filter gets a last word
+    // past every rule's field, so that it decides the frame as at an EOF.
+    assign disable_end = frame_active && !port_enable_q;
+
+    assign word_valid = take_word || disable_end;
     assign word_sof   = take_sof;
-    assign word_last  = mac_eof_q;
+    assign word_last  = mac_eof_q || disable_end;
     assign word_bytes = mac_bytes_q;
     assign word_data  = mac_data_q;
-    assign word_index = take_sof ? 14'd0 : word_count;
+    assign word_index = take_sof ? 14'd0 : disable_end ? 14'h3FFF : word_count;
 
     assign step_bytes = mac_eof_q ? mac_bytes_q : 2'd3;
     assign crc_seed   = take_sof ? 32'hFFFFFFFF : crc;
     assign error_next = mac_error_q || (error_seen && !take_sof);
+
+    // Hold the MAX_LENGTH of the SOF word for the whole frame
+    assign limit_words = take_sof ? max_words : frame_words;
 
     pce_crc32 u_crc (
         .crc   (crc_seed),
@@ -118,11 +134,12 @@ module pce_ingress (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            armed      <= 1'b0;
-            frame_open <= 1'b0;
-            word_count <= 14'd0;
-            crc        <= 32'd0;
-            error_seen <= 1'b0;
+            armed        <= 1'b0;
+            frame_active <= 1'b0;
+            word_count   <= 14'd0;
+            frame_words  <= 12'd0;
+            crc          <= 32'd0;
+            error_seen   <= 1'b0;
         end else begin
             // Arm on a SOF seen while enabled
             if (!port_enable_q) begin
@@ -131,13 +148,19 @@ module pce_ingress (
                 armed <= 1'b1;
             end
 
-            if (word_valid) begin
-                frame_open <= !mac_eof_q;
-                crc        <= crc_next;
-                error_seen <= error_next;
+            if (take_sof) begin
+                frame_words <= max_words;
+            end
+
+            if (take_word) begin
+                frame_active <= !mac_eof_q;
+                crc          <= crc_next;
+                error_seen   <= error_next;
                 if (word_index != 14'h3FFF) begin
                     word_count <= word_index + 14'd1;
                 end
+            end else if (disable_end) begin
+                frame_active <= 1'b0;
             end
         end
     end
@@ -151,8 +174,9 @@ module pce_ingress (
         end
     end
 
-    // Frame end by EOF, checked one cycle later when the CRC holds the last word.
-    // MAX_LENGTH is a multiple of four, so the length compares reduce to word counts.
+    // Frame end by EOF or disable, checked one cycle later when the CRC holds the
+    // last word. MAX_LENGTH is a multiple of four, so the length compares reduce to
+    // word counts.
     logic eof_pending;
     logic eof_runt;
     logic eof_over;
@@ -165,14 +189,20 @@ module pce_ingress (
             eof_over    <= 1'b0;
             eof_error   <= 1'b0;
         end else begin
-            eof_pending <= word_valid && mac_eof_q;
-            eof_runt    <= (word_index < 14'd15) || (word_index == 14'd15 && mac_bytes_q != 2'd3);
-            eof_over    <= word_index >= {2'b00, max_words};
-            eof_error   <= error_next;
+            eof_pending <= (take_word && mac_eof_q) || disable_end;
+            if (disable_end) begin
+                eof_runt  <= word_count < 14'd16;
+                eof_over  <= 1'b1;
+                eof_error <= error_seen;
+            end else begin
+                eof_runt  <= (word_index < 14'd15) || (word_index == 14'd15 && mac_bytes_q != 2'd3);
+                eof_over  <= word_index >= {2'b00, limit_words};
+                eof_error <= error_next;
+            end
         end
     end
 
-    // Frame end register: a SOF inside a frame ends it here, an EOF a cycle later
+    // Frame end register: a SOF inside a frame ends it here, an EOF or a disable a cycle later
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             end_valid     <= 1'b0;
@@ -180,7 +210,7 @@ module pce_ingress (
             end_runt      <= 1'b0;
             end_truncated <= 1'b0;
             end_mac_error <= 1'b0;
-        end else if (take_sof && frame_open) begin
+        end else if (take_sof && frame_active) begin
             end_valid     <= 1'b1;
             end_fcs_error <= crc != RESIDUE;
             end_runt      <= word_count < 14'd16;
@@ -211,7 +241,7 @@ module pce_ingress (
             store_valid <= 1'b0;
             store_sof   <= 1'b0;
         end else begin
-            delay_valid <= word_valid;
+            delay_valid <= take_word;
             delay_sof   <= take_sof;
             store_valid <= delay_valid;
             store_sof   <= delay_sof;
@@ -222,11 +252,11 @@ module pce_ingress (
     // lines. Each stage loads only with its valid, so that it stands behind a
     // clock gate.
     always_ff @(posedge clk) begin
-        if (word_valid) begin
+        if (take_word) begin
             delay_last     <= mac_eof_q;
             delay_bytes    <= mac_bytes_q;
             delay_data     <= mac_data_q;
-            delay_keep     <= take_sof || (word_index < {2'b00, max_words});
+            delay_keep     <= take_sof || (word_index < {2'b00, limit_words});
             delay_position <= word_index[1:0];
         end
         if (delay_valid) begin
@@ -243,5 +273,8 @@ module pce_ingress (
             frame_stamp <= stamp;
         end
     end
+
+    // Busy from the first taken word to the frame's end
+    assign frame_open = frame_active || eof_pending || end_valid;
 
 endmodule
