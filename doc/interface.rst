@@ -309,9 +309,12 @@ A frame is complete in host memory only once its record is done, so the data
 ring must hold the longest frame: give every port a data ring of more than
 ``MAX_LENGTH`` + 16 bytes. A port whose ring is smaller can wait for good on
 a frame that does not fit. After power-up and after every core reset the port
-starts again at record slot 0 with phase 1, so clear the record ring (or at
-least its ``done`` bits) before you enable the port, because a done record of
-an earlier lap would otherwise look current.
+starts at offset 0 of its data ring and at record slot 0 with phase 1. A write
+to ``DATA_BASE`` or ``DATA_PAGES`` starts the data ring again at offset 0, and a
+write to ``RECORD_BASE`` or ``RECORD_SLOTS`` starts the record ring again at
+slot 0 with phase 1, so write ``DATA_READ`` and ``RECORD_READ`` 0 with them.
+Clear the record ring (or at least its ``done`` bits) before you enable the
+port, because a done record of an earlier lap would otherwise look current.
 
 Each accepted frame that has a record slot gets two writes of its record to
 that slot, in this order on the AXI bus:
@@ -325,9 +328,10 @@ that slot, in this order on the AXI bus:
 
 A record with ``done`` set and the ``phase`` of the current lap describes a
 frame whose data are all in host memory. ``phase`` is 1 on the first lap of
-the record ring after a core reset, 0 on the second, and so on. After you read
-a done record, clear its ``done`` bit before you release the slot, because a
-write answered with SLVERR or DECERR can leave the slot as it was.
+the record ring after a core reset or a write of its set-up, 0 on the second,
+and so on. After you read a done record, clear its ``done`` bit before you
+release the slot, because a write answered with SLVERR or DECERR can leave the
+slot as it was.
 
 Completion record
 ~~~~~~~~~~~~~~~~~
@@ -408,11 +412,21 @@ or rewrite is a burst of one beat. The master follows these rules.
 
 A write response other than OKAY (SLVERR or DECERR) sets ``host_error`` in the
 record of the frame whose post or data burst it answers, and increments
-``BUS_ERRORS``. A non-OKAY response to a rewrite only increments
-``BUS_ERRORS``, and the slot keeps what the fabric left in it, usually the
-posted record with ``done`` clear. The block retries nothing. A host that
-reads records in order treats such a slot as lost once ``BUS_ERRORS`` has
-grown and a later slot of the same port holds a done record.
+``BUS_ERRORS``. A non-OKAY response to a rewrite increments ``BUS_ERRORS`` and
+the port's ``REWRITES_LOST``, and the slot keeps what the fabric left in it,
+usually the posted record with ``done`` clear. The block retries nothing.
+
+A port issues its rewrites in slot order, and their responses return in that
+order, so a host that reads records in order gets past a lost rewrite as
+follows. Read ``REWRITES_LOST`` first, then the slot at your read index. If
+the slot holds no done record of the current lap and ``REWRITES_LOST`` differs
+from the number of lost rewrites that you have already passed, that slot lost
+its rewrite. Count it as passed, and release it with ``RECORD_READ`` as you
+would a record that you have read. This works with every legal
+``RECORD_SLOTS`` as long as a rewrite answered with SLVERR or DECERR leaves no
+done record of the current lap in its slot. After a core reset or a write of
+the record ring's set-up, count the passed rewrites on from the value that
+``REWRITES_LOST`` reads then.
 
 Time base
 ---------
@@ -586,9 +600,9 @@ Port registers
 ~~~~~~~~~~~~~~
 
 Port N's registers lie at 0x1000 + N x 0x400 plus the offsets below. To
-change the ring set-up, clear the port's bit of ``CTRL``, wait until the
-port's ``PORT_STATUS`` reads 0, and only then write the set-up registers. A
-frame still arriving at the disable is ended there and written to the old
+change the ring set-up, clear the port's bit of ``CTRL``, wait until bit 0 of
+the port's ``PORT_STATUS`` reads 0, and only then write the set-up registers.
+A frame still arriving at the disable is ended there and written to the old
 rings before ``PORT_STATUS`` reads 0. Enable a port only once ``DATA_PAGES``
 and ``RECORD_SLOTS`` hold legal sizes.
 
@@ -680,6 +694,18 @@ and ``RECORD_SLOTS`` hold legal sizes.
      - RO
      - 0
      - Rewrites issued with ``done`` set, whatever their response
+   * - 0x128
+     - ``REWRITES_LOST``
+     - RO
+     - 0
+     - Rewrites of this port's records answered with SLVERR or DECERR
+   * - 0x12C
+     - ``PORT_STATUS``
+     - RO
+     - 0
+     - Bit 0: busy, set while the port has an open frame, staged lines not yet
+       sent, a frame in its drain, a post or rewrite not yet issued, or a write
+       whose response has not returned
    * - 0x200 + r x 0x20
      - ``RULE_CTRL``
      - RW

@@ -87,7 +87,10 @@ top can add its own pipeline register in the band beside the partition.
 The configuration address ``cfg_addr`` is the word index of a port register
 counted from offset 0x100 of the port's register window, so ``MAX_LENGTH`` is
 0 and ``RULE_CTRL`` of rule r is 0x40 + 8r. The ring set-up registers at
-offsets 0x000 to 0x014 are held in the top and arrive as static inputs. The
+offsets 0x000 to 0x014 are held in the top and arrive as static inputs. A write
+to ``DATA_BASE``, ``DATA_PAGES``, ``RECORD_BASE`` or ``RECORD_SLOTS`` also
+comes to the port as a configuration write at 0xC0 + the register's word
+index, on which the port starts that ring again at its first line or slot. The
 top issues one configuration access to a port at a time and waits for its
 ``cfg_ack``. A write to a rule register is acknowledged once it has been
 applied between frames.
@@ -111,7 +114,9 @@ or a post from the main request, or a rewrite from the holding slot.
    (``BEAT_LATENCY`` is 5). ``beat_valid`` high carries the stream's next
    beat. ``beat_valid`` low means that the port could not read staging in
    that slot, because a MAC word was written, and the merge sends another
-   token. The port never sends more beats than the stream holds.
+   token, at any time it chooses. With frames of two words or more, the port
+   answers at most two tokens in a row with ``beat_valid`` low, whatever the
+   MAC's cadence. The port never sends more beats than the stream holds.
 #. The port may raise its next request as soon as it has seen the grant of
    its current stream. It may keep ``req_valid`` high through a grant and
    present the next request's fields in the cycle after it sees the grant,

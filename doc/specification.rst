@@ -151,8 +151,16 @@ Staging is a ring of 256 lines of 16 bytes (4 KB) on two SRAM banks. Bank A
 (``u_staging/u_bank_a``) holds bytes 0 to 7 of each line and bank B
 (``u_staging/u_bank_b``) bytes 8 to 15. Every frame starts on a new line. The
 writer packs two MAC words into a 64-bit half line and writes it into the bank
-that the half belongs to. A write always has priority, and the drain reads a
-whole line, both banks at the same address, in a cycle with no write.
+that the half belongs to. The drain reads a whole line, both banks at the same
+address, in a cycle with no write.
+
+A write has priority over a drain read, except over a read whose previous
+attempt lost. That read goes ahead, and the write waits one cycle in the held
+write register, which then has the banks before anything else. A half that
+completes in that cycle takes the held write register in turn, so one register
+is enough at one word a cycle and no word is lost. A stream therefore makes
+progress whatever the MAC cadence and whenever the merge sends its next token,
+within the bound that *Port partition boundary* gives.
 
 The manager holds a frame in staging until its verdict. On an accept, the
 drain sends the frame in bursts of up to 16 lines that cross neither the host
@@ -203,7 +211,9 @@ Port registers
 The partition holds its own registers (``MAX_LENGTH``, ``FILTER_DEFAULT``, the
 write pointers, the frame counters and the rules) and answers one access at a
 time on its configuration bus. The ring set-up registers of the port are held
-in the top and arrive as static inputs.
+in the top and arrive as static inputs. A write of a ring's base or size also
+reaches the partition as a configuration write, and the partition then starts
+that ring again at its first line, or at its first slot with phase 1.
 
 Partition latencies
 ~~~~~~~~~~~~~~~~~~~
@@ -313,7 +323,8 @@ access. A synchronized copy of the core reset tells the ring side to answer
 The core side holds the block registers and the ring set-up registers of every
 port, the host read pointers among them. It sends the set-up to each port as
 static inputs through the band registers. It forwards port registers (offsets
-0x100 and up) over that port's configuration bus, one access at a time, and
+0x100 and up) and writes of ``DATA_BASE``, ``DATA_PAGES``, ``RECORD_BASE`` and
+``RECORD_SLOTS`` over that port's configuration bus, one access at a time, and
 waits for the port's acknowledge.
 
 Special cases
@@ -346,7 +357,8 @@ No host record slot at the first burst
    A frame's first burst is due once the host data ring has room for it. A
    frame that finds no free record slot at that moment is dropped whole before
    any of its data is written. It takes no line of the data ring, its staging
-   lines are released, and it is counted in ``FRAMES_NO_SLOT``.
+   lines are released once the lines of earlier bursts have been read, and it
+   is counted in ``FRAMES_NO_SLOT``.
 
 Host data ring full
    The port's drain waits, its staging fills, and its later frames are
@@ -355,7 +367,8 @@ Host data ring full
 
 Write error
    A non-OKAY response to a frame's post or data sets the record's host write
-   error flag. A non-OKAY response to a rewrite is only counted.
+   error flag. A non-OKAY response to a rewrite is counted in ``BUS_ERRORS``
+   and in the port's ``REWRITES_LOST``.
 
 Runt storm
    Frames shorter than about 40 bytes on all four ports at line rate can need

@@ -29,6 +29,7 @@ module pce_completion (
 
     input  logic [27:0]  record_base,
     input  logic [15:0]  record_slots,
+    input  logic         restart_record,
     output logic         rw_valid,
     output logic [35:0]  rw_addr,
     input  logic         rw_grant,
@@ -38,7 +39,9 @@ module pce_completion (
     input  logic         bresp_error,
 
     output logic         count_done,
-    output logic         count_truncated
+    output logic         count_truncated,
+    output logic         count_rw_lost,
+    output logic         busy
 );
 
     // Records waiting for the queue, two deep
@@ -113,11 +116,19 @@ module pce_completion (
     assign oldest       = (track_used != 4'd0) ? track_record[track_head] : drain_index;
     assign allocated    = allocate_ptr - oldest;
 
+    // Give room with two records pending when the head record leaves in the
+    // next cycle. A frame admitted then pushes its record in that cycle at the
+    // earliest, and no other frame can push in it.
+    logic entry_next;
+
+    assign entry_next = write_issue ? !pending_entry : pending_entry;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_room <= 1'b0;
         end else begin
-            queue_room <= (admit ? (allocated < 8'd127) : (allocated < 8'd128)) && (pending_next != 2'd2);
+            queue_room <= (admit ? (allocated < 8'd127) : (allocated < 8'd128))
+                          && (pending_next != 2'd2 || entry_next);
         end
     end
 
@@ -407,6 +418,12 @@ module pce_completion (
                     hold_state <= HOLD_IDLE;
                 end
             endcase
+
+            // Restart at slot 0 with phase 1 on a write of the record ring set-up
+            if (restart_record) begin
+                rewrite_slot  <= 16'd0;
+                rewrite_phase <= 1'b1;
+            end
         end
     end
 
@@ -430,5 +447,9 @@ module pce_completion (
 
     assign count_done      = rw_grant && (hold_state == HOLD_REQUEST);
     assign count_truncated = count_done && hold_info[18];
+    assign count_rw_lost   = bresp_valid && bresp_error && !tag_main[tag_head];
+
+    // Work of the port still in the builder
+    assign busy = (pending_count != 2'd0) || (track_used != 4'd0) || (hold_state != HOLD_IDLE) || (tag_used != 5'd0);
 
 endmodule

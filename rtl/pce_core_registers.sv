@@ -42,6 +42,7 @@ module pce_core_registers (
     logic       window;
     logic       setup;
     logic       forward;
+    logic       notify;
     logic [3:0] block_index;
     logic [1:0] port;
     logic [5:0] setup_index;
@@ -53,6 +54,10 @@ module pce_core_registers (
     assign forward     = window && access_addr[7:6] != 2'd0;
     assign block_index = access_addr[3:0];
     assign setup_index = access_addr[5:0];
+
+    // A write of a ring's base or size also goes to the port, which restarts that ring
+    assign notify = setup && access_write && (setup_index == 6'd0 || setup_index == 6'd1 ||
+                                              setup_index == 6'd3 || setup_index == 6'd4);
 
     assign cfg_write = access_write;
     assign cfg_addr  = {access_addr[7:6] - 2'd1, access_addr[5:0]};
@@ -120,7 +125,7 @@ module pce_core_registers (
             cfg_valid  <= '0;
             time_write <= '0;
             time_load  <= 1'b0;
-            if (access_valid && forward) begin
+            if (access_valid && (forward || notify)) begin
                 waiting   <= 1'b1;
                 wait_port <= port;
                 cfg_valid[port] <= 1'b1;

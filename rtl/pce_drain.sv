@@ -9,6 +9,8 @@ module pce_drain (
     input  logic [27:0]  record_base,
     input  logic [15:0]  record_slots,
     input  logic [15:0]  record_read,
+    input  logic         restart_data,
+    input  logic         restart_record,
 
     input  logic [7:0]   allocate_ptr,
     input  logic         writer_active,
@@ -54,7 +56,8 @@ module pce_drain (
     output logic [19:0]  write_line,
     output logic [15:0]  record_write,
     output logic         write_phase,
-    output logic         count_no_slot
+    output logic         count_no_slot,
+    output logic         busy
 );
 
     localparam logic [1:0] KIND_NONE    = 2'd0;
@@ -339,6 +342,15 @@ module pce_drain (
                     frame_state <= FRAME_IDLE;
                 end
             endcase
+
+            // Restart the ring pointers on a write of their set-up
+            if (restart_data) begin
+                write_line <= 20'd0;
+            end
+            if (restart_record) begin
+                record_write <= 16'd0;
+                write_phase  <= 1'b1;
+            end
         end
     end
 
@@ -377,6 +389,22 @@ module pce_drain (
         end
     end
 
+    // A dropped frame's lines lie beyond the lines of earlier bursts that are
+    // granted but not yet read, so they are freed only once the release
+    // pointer has reached them. Frames dropped back to back extend the span.
+    logic       skip_pending;
+    logic [8:0] skip_start;
+    logic [8:0] skip_end;
+    logic       skip_now;
+    logic       drop_ended;
+    logic [8:0] release_base;
+    logic [8:0] release_next;
+
+    assign skip_now     = skip_pending && (release_ptr == skip_start);
+    assign drop_ended   = count_no_slot && !frame_live;
+    assign release_base = skip_now ? skip_end : release_ptr;
+    assign release_next = release_base + 9'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stream_active <= 1'b0;
@@ -384,6 +412,9 @@ module pce_drain (
             stream_left   <= 5'd0;
             stream_line   <= 8'd0;
             release_ptr   <= 9'd0;
+            skip_pending  <= 1'b0;
+            skip_start    <= 9'd0;
+            skip_end      <= 9'd0;
         end else begin
             if (main_granted) begin
                 stream_active <= 1'b1;
@@ -402,11 +433,22 @@ module pce_drain (
                 end
             end
 
-            // Free each line as it is read, and a dropped frame's lines at once
+            // Free each line as it is read, and a dropped frame's lines after the lines before them
             if (slot_kind == KIND_DATA) begin
-                release_ptr <= release_ptr + 9'd1;
-            end else if (count_no_slot && !frame_live) begin
-                release_ptr <= frame_end_ptr;
+                release_ptr <= release_next;
+            end else if (skip_now) begin
+                release_ptr <= skip_end;
+            end
+
+            // Note the lines of a frame dropped for want of a slot
+            if (drop_ended) begin
+                skip_pending <= 1'b1;
+                skip_end     <= frame_end_ptr;
+                if (!skip_pending || skip_now) begin
+                    skip_start <= drain_ptr;
+                end
+            end else if (skip_now) begin
+                skip_pending <= 1'b0;
             end
         end
     end
@@ -457,5 +499,9 @@ module pce_drain (
             beat_data <= record_beat;
         end
     end
+
+    // Work of the port still in the drain: frames not yet drained, a request
+    // not yet granted, and lines granted or dropped but not yet freed
+    assign busy = (frame_state != FRAME_IDLE) || (drain_index != allocate_ptr) || req_valid || (release_ptr != drain_ptr);
 
 endmodule

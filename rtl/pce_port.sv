@@ -107,6 +107,7 @@ module pce_port #(
     logic         end_runt;
     logic         end_truncated;
     logic         end_mac_error;
+    logic         frame_open;
     logic [11:0]  max_words;
 
     pce_ingress u_ingress (
@@ -139,7 +140,8 @@ module pce_port #(
         .end_fcs_error  (end_fcs_error),
         .end_runt       (end_runt),
         .end_truncated  (end_truncated),
-        .end_mac_error  (end_mac_error)
+        .end_mac_error  (end_mac_error),
+        .frame_open     (frame_open)
     );
 
     // Header filter
@@ -271,6 +273,9 @@ module pce_port #(
     logic [15:0]  record_write;
     logic         write_phase;
     logic         count_no_slot;
+    logic         restart_data;
+    logic         restart_record;
+    logic         drain_busy;
 
     pce_drain u_drain (
         .clk               (core_clk),
@@ -281,6 +286,8 @@ module pce_port #(
         .record_base       (record_base_q),
         .record_slots      (record_slots_q),
         .record_read       (record_read_q),
+        .restart_data      (restart_data),
+        .restart_record    (restart_record),
         .allocate_ptr      (allocate_ptr),
         .writer_active     (writer_active),
         .live_valid        (live_valid),
@@ -322,12 +329,15 @@ module pce_port #(
         .write_line        (write_line),
         .record_write      (record_write),
         .write_phase       (write_phase),
-        .count_no_slot     (count_no_slot)
+        .count_no_slot     (count_no_slot),
+        .busy              (drain_busy)
     );
 
     // Completion builder
     logic         count_done;
     logic         count_truncated;
+    logic         count_rw_lost;
+    logic         completion_busy;
 
     pce_completion u_completion (
         .clk               (core_clk),
@@ -355,6 +365,7 @@ module pce_port #(
         .main_raise_ok     (main_raise_ok),
         .record_base       (record_base_q),
         .record_slots      (record_slots_q),
+        .restart_record    (restart_record),
         .rw_valid          (rw_valid),
         .rw_addr           (rw_addr),
         .rw_grant          (rw_grant_q && rw_valid),
@@ -362,8 +373,15 @@ module pce_port #(
         .bresp_valid       (bresp_valid_q),
         .bresp_error       (bresp_error_q),
         .count_done        (count_done),
-        .count_truncated   (count_truncated)
+        .count_truncated   (count_truncated),
+        .count_rw_lost     (count_rw_lost),
+        .busy              (completion_busy)
     );
+
+    // Form the busy bit of PORT_STATUS
+    logic port_busy;
+
+    assign port_busy = frame_open || drain_busy || completion_busy;
 
     // Port registers
     pce_port_config #(
@@ -390,12 +408,16 @@ module pce_port #(
         .write_line         (write_line),
         .record_write       (record_write),
         .write_phase        (write_phase),
+        .restart_data       (restart_data),
+        .restart_record     (restart_record),
+        .port_busy          (port_busy),
         .count_seen         (end_valid),
         .count_filtered     (count_filtered),
         .count_no_slot      (count_no_slot),
         .count_overflow     (count_overflow),
         .count_truncated    (count_truncated),
-        .count_done         (count_done)
+        .count_done         (count_done),
+        .count_rw_lost      (count_rw_lost)
     );
 
     // Scan chains are stitched by the flow

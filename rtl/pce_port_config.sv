@@ -27,13 +27,17 @@ module pce_port_config #(
     input  logic [19:0]  write_line,
     input  logic [15:0]  record_write,
     input  logic         write_phase,
+    output logic         restart_data,
+    output logic         restart_record,
+    input  logic         port_busy,
 
     input  logic         count_seen,
     input  logic         count_filtered,
     input  logic         count_no_slot,
     input  logic         count_overflow,
     input  logic         count_truncated,
-    input  logic         count_done
+    input  logic         count_done,
+    input  logic         count_rw_lost
 );
 
     // Input registers
@@ -81,12 +85,15 @@ module pce_port_config #(
     logic        overflow_q;
     logic        truncated_q;
     logic        done_q;
+    logic        rw_lost_q;
+    logic        busy_q;
     logic [31:0] frames_seen;
     logic [31:0] frames_filtered;
     logic [31:0] frames_no_slot;
     logic [31:0] frames_overflow;
     logic [31:0] frames_truncated;
     logic [31:0] frames_done;
+    logic [31:0] rewrites_lost;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,12 +103,15 @@ module pce_port_config #(
             overflow_q       <= 1'b0;
             truncated_q      <= 1'b0;
             done_q           <= 1'b0;
+            rw_lost_q        <= 1'b0;
+            busy_q           <= 1'b0;
             frames_seen      <= 32'd0;
             frames_filtered  <= 32'd0;
             frames_no_slot   <= 32'd0;
             frames_overflow  <= 32'd0;
             frames_truncated <= 32'd0;
             frames_done      <= 32'd0;
+            rewrites_lost    <= 32'd0;
         end else begin
             seen_q           <= count_seen;
             filtered_q       <= count_filtered;
@@ -109,6 +119,8 @@ module pce_port_config #(
             overflow_q       <= count_overflow;
             truncated_q      <= count_truncated;
             done_q           <= count_done;
+            rw_lost_q        <= count_rw_lost;
+            busy_q           <= port_busy;
             // Count on the event, so that each counter stands behind a
             // clock gate between frames
             if (seen_q) begin
@@ -129,6 +141,9 @@ module pce_port_config #(
             if (done_q) begin
                 frames_done <= frames_done + 32'd1;
             end
+            if (rw_lost_q) begin
+                rewrites_lost <= rewrites_lost + 32'd1;
+            end
         end
     end
 
@@ -147,6 +162,8 @@ module pce_port_config #(
             8'd7:    read_data = frames_overflow;
             8'd8:    read_data = frames_truncated;
             8'd9:    read_data = frames_done;
+            8'd10:   read_data = rewrites_lost;
+            8'd11:   read_data = {31'd0, busy_q};
             default: read_data = rule_access ? rule_read_data : 32'd0;
         endcase
     end
@@ -181,6 +198,18 @@ module pce_port_config #(
                     cfg_rdata <= read_data;
                 end
             end
+        end
+    end
+
+    // Restart a ring on a write of its base or size. The top holds the ring
+    // set-up and also sends these writes here, at 0xC0 to 0xC4.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_data   <= 1'b0;
+            restart_record <= 1'b0;
+        end else begin
+            restart_data   <= cfg_valid_q && cfg_write_q && (cfg_addr_q == 8'hC0 || cfg_addr_q == 8'hC1);
+            restart_record <= cfg_valid_q && cfg_write_q && (cfg_addr_q == 8'hC3 || cfg_addr_q == 8'hC4);
         end
     end
 

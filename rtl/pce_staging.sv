@@ -257,7 +257,8 @@ module pce_staging (
     assign record_stamp = frame_stamp;
     assign record_info  = {next_rule, next_rule_hit, end_mac_error, end_truncated || next_lost, end_runt, end_fcs_error, next_stored};
 
-    // Bank ports: a write always wins, and the drain reads both banks in a cycle with no write
+    // Bank ports: a write wins over a read, except over a read that lost in its
+    // last attempt, and the drain reads both banks in a cycle with no write
     logic         bank_a_enable;
     logic         bank_a_write;
     logic [7:0]   bank_a_addr;
@@ -281,27 +282,70 @@ module pce_staging (
     assign slot_bank    = word_slot ? store_position[1] : half_bank;
     assign slot_line    = (word_slot && store_position == 2'd0) ? write_ptr[7:0] : line;
     assign slot_data    = word_slot ? {store_data, store_position[0] ? half_low : store_data} : {half_low, half_low};
-    assign read_granted = read_request && !write_slot;
+
+    // Hold a write for one cycle when a read takes the banks
+    // A read that lost goes ahead of the next word's write, which waits in the
+    // held write register and has the banks in the next cycle before anything
+    // else. A word that arrives in that cycle takes the held register in turn, so
+    // one register is enough at one word a cycle, and every drain read that
+    // loses is served at its next attempt unless a held write is pending.
+    logic         read_lost;
+    logic         read_first;
+    logic         held_valid;
+    logic         held_bank;
+    logic [7:0]   held_line;
+    logic [63:0]  held_data;
+
+    assign read_first   = read_request && read_lost;
+    assign read_granted = read_request && !held_valid && (read_lost || !write_slot);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_lost     <= 1'b0;
+            held_valid    <= 1'b0;
             bank_a_enable <= 1'b0;
             bank_a_write  <= 1'b0;
             bank_b_enable <= 1'b0;
             bank_b_write  <= 1'b0;
         end else begin
-            bank_a_enable <= (write_now && !write_bank) || read_granted;
-            bank_a_write  <= write_now && !write_bank;
-            bank_b_enable <= (write_now && write_bank) || read_granted;
-            bank_b_write  <= write_now && write_bank;
+            if (read_request) begin
+                read_lost <= !read_granted;
+            end
+            held_valid <= (held_valid || read_granted) && write_now;
+            if (held_valid) begin
+                bank_a_enable <= !held_bank;
+                bank_a_write  <= !held_bank;
+                bank_b_enable <= held_bank;
+                bank_b_write  <= held_bank;
+            end else begin
+                bank_a_enable <= (write_now && !write_bank) || read_granted;
+                bank_a_write  <= write_now && !write_bank && !read_granted;
+                bank_b_enable <= (write_now && write_bank) || read_granted;
+                bank_b_write  <= write_now && write_bank && !read_granted;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        bank_a_addr <= (write_slot && !slot_bank) ? slot_line : read_line;
-        bank_b_addr <= (write_slot && slot_bank) ? slot_line : read_line;
-        if (write_slot) begin
-            bank_wdata <= slot_data;
+        if (write_slot && (held_valid || read_first)) begin
+            held_bank <= slot_bank;
+            held_line <= slot_line;
+            held_data <= slot_data;
+        end
+    end
+
+    // Load the address and data registers for the held write, the word's write or the read
+    always_ff @(posedge clk) begin
+        if (held_valid) begin
+            bank_a_addr <= held_line;
+            bank_b_addr <= held_line;
+            bank_wdata  <= held_data;
+        end else begin
+            bank_a_addr <= (write_slot && !slot_bank && !read_first) ? slot_line : read_line;
+            bank_b_addr <= (write_slot && slot_bank && !read_first) ? slot_line : read_line;
+            if (write_slot) begin
+                bank_wdata <= slot_data;
+            end
         end
     end
 

@@ -276,10 +276,22 @@ module pce_tb;
     p = (a - PORT_BASE) / PORT_STRIDE;
     offset = (a - PORT_BASE) % PORT_STRIDE;
     case (offset)
-      P_DATA_BASE: data_base_addr[p] = {data[27:0], 12'h000};
-      P_DATA_PAGES: data_lines[p] = data[11:0] * 256;
-      P_RECORD_BASE: record_base_addr[p] = {data[27:0], 12'h000};
-      P_RECORD_SLOTS: record_slots[p] = data[15:0];
+      P_DATA_BASE: begin
+        data_base_addr[p] = {data[27:0], 12'h000};
+        restart_rings(p, 1'b1, 1'b0);
+      end
+      P_DATA_PAGES: begin
+        data_lines[p] = data[11:0] * 256;
+        restart_rings(p, 1'b1, 1'b0);
+      end
+      P_RECORD_BASE: begin
+        record_base_addr[p] = {data[27:0], 12'h000};
+        restart_rings(p, 1'b0, 1'b1);
+      end
+      P_RECORD_SLOTS: begin
+        record_slots[p] = data[15:0];
+        restart_rings(p, 1'b0, 1'b1);
+      end
       P_MAX_LENGTH: max_length[p] = data & 32'h3FFC;
       default: begin
         pce_tb_rules next = rules_hist[p][$].copy();
@@ -344,6 +356,27 @@ module pce_tb;
     bursts.delete();
     memory.delete();
     epoch++;
+  endfunction
+
+  // A write of a ring's base or size starts the port again at the ring's first line or slot
+  int ring_setups [NUM_PORTS];
+
+  function automatic void restart_rings(int p, bit data, bit record);
+    if (data) begin
+      ring_setups[p]++;
+      data_next_abs[p] = 0;
+      data_next_line[p] = 0;
+      data_release_abs[p] = 0;
+      data_consumed_abs[p] = 0;
+      unclaimed[p].delete();
+      line_owner[p].delete();
+    end
+    if (record) begin
+      post_next_abs[p] = 0;
+      record_release_abs[p] = 0;
+      record_consumed_abs[p] = 0;
+      slot_frame[p].delete();
+    end
   endfunction
 
   function automatic longint unsigned expected_stamp(longint sof_cycle);
@@ -419,6 +452,7 @@ module pce_tb;
     f.may_no_slot |= may_no_slot[p];
     f.may_truncate |= may_truncate[p];
     f.lost = in_core_reset || !port_enabled[p];
+    f.rings = ring_setups[p];
     sent[p].push_back(f);
     if (!f.lost)
       pending[p].push_back(f);
@@ -1206,7 +1240,7 @@ module pce_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int unsigned offset = 0; offset <= P_RECORD_READ; offset += 4)
         list.push_back(port_reg(p, offset));
-      for (int unsigned offset = P_MAX_LENGTH; offset <= P_FRAMES_DONE; offset += 4)
+      for (int unsigned offset = P_MAX_LENGTH; offset <= P_PORT_STATUS; offset += 4)
         list.push_back(port_reg(p, offset));
       for (int r = 0; r < NUM_RULES; r++)
         for (int unsigned offset = P_RULE_CTRL; offset <= P_RULE_MASK_LO; offset += 4)
@@ -1558,8 +1592,10 @@ module pce_tb;
                              f.expect_offset, f.expect_status));
           end
 
-          // Frames follow one another in the data ring
-          if (f.done) begin
+          // Frames follow one another in the data ring, from its first line after a change of its set-up
+          if (previous != null && previous.rings != f.rings)
+            previous = null;
+          if (f.done && f.rings == ring_setups[p]) begin
             int expect_offset = previous == null ? 0 :
                 (int'(previous.done_beat[103:80]) + 16 * ((int'(previous.done_beat[79:64]) + 15) / 16)) % (data_lines[p] * 16);
             if (int'(f.done_beat[103:80]) != expect_offset)
@@ -2564,7 +2600,7 @@ module pce_tb;
     // Register map, time base and ring status bits
     task automatic run_registers();
       int unsigned list [$];
-      int unsigned unlisted [$] = '{32'h001C, 32'h0028, 32'h0034, 32'h0FFC, 32'h1018, 32'h10FC, 32'h1128, 32'h1300,
+      int unsigned unlisted [$] = '{32'h001C, 32'h0028, 32'h0034, 32'h0FFC, 32'h1018, 32'h10FC, 32'h1130, 32'h1300,
                                      32'h13FC, 32'h2000, 32'h8000, 32'hFFFC};
       bit [7:0] status;
       bit [31:0] data;

@@ -32,6 +32,8 @@ package pce_tb_pkg;
   localparam int unsigned P_FRAMES_OVERFLOW  = 32'h11C;
   localparam int unsigned P_FRAMES_TRUNCATED = 32'h120;
   localparam int unsigned P_FRAMES_DONE      = 32'h124;
+  localparam int unsigned P_REWRITES_LOST    = 32'h128;
+  localparam int unsigned P_PORT_STATUS      = 32'h12C;
   localparam int unsigned P_RULE_CTRL        = 32'h200;
   localparam int unsigned P_RULE_VALUE_HI    = 32'h204;
   localparam int unsigned P_RULE_VALUE_LO    = 32'h208;
@@ -185,6 +187,7 @@ package pce_tb_pkg;
     bit truncated;
     int rules_low;
     int rules_high;
+    int rings;
 
     // Set by the scoreboard
     bit posted;
