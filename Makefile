@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all check model model-check cases bench reset-capture latency
+.PHONY: all check model model-check cases bench reset-capture latency port-retry
 .PHONY: signoff-function signoff-early signoff
 
 all: check
@@ -27,6 +27,10 @@ model:
 # Sign-off bench on the RTL, for quick work
 bench:
 	bash tb/run_bench.sh
+
+# Port token retry bench, at every merge retry delay from 1 to 16 cycles
+port-retry:
+	sh scripts/port_retry.sh
 
 # Reset synchronizer capture test
 reset-capture:
@@ -86,7 +90,7 @@ signoff: $(addprefix $(PCE_STEPS)/,$(addsuffix .status,$(PCE_RELEASE_STEPS)))
 	echo "signoff: every step passed"
 
 # The CI suite
-check: model-check reset-capture signoff-function ci-place-port check-floorplan-port check-withdrawn-port signoff-early \
+check: model-check reset-capture port-retry signoff-function ci-place-port check-floorplan-port check-withdrawn-port signoff-early \
 	clock-gating-test clock-gating-synth power-units-test
 
 # Stamp and drain latency of the partitions

@@ -76,14 +76,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=cases",
-      "+test=staging_release",
-      "+test=lost_rewrite",
-      "+test=ring_shrink",
-      "+test=sof_cut",
-      "+test=disable_open",
-      "+test=max_length_write",
-      "+test=drain_cadence"
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -423,6 +423,7 @@ module pce_tb;
   int          drive_gap [NUM_PORTS];
   int          drive_stray [NUM_PORTS];
   int          drive_tick [NUM_PORTS];
+  int          drive_wait [NUM_PORTS];
   int          frame_index [NUM_PORTS];
   bit          idle_noise = 1'b0;
   longint      pace_next [NUM_PORTS];
@@ -483,6 +484,7 @@ module pce_tb;
         drive_gap[p] = drive_frame[p].gap;
         drive_stray[p] = drive_frame[p].stray;
         drive_tick[p] = 0;
+        drive_wait[p] = 0;
       end
       f = drive_frame[p];
       if (f == null)
@@ -500,6 +502,12 @@ module pce_tb;
           drive_stray[p]--;
         end
         drive_gap[p]--;
+        continue;
+      end
+
+      // Space the words of a paced frame pace_first and pace_second cycles apart in turn
+      if (drive_wait[p] > 0) begin
+        drive_wait[p]--;
         continue;
       end
 
@@ -522,6 +530,8 @@ module pce_tb;
         end else begin
           mac_eof[p] <= 1'b0;
           mac_bytes[p] <= 2'd3;
+          if (f.pace_first > 0)
+            drive_wait[p] = ((drive_word[p] % 2 == 0) ? f.pace_first : f.pace_second) - 1;
         end
         drive_word[p]++;
       end
@@ -1434,6 +1444,22 @@ module pce_tb;
       @(posedge ring_clk);
       ring_rst_n <= 1'b1;
       repeat (3) @(posedge ring_clk);
+      release_core_reset();
+      repeat (20) @(posedge core_clk);
+    endtask
+
+    // Start the next part of a run from a core reset, with the bench's host stopped and no losses allowed
+    task automatic next_part(string name);
+      wait_quiet();
+      $display("%s: core reset before the next part", name);
+      host_run = 1'b0;
+      injected = 0;
+      assert_core_reset();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        allow_losses(p, 1'b0, 1'b0, 1'b0);
+        pace_restart(p);
+      end
+      repeat (10) @(posedge core_clk);
       release_core_reset();
       repeat (20) @(posedge core_clk);
     endtask
@@ -3152,6 +3178,7 @@ module pce_tb;
       drive_gap[p] = 0;
       drive_stray[p] = 0;
       drive_tick[p] = 0;
+      drive_wait[p] = 0;
       pace_restart(p);
       filtered_count[p] = 0;
       dropped_count[p] = 0;
@@ -3196,15 +3223,41 @@ module pce_tb;
       "overload":   steps.run_overload();
       "runts":      steps.run_runts();
       "filter":     steps.run_filter();
-      "long":       steps.run_long();
-      "sof_abort":  steps.run_sof_abort();
-      "errors":     steps.run_errors();
-      "ring_full":  steps.run_ring_full();
-      "core_reset": steps.run_core_reset();
+      "long": begin
+        steps.run_long();
+        steps.next_part("long");
+        steps.run_max_length_write();
+        steps.next_part("long");
+        steps.run_drain_cadence();
+      end
+      "sof_abort": begin
+        steps.run_sof_abort();
+        steps.next_part("sof_abort");
+        steps.run_sof_cut();
+      end
+      "errors": begin
+        steps.run_errors();
+        steps.next_part("errors");
+        steps.run_lost_rewrite();
+      end
+      "ring_full": begin
+        steps.run_ring_full();
+        steps.next_part("ring_full");
+        steps.run_staging_release();
+      end
+      "core_reset": begin
+        steps.run_core_reset();
+        steps.next_part("core_reset");
+        steps.run_ring_shrink();
+        steps.next_part("core_reset");
+        steps.run_disable_open();
+      end
       "ring_reset": steps.run_ring_reset();
       "registers":  steps.run_registers();
       "cases":      steps.run_cases();
-      "staging_release": steps.run_staging_release();
+
+      // Parts of the runs above, alone, for quick work
+      "staging_release":  steps.run_staging_release();
       "lost_rewrite":     steps.run_lost_rewrite();
       "ring_shrink":      steps.run_ring_shrink();
       "sof_cut":          steps.run_sof_cut();

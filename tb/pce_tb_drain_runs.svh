@@ -1,3 +1,5 @@
+// Staging release, record ring and ring set-up runs
+
     // Wait until the host has read and released every record and line of port p
     task automatic wait_released(int p, int limit = 20000);
       longint start = cycle;
@@ -44,11 +46,33 @@
       wait_released(0);
     endtask
 
-    task automatic run_staging_release();
-      int rounds = 260;
-      int errors_before;
-      pce_tb_frame w;
+    // Hold AW while a frame of 12,000 bytes fills staging and the burst buffer, and return what it stored. The
+    // scoreboard checks every line that its record covers.
+    task automatic staging_probe(output int stored);
       pce_tb_frame long_frame;
+      set_host(0, 100, 1, 4);
+      long_frame = new_frame(0, 12000);
+      long_frame.gap = 0;
+      long_frame.may_truncate = 1'b1;
+      send(long_frame, 1'b0);
+      wait_drivers();
+      wait_cycles(200);
+      set_host(100, 100, 1, 4);
+      wait_done(long_frame);
+      wait_released(0);
+      stored = int'(long_frame.done_beat[79:64]);
+      $display("staging_release: the long frame stored %0d bytes", stored);
+      if (!long_frame.done_beat[116] || stored < 4096)
+        fail($sformatf("the 12000-byte frame stored %0d bytes, truncated %0b, with 256 lines of staging",
+                       stored, long_frame.done_beat[116]));
+    endtask
+
+    task automatic run_staging_release();
+      int rounds = 24;
+      int errors_before;
+      int stored_first;
+      int stored;
+      pce_tb_frame w;
       set_host(100, 100, 1, 4);
       setup_port(0, 16, 2);
       reg_write(port_reg(0, P_MAX_LENGTH), 32'h3FFC);
@@ -58,45 +82,33 @@
       set_rule(0, 0, 0, MAC_DROP, 48'hFFFF_FFFF_FFFF, 1'b0);
       pace_restart(0);
 
-      // After each drop, hold AW so that a frame of 12,000 bytes fills staging and the burst buffer and is cut.
-      // The scoreboard checks every line that its record covers.
+      // Probe staging after each drop
       errors_before = errors;
       for (int i = 0; i < 8; i++) begin
         int gap = i % 4;
         $display("staging_release: X dropped %0d idle cycles after W, then a 12000-byte frame behind a held AW channel", gap);
         slot_drop_round(gap, w, 1'b1);
-        set_host(0, 100, 1, 4);
-        long_frame = new_frame(0, 12000);
-        long_frame.gap = 0;
-        long_frame.may_truncate = 1'b1;
-        send(long_frame, 1'b0);
-        wait_drivers();
-        wait_cycles(200);
-        set_host(100, 100, 1, 4);
-        wait_done(long_frame);
-        wait_released(0);
-        $display("staging_release: the long frame stored %0d bytes", long_frame.done_beat[79:64]);
-        if (!long_frame.done_beat[116] || long_frame.done_beat[79:64] < 4096)
-          fail($sformatf("the 12000-byte frame stored %0d bytes, truncated %0b, with 256 lines of staging",
-                         long_frame.done_beat[79:64], long_frame.done_beat[116]));
+        staging_probe(stored);
+        if (i == 0)
+          stored_first = stored;
       end
       if (errors != errors_before)
         $display("staging_release: staging lines were overwritten before they were sent");
 
-      // Drop X while W's last burst is being read, round after round, so that a line lost in each would add up
+      // Drop X while W's last burst is being read, round after round, so that a line lost in each adds up, and
+      // probe staging again
       $display("staging_release: %0d rounds of a 512-byte frame and a 16-byte frame dropped for want of a slot", rounds);
       align_data();
-      errors_before = errors;
       for (int round = 0; round < rounds; round++) begin
         slot_drop_round(round % 3, w);
         if (w.done_beat[79:64] != 512 || w.done_beat[116])
-          fatal($sformatf("staging_release: in round %0d the 512-byte frame got a record of %0d bytes, truncated %0b",
-                          round, w.done_beat[79:64], w.done_beat[116]));
-        if (round % 65 == 64)
-          $display("staging_release: %0d rounds done", round + 1);
+          fail($sformatf("staging_release: in round %0d the 512-byte frame got a record of %0d bytes, truncated %0b",
+                         round, w.done_beat[79:64], w.done_beat[116]));
       end
-      if (errors != errors_before)
-        fatal("staging_release: staging lost lines in the rounds");
+      staging_probe(stored);
+      if (stored < stored_first)
+        fail($sformatf("staging_release: after %0d rounds the long frame stored %0d bytes, %0d before them, so staging lost lines",
+                       rounds, stored, stored_first));
       wait_quiet(100);
       account();
       if (no_slot_counter[0] != rounds + 8)

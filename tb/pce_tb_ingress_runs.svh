@@ -1,3 +1,5 @@
+// Frame end, port disable and MAX_LENGTH runs
+
     // A three-word frame, a one-word frame without EOF and a frame whose SOF ends it, on every port. Frames that
     // end at least two cycles apart at the pins must all be kept.
     task automatic run_sof_cut();

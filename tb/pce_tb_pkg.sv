@@ -165,6 +165,8 @@ package pce_tb_pkg;
     int error_word = -1;
     bit no_eof;
     bit spread;
+    int pace_first;
+    int pace_second;
     longint not_before;
     int expect_outcome = OUT_FREE;
     int expect_length;

@@ -9,8 +9,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-all_runs=(workload overload runts filter long sof_abort errors ring_full core_reset ring_reset registers cases
-  staging_release lost_rewrite ring_shrink sof_cut disable_open max_length_write drain_cadence)
+all_runs=(workload overload runts filter long sof_abort errors ring_full core_reset ring_reset registers cases)
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("${all_runs[@]}")
