@@ -240,16 +240,24 @@ Frame storage and drop rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port stages frames in a 4 KB ring of 256 lines of 16 bytes. All 256
-lines can hold frame data. Every frame starts on a new line. A frame is dropped whole, with no data and no record,
-and counts in ``FRAMES_OVERFLOW``, when its first word finds no free staging
-line or no free entry in the port's queue of 128 records. Such a frame counts
-only in ``FRAMES_OVERFLOW``, even if the filter would have dropped it too. The check is made
-after the previous frame's verdict has been applied, so lines that a dropped
-frame frees are available to the next one. The record of each frame takes two
-cycles to enter the record queue, which holds two records waiting. Frames that
-end in consecutive cycles (one-word frames back to back) can therefore find
-no room and are dropped whole in the same way. A port keeps every frame when
-its frames end at least two cycles apart. When staging fills
+lines can hold frame data. Every frame starts on a new line. A frame is
+dropped whole, with no data and no record, and counts in ``FRAMES_OVERFLOW``,
+when its first word finds no free staging line or no free entry in the port's
+queue of 128 records. Such a frame counts only in ``FRAMES_OVERFLOW``, even if
+the filter would have dropped it too. The check is made after the previous
+frame's verdict has been applied, so lines that a dropped frame frees are
+available to the next one.
+
+Each frame's record enters the record queue through a buffer that holds two
+records and passes one every two cycles. A frame is also dropped whole when
+its first word comes while that buffer is full and will not pass a record in
+the next cycle. This happens only when frames end in consecutive cycles. At a
+port that was idle, two frames that end in consecutive cycles and the frame
+after them are kept, and one-word frames back to back keep the first three
+frames and then every other one. A port keeps every frame when its frames end
+at least two cycles apart.
+
+When staging fills
 later in a frame, the rest of the frame is lost and the frame is flagged
 truncated. Bytes beyond ``MAX_LENGTH`` are not stored either, and the frame is
 flagged truncated. Each frame keeps the ``MAX_LENGTH`` in force when its SOF

@@ -340,9 +340,12 @@ Staging or record queue full at a frame's start
    entry is dropped whole. It is counted in ``FRAMES_OVERFLOW``, gets no record,
    and writes nothing to host memory. A record is made only for a frame that
    has its first line, so every record in the queue can be posted. A record
-   takes two cycles to enter the queue, so one-word frames that end in
-   consecutive cycles can find the queue full and are dropped the same way,
-   which is a known limitation of this release.
+   takes two cycles to enter the queue, through a buffer of two records, so
+   one-word frames that end in consecutive cycles can find the buffer full and
+   are dropped the same way. The room check counts the buffer's head record as
+   gone when it leaves in the next cycle, the earliest cycle in which the new
+   frame can push its own record, so frames that end at least two cycles apart
+   at the pins are all kept, including a frame whose SOF ends the one before.
 
 Staging full later in a frame
    When staging fills after the frame's first line has been written, the rest
@@ -948,22 +951,35 @@ to the sign-off limits of each level.
      - 1,518-byte and 9,000-byte frames, frames longer than staging, and
        truncation at ``MAX_LENGTH``, with every record field checked. Port 2
        has a data ring of one page and then ``MAX_LENGTH`` 4076, the largest
-       that this ring allows, so its frames take all 255 free lines.
+       that this ring allows, so its frames take all 255 free lines. After a
+       core reset, ``MAX_LENGTH`` raised from 64 to 1536 during 1,200-byte and
+       4,000-byte frames, and then 5,000-byte frames whose words come at staging
+       write periods of 2 to 9 and 14 cycles, each stored whole.
    * - ``sof_abort``
-     - A SOF inside open frames of 1 to 20 words.
+     - A SOF inside open frames of 1 to 20 words. After a core reset, a frame
+       ended by the SOF of the next one two cycles after an EOF, on every port,
+       with every frame kept, and eight one-word frames back to back, of which
+       the first three and then every other one are kept.
    * - ``errors``
      - FCS and MAC errors, and SLVERR and DECERR on data bursts, on posts and
        on a rewrite, whose slot must keep its posted record. A one-burst frame
        whose burst gets SLVERR and whose post's response is held for 400
-       cycles, so that the rewrite must wait for the post alone.
+       cycles, so that the rewrite must wait for the post alone. After a core
+       reset, lost rewrites with record rings of two and four slots, passed by a
+       host that follows the rule with ``REWRITES_LOST``.
    * - ``ring_full``
      - One port's host data ring held full while the others run, staging full
        at a frame's start, and a full record ring. A long frame that stops
        after its post at a held data ring, while the host waits for a record
-       of another port before it releases that ring.
+       of another port before it releases that ring. After a core reset, frames
+       dropped for want of a record slot while the previous frame's burst is
+       read, each followed by a 12,000-byte frame behind a held AW channel that
+       shows what staging holds.
    * - ``core_reset``
      - Core resets alone in mid-traffic, a done record of the first lap left
-       in slot 0 across a reset, and the accesses listed below.
+       in slot 0 across a reset, and the accesses listed below. After a core
+       reset, smaller rings set up once ``PORT_STATUS`` reads idle, and a port
+       disabled inside a frame whose rings are then moved.
    * - ``ring_reset``
      - A ring reset alone in mid-traffic, one of them during a register write.
    * - ``registers``

@@ -34,6 +34,29 @@
         if (overflow_counter[p] != 0)
           fail($sformatf("port %0d dropped %0d frames that end at least two cycles apart", p, overflow_counter[p]));
       end
+
+      // Send eight one-word frames back to back from an idle port. The record path takes one record every two
+      // cycles and holds two, so the first three are kept and then every other one.
+      $display("sof_cut: eight one-word frames back to back on every port");
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        pce_tb_frame burst [8];
+        int first = sent[p].size();
+        for (int i = 0; i < 8; i++) begin
+          burst[i] = new_frame(p, 4);
+          burst[i].gap = (i == 0) ? 40 : 0;
+          burst[i].may_overflow = 1'b1;
+          send(burst[i], 1'b0);
+        end
+        wait_quiet();
+        for (int i = 0; i < 8; i++) begin
+          bit kept = sent[p][first + i].done;
+          bit expected = i < 3 || i % 2 == 0;
+          if (kept != expected)
+            fail($sformatf("port %0d one-word frame %0d of 8 back to back was %0s", p, i + 1,
+                           kept ? "kept, expected dropped" : "dropped, expected kept"));
+        end
+      end
+      account();
     endtask
 
     // Check that each frame done since the last check has its record and its bytes in the given rings
