@@ -169,7 +169,9 @@
       set_host(100, 100, 1, 4);
       setup_port(0, 4, 2);
       setup_port(1, 4, 4);
-      reg_write(REG_CTRL, 4'h3);
+      setup_port(2, 4, 64);
+      setup_port(3, 4, 64);
+      reg_write(REG_CTRL, 4'hF);
       host_run = 1'b1;
       for (int p = 0; p < 2; p++) begin
         hold_record[p] = 1'b1;
@@ -220,13 +222,27 @@
       end
       expect_recorded(frames);
 
+      // Answer a data burst of port 2 and a post of port 3 with SLVERR, which lose no rewrite
+      $display("lost_rewrite: SLVERR on a data burst of port 2 and on a post of port 3");
+      injections.push_back('{port: 2, kind: KIND_DATA, line: 3, skip: 0, resp: 2'b10});
+      injections.push_back('{port: 3, kind: KIND_POST, line: 1, skip: 0, resp: 2'b10});
+      for (int p = 2; p < 4; p++) begin
+        pace_restart(p);
+        for (int i = 0; i < 3; i++) begin
+          pce_tb_frame f = new_frame(p, 200);
+          f.gap = 100;
+          send(f, 1'b0);
+        end
+      end
+
       wait_quiet();
       rule_host_stop();
-      if (injected != 4 || injections.size() != 0)
-        fail($sformatf("%0d of 4 error responses injected", injected));
+      if (injected != 6 || injections.size() != 0)
+        fail($sformatf("%0d of 6 error responses injected", injected));
       reg_expect(port_reg(0, P_REWRITES_LOST), 1, " (REWRITES_LOST of port 0)");
       reg_expect(port_reg(1, P_REWRITES_LOST), 3, " (REWRITES_LOST of port 1)");
       reg_expect(port_reg(2, P_REWRITES_LOST), 0, " (REWRITES_LOST of port 2)");
+      reg_expect(port_reg(3, P_REWRITES_LOST), 0, " (REWRITES_LOST of port 3)");
       if (rule_passed[0] != 1 || rule_passed[1] != 3)
         fail($sformatf("the host passed %0d and %0d lost slots, expected 1 and 3", rule_passed[0], rule_passed[1]));
       account();

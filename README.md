@@ -210,14 +210,15 @@ The test command, which CI runs, is:
     make check
 
 It runs the reference model's tests and cases, the reset capture test, the
-sign-off function checks of both levels (lock, design, bench, coverage and
+port-level token retry bench, the sign-off function checks of both levels (lock, design, bench, coverage and
 mutants), the flow through placement of the partition with its checks, the
 early sign-off of both levels, the clock gating check on both synthesized
 netlists, and the bad-input tests of the clock gating and power scripts. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | The twelve bench runs on the RTL, quickly |
+| `make bench` | The twelve bench runs on the RTL, quickly; `bash tb/run_bench.sh NAME` also runs one part alone (`staging_release`, `lost_rewrite`, `ring_shrink`, `sof_cut`, `disable_open`, `max_length_write`, `drain_cadence`) |
+| `make port-retry` | One partition alone against a merge that sends its next token 1 to 16 cycles after an invalid beat, at one word a cycle and with words 3 and 4 cycles apart, every frame checked byte for byte |
 | `make latency` | Stamp and drain latency of every partition |
 | `make model` | The Murphi models of the host write ordering |
 | `make place-port`, `make place-top` | The flow through placement |
