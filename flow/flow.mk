@@ -410,11 +410,14 @@ $(PCE_ECO_DONE): build/flow/clock_eco_second.key $(PCE_ECO_ROUNDS_DONE)
 PCE_ECO_CHECKS = PCE_PORT_RESULTS=$(PCE_ECO_PORT_RESULTS) PCE_TOP_RESULTS=$(PCE_ECO_TOP_RESULTS) \
 	PCE_PORT_SIGNOFF=build/signoff/pce_port_eco PCE_TOP_SIGNOFF=build/signoff/pce_top_eco \
 	CROSS_OUT=build/cross_level/clock_eco
+# A release run records its figures in runs/signoff.csv, since any layout
+# change moves them; commit the file with the run's results
+PCE_SIGNOFF_RECORD ?= --record
 signoff-eco-port: $(PCE_ECO_PORT_DONE)
-	$(SIGNOFF) run signoff/pce_port_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/pce_port_eco.toml -j $(SIGNOFF_CORES) $(PCE_SIGNOFF_RECORD)
 
 signoff-eco-top: $(PCE_ECO_DONE)
-	$(SIGNOFF) run signoff/pce_top_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/pce_top_eco.toml -j $(SIGNOFF_CORES) $(PCE_SIGNOFF_RECORD)
 
 # Hand-off views of the block from the release's databases, the ECO's
 handoff: $(PCE_ECO_DONE)
