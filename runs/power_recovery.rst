@@ -566,7 +566,7 @@ all gated hangs on a free leaf that comes before them. Insertion was 3.667
 ns against 5.1 ns; ``ring_clk`` passed. With gating, the partition's clock
 ECO no longer narrows its registers to a window (1.868 - 2.358 ns
 predicted), so the flattened skew bar needs the tree itself built tighter,
-which is item 3 of the job and is not done.
+which is not done.
 
 The second round of the top's clean-up (97eccd8) then ran by make on
 gate_7's databases (``make build/flow/clock_eco_second.done`` in the same
@@ -606,19 +606,19 @@ What is not done
   signoff`` at the head has not been run.
 - The block clock tree over the flattened block misses its skew bar (0.786
   ns against 0.6 ns) and the partition memories' clock advance (0.165 ns
-  against 0.1 ns). Item 3 of the job (build the tree right at the tree
-  step, so that no later stage takes out what it built) is not done: the
+  against 0.1 ns). Building the tree right at the tree
+  step, so that no later stage takes out what it built, is not done: the
   clock ECO stays at both levels, and with gating it no longer brings the
   partition's registers into a window.
 - The partition's clock ECO and its clean-up change the partition after
-  the top was routed against the base partition's abstract (item 6). In
+  the top was routed against the base partition's abstract. In
   gate_7 LVS and DRC passed with the ECO partition in the layout, but
   ``fintest_port``'s clean-up alone, merged under a top routed against the
   base abstract, met a top wire at the partition's edge (trial sign-off by
   hand, a wire touching the partition's inner Metal4 at 1359.36, 904.71).
   Routing the top against the abstract of the partition that is signed
   off, which puts the partition's ECO ahead of the top, is not done.
-- The cell power recovery (item 4) is not in the flow: the round on the
+- The cell power recovery is not in the flow: the round on the
   routed database is off (see above), and a round at global route (the
   flow's own ``RECOVER_POWER``) has not been tried. The block meets its
   power goal without it.

@@ -43,6 +43,19 @@ so far, and it is not signed off:
 - The cell power recovery round on the routed databases is off: it gained
   0.1% of cell area in the partition and left slew and load misses in the
   top.
+- The port partition's RTL mends seven ways in which it lost or corrupted
+  frames with input that the interface allows, each with a bench part that
+  fails on the earlier RTL and passes now (commits 2214405, 71040f9 and
+  df5bed3): a frame dropped for want of a record slot frees its staging
+  lines only after the lines granted before it, a lost rewrite counts in the
+  port's `REWRITES_LOST` so that a host can pass its slot, a write of a
+  ring's base or size restarts that ring, `PORT_STATUS` tells when a
+  disabled port is idle and a disable ends an open frame, each frame keeps
+  the `MAX_LENGTH` of its SOF, a drain read that lost to a staging write goes
+  first at its next try, and the record path counts room one cycle ahead
+  so that a frame cut by a SOF no longer drops its successor. The interface
+  states each rule. Release 2.1 and the gate runs below have the earlier
+  RTL.
 
 The third full run with gating throughout (`gate_7`, commit f9e4969,
 `make -j2 signoff` in a clean clone) adds a clean-up after the clock ECO
