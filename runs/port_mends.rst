@@ -77,8 +77,64 @@ bench reads 3 and 3 cycles, and the ``workload`` run gives a merge load of
 passed (lock, design, bench, coverage, mutants; ``signoff run --only`` with
 an own output folder). Survivors that remain are listed in *What is open*.
 
+Layout run mend_1
+-----------------
+
+Run ``mend_1`` is ``make -j2 signoff`` at 71040f9 (the mended RTL) in a
+clean clone, with the later bench and make commits pulled into it before
+the sign-off steps began; none of them is an input of a flow stage. The
+partition went to GDS in 72 minutes (route repair to an estimated +0.048
+ns setup and 0.050 ns hold), and its clock ECO took the register sinks from
+1.658 - 2.527 ns to 1.829 - 2.399 ns in three rounds. The clean-up after
+them estimated +0.125 ns setup and 0.023 ns hold with derating.
+
+``pce_port_eco`` (the make's step ``signoff-eco-port``, with ``--record``):
+SIGNOFF FAIL, 27 checks passed, ``slack`` and ``electrical`` failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause read from the reports
+   * - Recovery, functional, slow
+     - -0.260 ns, 45 of 1,619 endpoints
+     - ``core_rst_n`` reaches the filter rules' reset pins through a
+       ``sg13g2_buf_1`` (``fanout9358``) that drives 177 fF at 1.11 ns slew,
+       and an input buffer ``sg13g2_buf_1`` at 0.41 ns
+   * - Hold, fast, both modes
+     - -0.022 ns, 3 endpoints
+     - ``u_staging.bank_a_addr[7]`` to ``bank_wdata[43]``'s scan input, a
+       shift path through the new write-hold multiplexers
+   * - Slew, slow, both modes
+     - 3.352 ns against 2.507 ns, 3 pins
+     - ``_10957_`` drives ``u_drain.post_addr[15]`` and ``ANTENNA_14``
+   * - Capacitance, slow and typical
+     - 348.4 fF against 300 fF
+     - input buffer ``input2938``
+
+Every other check passed: DRC, LVS, antenna, equivalence, the gate-level
+simulations, power, IR, frozen, clocks, bench, coverage and mutants. Its
+figures: power 13.53 mW (goal 20 mW), cell area 428,890 um2, 14,451
+synthesized cells. The record was written into the clone's
+``runs/signoff.csv`` but is not committed, since the run failed; the file
+still holds gate_7's figures.
+
+The top reached its final GDS at 16:41 (route repair to an estimated +0.082
+ns setup and 0.050 ns hold) and started its clock ECO on the new partition
+views. Its ECO, second clean-up round and sign-off had not ended when this
+was written, so nothing of the top is signed off, and flat timing, block
+clock tree and IR share were not run on this layout.
+
 What is open
 ------------
+
+- The partition of ``mend_1`` fails recovery, hold, slew and capacitance as
+  listed above. The clean-up after the clock ECO repairs setup, hold, slew
+  and load on estimates, and it does not see recovery paths. An ECO round
+  that sizes the reset fan-out, repairs the three hold endpoints and the two
+  electrical misses on the extracted database, then a top run against the
+  new views and both sign-offs, are not done.
 
 - Mutant survivors that the function checks list and that no part kills:
   ``u_drain.req_valid`` stuck at 0 in the busy flag (a request that waits

@@ -84,6 +84,18 @@ A full `make -j2 signoff` at the head has not been run, the block clock
 tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
 lists what is open.
 
+The first run with the mended port RTL (`mend_1`, `make -j2 signoff` at
+71040f9 in a clean clone, run record *Port mends and the layout that
+carries them*) did not sign off. Its partition (`pce_port_eco`, 13.53 mW)
+failed recovery by 0.260 ns on the reset fan-out to the filter rules, hold
+by 0.022 ns on three scan inputs of the staging write data, one slew pin
+and one load; every other check passed. Its top reached GDS, but its clock
+ECO, second round and sign-off had not ended when this was written. The
+release steps now run the two ECO sign-offs with `--record`
+(`PCE_SIGNOFF_RECORD`), so a passing release run writes its figures to
+`runs/signoff.csv` for commit; `mend_1`'s failing figures are not
+committed, and the file holds gate_7's.
+
 The run record *Power recovery toward release 3.0* in `runs/` holds the
 baseline of both levels by unit, the gating rule, the trials and what is
 open. `make -j2 signoff` at the head builds the present state through
