@@ -122,9 +122,11 @@ still holds gate_7's figures.
 
 The top reached its final GDS at 16:41 (route repair to an estimated +0.082
 ns setup and 0.050 ns hold) and started its clock ECO on the new partition
-views. Its ECO, second clean-up round and sign-off had not ended when this
-was written, so nothing of the top is signed off, and flat timing, block
-clock tree and IR share were not run on this layout.
+views. The run was stopped in the top's first ECO round, since the
+partition had already failed and the top's ECO and sign-off would not have
+ended before these results were committed. Nothing of the top is signed
+off, and flat timing, block clock tree and IR share were not run on this
+layout.
 
 What is open
 ------------

@@ -75,4 +75,4 @@ gate_7_port,2026-12-23,pce_port,6 GDS and clock ECO with clean-up,0.040,n/a,0.01
 gate_7_top,2026-12-23,pce_top,6 GDS and clock ECO with clean-up,-0.170,-0.170,0.018,0,0,564490,"f9e4969: tree 2,347 balance buffers, leaves 3.719 - 3.912 ns, u_bank0_high on a net within 600 um then moved as lagging; route repair +0.051 -> +0.200 ns estimated; clock ECO sinks 3.563 - 4.143 to 3.324 - 3.463 ns predicted; clean-up 94 small drivers, 7 wide clock nets, 12 clock pins, 535 nets; pce_top_eco FAIL on slack only (u_bank0_high A_DOUT[34] to rdata_q[98]), levels and record open; block 90.426 mW; make flat-timing 1 of 4 sessions failed (same path); make clock-tree FAIL: skew 0.786 ns, memory clock advance 0.165 ns, insertion 3.667 ns; ir-share, xcheck, scan-shift, clock-gating, latency, withdrawn and floorplan steps pass"
 gate_7_second,2026-12-23,pce_top,clock ECO second clean-up round,0.077,n/a,0.019,0,0,n/a,"97eccd8's stage clock_eco_second by make on gate_7's databases: -0.182 ns read with derating, +0.061 ns estimated after, 20 nets routed again; pce_top_eco with --record: all checks that had ended passed (slack setup +0.077 ns, hold +0.019 ns), LVS and DRC not ended at landing, figures not recorded; pce_port_eco SIGNOFF PASS run again after its record; make flat-timing 0 of 4 sessions failed; make clock-tree FAIL as gate_7 (skew 0.786 ns, memory advance 0.165 ns); make handoff check_views PASS (19 checks)"
 mend_1_port,2026-12-23,pce_port,6 GDS and clock ECO with clean-up,-0.260,n/a,-0.022,0,0,428890,"71040f9 (mended port RTL), make -j2 signoff in a clean clone: route repair +0.048 ns estimated; clock ECO sinks 1.658 - 2.527 to 1.829 - 2.399 ns in three rounds; clean-up +0.125 ns setup estimated; pce_port_eco SIGNOFF FAIL on slack (recovery -0.260 ns from core_rst_n through a buf_1 reset fan-out at 1.11 ns slew; hold -0.022 ns on a staging scan input) and electrical (slew 3.352 ns on u_drain.post_addr[15], 348.4 fF on input2938); 27 checks passed; power 13.53 mW; record written in the clone only"
-mend_1_top,2026-12-23,pce_top,6 GDS,n/a,n/a,n/a,0,n/a,n/a,"71040f9: top to GDS against the mended partition's placed abstract (route repair +0.082 ns setup and 0.050 ns hold estimated); clock ECO started at 16:42 on mend_1_port's views; ECO, second round and sign-off not ended at landing"
+mend_1_top,2026-12-23,pce_top,6 GDS,n/a,n/a,n/a,0,n/a,n/a,"71040f9: top to GDS against the mended partition's placed abstract (route repair +0.082 ns setup and 0.050 ns hold estimated); clock ECO started on mend_1_port's views, and the run was stopped in its first round since the partition had failed; no top sign-off"

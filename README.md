@@ -89,8 +89,8 @@ The first run with the mended port RTL (`mend_1`, `make -j2 signoff` at
 carries them*) did not sign off. Its partition (`pce_port_eco`, 13.53 mW)
 failed recovery by 0.260 ns on the reset fan-out to the filter rules, hold
 by 0.022 ns on three scan inputs of the staging write data, one slew pin
-and one load; every other check passed. Its top reached GDS, but its clock
-ECO, second round and sign-off had not ended when this was written. The
+and one load; every other check passed. Its top reached GDS, and the run
+was stopped in the top's first clock ECO round. The
 release steps now run the two ECO sign-offs with `--record`
 (`PCE_SIGNOFF_RECORD`), so a passing release run writes its figures to
 `runs/signoff.csv` for commit; `mend_1`'s failing figures are not
