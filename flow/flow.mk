@@ -334,10 +334,18 @@ PCE_ECO_ROUNDS_DONE := build/flow/clock_eco.done
 PCE_ECO_DONE := build/flow/clock_eco_second.done
 clock-eco: $(PCE_ECO_DONE)
 
-# The partition's rounds, then its report, GDS and views
+# The partition's rounds, its clean-up, a second clean-up on the routed and
+# extracted result of the first, then its report, GDS and views
+# In run mend_1 the one clean-up estimated hold at +0.023 ns and setup and
+# recovery at +0.125 ns on nets that it had made without wires, and sign-off
+# read hold -0.022 ns on three scan inputs, recovery -0.260 ns on the reset
+# fan-out, a pin at 3.35 ns of slew and a load of 348 fF. The second round
+# reads all nets extracted and repairs hold to a margin of 0.03 ns.
+PCE_ECO_PORT_SECOND_HOLD := 0.03
 build/flow/clock_eco_port.key: $(PCE_PORT_WORK)/views.key pce-flow-force
 	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key flow/common/clock_eco.tcl flow/common/clock_eco_extract.tcl \
-		flow/common/clock_eco_finish.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS)
+		flow/common/clock_eco_finish.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS) \
+		$(PCE_ECO_PORT_SECOND_HOLD)
 
 $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 	@rm -f $@
@@ -351,6 +359,11 @@ $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 		$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl \
 			RUN_LOG_NAME_STEM=5_7_clock_eco_finish_$$step run > /dev/null || exit 1; \
 		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/5_7_clock_eco_finish_$$step.log || exit 1; \
+	done
+	for step in extract repair; do \
+		$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step PCE_FINISH_HOLD_MARGIN=$(PCE_ECO_PORT_SECOND_HOLD) \
+			RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl RUN_LOG_NAME_STEM=5_8_clock_eco_second_$$step run > /dev/null || exit 1; \
+		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/5_8_clock_eco_second_$$step.log || exit 1; \
 	done
 	$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
 	rm -rf $(PCE_ECO_VIEWS)

@@ -7,9 +7,10 @@
 #     corner's wires, scaled as the routed-database repair scales them;
 #   PCE_FINISH_STEP = repair: on those wires, with sign-off's 5% derating,
 #     mends small clock drivers, clock nets over 8 loads, register clock pins
-#     over 200 ps of slew at the slow corner, clock gate enables short of
-#     setup, slew and load in both modes, then setup and hold, and routes the
-#     changed nets again. It changes nothing when nothing misses.
+#     over 200 ps of slew at the slow corner, reset buffers under
+#     sg13g2_buf_4, clock gate enables short of setup, slew and load in both
+#     modes, then setup and hold, and routes the changed nets again. It
+#     changes nothing when nothing misses.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -35,6 +36,11 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
     set block [ord::get_db_block]
+    # Hold margin of the repair: 0.02 ns unless PCE_FINISH_HOLD_MARGIN says
+    set hold_margin 0.02
+    if {[info exists ::env(PCE_FINISH_HOLD_MARGIN)] && $::env(PCE_FINISH_HOLD_MARGIN) ne ""} {
+        set hold_margin $::env(PCE_FINISH_HOLD_MARGIN)
+    }
 
     # Input pins of a net and its driver
     proc pce_finish_loads {net} {
@@ -259,6 +265,46 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
         }
     }
 
+    # Buffers of the reset fan-out under sg13g2_buf_4
+    # Each buffer reached from a reset port (*rst_n) through buffers alone.
+    # In run mend_1 the partition's sign-off failed recovery by 0.260 ns at
+    # the filter rules' reset pins, behind an input sg13g2_buf_1 at 0.41 ns
+    # of slew and an sg13g2_buf_1 (fanout9358) that drove 177 fF at 1.11 ns,
+    # while the clean-up's estimate, which has no wires for the nets that it
+    # makes, put setup and recovery at +0.125 ns. Each such buffer becomes an
+    # sg13g2_buf_4, so that no reset net's slew depends on that estimate.
+    proc pce_finish_reset_buffers {} {
+        set block [ord::get_db_block]
+        set found {}
+        set seen {}
+        set queue {}
+        foreach bterm [$block getBTerms] {
+            if {[string match *rst_n [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend queue [$bterm getNet]
+            }
+        }
+        while {$queue ne {}} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [pce_finish_loads $net] {
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $inst in $seen} {
+                    continue
+                }
+                lappend seen $inst
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+                if {$size < 4} {
+                    lappend found $inst
+                }
+            }
+        }
+        return $found
+    }
+    set weak_resets [pce_finish_reset_buffers]
+
     # Find the small clock drivers of several sinks
     set small {}
     foreach inst [$block getInsts] {
@@ -322,10 +368,10 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     set late_enables [pce_finish_late_enables 0.05]
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "finish: %d small clock drivers, %d clock nets over 8 loads, %d clock pins over 200 ps slow, %d and %d slew and load misses in functional and shift mode, %d gate enables under 0.05 ns, worst setup %.3f ns and hold %.3f ns with derating" \
-        [llength $small] [llength $wide] [llength $slow_pins] $func_misses $shift_misses [llength $late_enables] $setup $hold]
+    puts [format "finish: %d small clock drivers, %d clock nets over 8 loads, %d clock pins over 200 ps slow, %d small reset buffers, %d and %d slew and load misses in functional and shift mode, %d gate enables under 0.05 ns, worst setup %.3f ns and hold %.3f ns with derating" \
+        [llength $small] [llength $wide] [llength $slow_pins] [llength $weak_resets] $func_misses $shift_misses [llength $late_enables] $setup $hold]
 
-    if {$small ne {} || $wide ne {} || $slow_pins ne {} || $func_misses > 0 || $shift_misses > 0 || $late_enables ne {}
+    if {$small ne {} || $wide ne {} || $weak_resets ne {} || $slow_pins ne {} || $func_misses > 0 || $shift_misses > 0 || $late_enables ne {}
         || $setup < 0.0 || $hold < 0.0} {
         # Note each net's pins and places, as the routed-database repair does
         set before [dict create]
@@ -348,6 +394,9 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
             pce_finish_split $net 8
         }
         pce_finish_clock_pins $slow_pins
+        foreach inst $weak_resets {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        }
         set_dont_use $::env(DONT_USE_CELLS)
         if {[info exists ::env(PCE_ROUTE_DONT_USE)]} {
             set_dont_use $::env(PCE_ROUTE_DONT_USE)
@@ -368,7 +417,7 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
             repair_design -slew_margin 30 -cap_margin 30
         }
         repair_timing -setup -setup_margin 0.02
-        repair_timing -hold -hold_margin 0.02
+        repair_timing -hold -hold_margin $hold_margin
         detailed_placement
         global_connect
         puts [format "finish: after repair, worst setup %.3f ns and hold %.3f ns estimated with derating" \
