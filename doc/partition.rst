@@ -93,7 +93,10 @@ comes to the port as a configuration write at 0xC0 + the register's word
 index, on which the port starts that ring again at its first line or slot. The
 top issues one configuration access to a port at a time and waits for its
 ``cfg_ack``. A write to a rule register is acknowledged once it has been
-applied between frames.
+applied between frames. ``cfg_rdata`` loads only with a read's
+``cfg_ack`` and holds that read's data until the next read, through write
+acknowledges and idle cycles; the top takes it only with ``cfg_ack`` and
+passes only a read's data on to the ring.
 
 Merge handshake
 ---------------

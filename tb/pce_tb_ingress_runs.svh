@@ -94,6 +94,58 @@
       $display("disable_open: rings %s hold %0d more done records, each with its data", name, found);
     endfunction
 
+    // Disable port 0 in the first 16 words of a frame, before the filter's verdict. The frame, with its words
+    // 6 cycles apart, starts while byte byte_index of the CTRL write is on the ring. An accepted frame keeps
+    // PORT_STATUS busy behind a held AW channel and has its record when PORT_STATUS reads 0; a frame that a rule
+    // drops leaves the port idle.
+    task automatic early_disable(int byte_index, bit drop);
+      pce_tb_frame f = new_frame(0, 400, 1'b1, drop ? MAC_DROP : 48'h02_00_00_00_00_01);
+      string what = drop ? "a frame that a rule drops" : "an accepted frame, the AW channel held";
+      bit [31:0] status;
+      int polls = 1;
+      int length;
+      $display("disable_open: port 0 disabled in the first 16 words of %s", what);
+      f.gap = 0;
+      f.pace_first = 6;
+      f.pace_second = 6;
+      host_pause();
+      set_host(drop ? 95 : 0, 95, 1, 10);
+      fork
+        reg_write(REG_CTRL, 4'h0);
+        begin
+          wait (ring_byte_index == byte_index);
+          send(f, 1'b0);
+          while (f.sof_cycle < 0)
+            @(posedge core_clk);
+          f.may_truncate = 1'b1;
+          f.truncated = 1'b1;
+          f.fcs_error = 1'b1;
+          f.runt = 1'b1;
+        end
+      join
+      reg_read(port_reg(0, P_PORT_STATUS), status);
+      if (status != 32'(!drop))
+        fail($sformatf("PORT_STATUS %0h after a disable in the first 16 words of %s, expected %0d", status, what, !drop));
+      set_host(95, 95, 1, 10);
+      while (status != 0) begin
+        reg_read(port_reg(0, P_PORT_STATUS), status);
+        if (++polls > 200)
+          fatal("PORT_STATUS stays busy after a disable in the first 16 words");
+      end
+      length = int'(f.done_beat[79:64]);
+      $display("disable_open: PORT_STATUS reads 0 after %0d reads, the frame stored %0d bytes", polls, f.done ? length : 0);
+      if (drop && f.done)
+        fail("the frame that the rule drops has a done record");
+      if (!drop && !f.done)
+        fail("PORT_STATUS reads 0 before the record of the frame cut in its first 16 words is done");
+      else if (!drop && (!f.done_beat[116] || length % 4 != 0 || length == 0 || length >= 64))
+        fail($sformatf("the frame cut in its first 16 words has length %0d and truncated %0b", length, f.done_beat[116]));
+      wait_drivers();
+      wait_quiet(100);
+      reg_write(REG_CTRL, 4'h1);
+      host_run = 1'b1;
+    endtask
+
     // Disable port 0 inside a long frame, move its rings once the port is idle, enable it and send more frames
     task automatic run_disable_open();
       int delays [5] = '{100, 225, 350, 475, 600};
@@ -181,6 +233,13 @@
                         checked);
       if (checked != sent[0].size())
         fail($sformatf("%0d of %0d frames have a done record in the rings", checked, sent[0].size()));
+      account();
+
+      // A disable before the filter's verdict
+      early_disable(5, 1'b0);
+      early_disable(1, 1'b0);
+      set_rule(0, 0, 0, MAC_DROP, 48'hFFFF_FFFF_FFFF, 1'b0);
+      early_disable(3, 1'b1);
       account();
     endtask
 
