@@ -334,18 +334,25 @@ PCE_ECO_ROUNDS_DONE := build/flow/clock_eco.done
 PCE_ECO_DONE := build/flow/clock_eco_second.done
 clock-eco: $(PCE_ECO_DONE)
 
-# The partition's rounds, its clean-up, a second clean-up on the routed and
-# extracted result of the first, then its report, GDS and views
+# The partition's rounds, its clean-up, a second and a last clean-up, each on
+# the routed and extracted result of the one before, then its report, GDS
+# and views
 # In run mend_1 the one clean-up estimated hold at +0.023 ns and setup and
 # recovery at +0.125 ns on nets that it had made without wires, and sign-off
 # read hold -0.022 ns on three scan inputs, recovery -0.260 ns on the reset
 # fan-out, a pin at 3.35 ns of slew and a load of 348 fF. The second round
 # reads all nets extracted and repairs hold to a margin of 0.03 ns.
 PCE_ECO_PORT_SECOND_HOLD := 0.03
+# A last round on the second's routed result sizes the reset buffers that
+# the repairs made and buffers drivers over 2.0 ns of slew at the slow
+# corner. In run mend_2 the second round left recovery at -0.017 ns behind
+# a new sg13g2_buf_1 (fanout9379) that drove 180 fF, and an
+# sg13g2_xnor2_1 at 3.14 ns of slew, against sign-off's 2.507 ns.
+PCE_ECO_PORT_LAST_SLEW := 2.0
 build/flow/clock_eco_port.key: $(PCE_PORT_WORK)/views.key pce-flow-force
 	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key flow/common/clock_eco.tcl flow/common/clock_eco_extract.tcl \
 		flow/common/clock_eco_finish.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS) \
-		$(PCE_ECO_PORT_SECOND_HOLD)
+		$(PCE_ECO_PORT_SECOND_HOLD) $(PCE_ECO_PORT_LAST_SLEW)
 
 $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 	@rm -f $@
@@ -364,6 +371,12 @@ $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 		$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step PCE_FINISH_HOLD_MARGIN=$(PCE_ECO_PORT_SECOND_HOLD) \
 			RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl RUN_LOG_NAME_STEM=5_8_clock_eco_second_$$step run > /dev/null || exit 1; \
 		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/5_8_clock_eco_second_$$step.log || exit 1; \
+	done
+	for step in extract repair; do \
+		$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step PCE_FINISH_HOLD_MARGIN=$(PCE_ECO_PORT_SECOND_HOLD) \
+			PCE_FINISH_LAST=1 PCE_FINISH_SLEW=$(PCE_ECO_PORT_LAST_SLEW) RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl \
+			RUN_LOG_NAME_STEM=5_9_clock_eco_last_$$step run > /dev/null || exit 1; \
+		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/5_9_clock_eco_last_$$step.log || exit 1; \
 	done
 	$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
 	rm -rf $(PCE_ECO_VIEWS)

@@ -305,6 +305,55 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     }
     set weak_resets [pce_finish_reset_buffers]
 
+    # Drivers over a slew at the slow corner
+    # In runs mend_1 and mend_2 an sg13g2_xnor2_1 (_10957_) drove
+    # u_drain.post_addr[15] 227 um away at 3.1 ns against sign-off's 2.507
+    # ns, and repair_design, which judges the net on its own wire estimate,
+    # left it. Each such driver takes an sg13g2_buf_4 beside it for all its
+    # loads.
+    proc pce_finish_slow_drivers {limit} {
+        set found {}
+        foreach pin [get_pins -quiet -hierarchical -filter "direction==output" *] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                lappend found [list $pin $slew]
+            }
+        }
+        return $found
+    }
+    proc pce_finish_buffer_slow_drivers {limit} {
+        foreach entry [pce_finish_slow_drivers $limit] {
+            lassign $entry pin slew
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name finish_slew_buffer -net_name finish_slew_net
+            puts [format "finish: %s (%s) at %.3f ns of slew takes an sg13g2_buf_4 for its %d loads" \
+                [$inst getName] [[$inst getMaster] getName] $slew [llength $loads]]
+        }
+    }
+
+    # Last round: reset buffers that repair made, and slow drivers
+    # PCE_FINISH_LAST = 1 sizes the reset buffers again after the repairs,
+    # since repair_design made an sg13g2_buf_1 (fanout9379) there in the
+    # second round of run mend_2, and buffers drivers over PCE_FINISH_SLEW
+    # ns at the slow corner.
+    set last_round [expr {[info exists ::env(PCE_FINISH_LAST)] && $::env(PCE_FINISH_LAST) eq "1"}]
+    set slew_limit 2.0
+    if {[info exists ::env(PCE_FINISH_SLEW)] && $::env(PCE_FINISH_SLEW) ne ""} {
+        set slew_limit $::env(PCE_FINISH_SLEW)
+    }
+    set slow_drivers {}
+    if {$last_round} {
+        set slow_drivers [pce_finish_slow_drivers $slew_limit]
+    }
+
     # Find the small clock drivers of several sinks
     set small {}
     foreach inst [$block getInsts] {
@@ -371,7 +420,7 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     puts [format "finish: %d small clock drivers, %d clock nets over 8 loads, %d clock pins over 200 ps slow, %d small reset buffers, %d and %d slew and load misses in functional and shift mode, %d gate enables under 0.05 ns, worst setup %.3f ns and hold %.3f ns with derating" \
         [llength $small] [llength $wide] [llength $slow_pins] [llength $weak_resets] $func_misses $shift_misses [llength $late_enables] $setup $hold]
 
-    if {$small ne {} || $wide ne {} || $weak_resets ne {} || $slow_pins ne {} || $func_misses > 0 || $shift_misses > 0 || $late_enables ne {}
+    if {$small ne {} || $wide ne {} || $weak_resets ne {} || $slow_drivers ne {} || $slow_pins ne {} || $func_misses > 0 || $shift_misses > 0 || $late_enables ne {}
         || $setup < 0.0 || $hold < 0.0} {
         # Note each net's pins and places, as the routed-database repair does
         set before [dict create]
@@ -418,6 +467,13 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
         }
         repair_timing -setup -setup_margin 0.02
         repair_timing -hold -hold_margin $hold_margin
+        if {$last_round} {
+            foreach inst [pce_finish_reset_buffers] {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+                puts "finish: [$inst getName], a reset buffer that repair made, now sg13g2_buf_4"
+            }
+            pce_finish_buffer_slow_drivers $slew_limit
+        }
         detailed_placement
         global_connect
         puts [format "finish: after repair, worst setup %.3f ns and hold %.3f ns estimated with derating" \
