@@ -128,31 +128,138 @@ ended before these results were committed. Nothing of the top is signed
 off, and flat timing, block clock tree and IR share were not run on this
 layout.
 
+Layout run mend_2
+-----------------
+
+The clean-up's estimate had no wires for the nets that it made itself:
+``fanout9358``, the ``sg13g2_buf_1`` behind the recovery miss of
+``mend_1``, came from its own ``repair_design``. Two changes followed
+(af7812c). Every buffer reached from a ``*rst_n`` port through buffers
+alone is made at least an ``sg13g2_buf_4``, and the partition takes a
+second clean-up round on the routed and extracted result of the first,
+with a hold margin of 0.03 ns.
+
+Run ``mend_2`` is ``make -j2 signoff`` at af7812c in a clean clone. The
+partition went to GDS in 36 minutes with the same route repair figures as
+``mend_1``, and its clock ECO took the register sinks from 1.658 - 2.527 ns
+to a predicted 1.875 - 2.370 ns in three rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clean-up round
+     - Found
+     - Worst setup and hold with derating, before and after (estimated)
+   * - First
+     - 79 small clock drivers, 4 clock nets over 8 loads, 6 slow clock
+       pins, 285 small reset buffers, 6 slew and 6 load misses
+     - -0.329 / -0.037 ns to +0.125 / +0.023 ns, 2,134 nets routed again
+   * - Second
+     - 2 small reset buffers, 3 slew and 3 load misses
+     - +0.261 / -0.010 ns to +0.261 / +0.031 ns, 234 nets routed again
+
+``pce_port_eco`` (the make's step ``signoff-eco-port``, with ``--record``)
+then failed two checks, with hold passed at +0.005 ns::
+
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst u_drain.post_addr[15]$_DFFE_PP_/D 3.144 ns (at most 2.507)
+    fail recovery/func/slow_1p08V_125C: -0.017183 ns (at least 0), core_rst_n to u_filter.g_rule[2].u_rule.enable$_DFF_PN0_/RESET_B
+
+The recovery path runs through ``fanout9379``, a new ``sg13g2_buf_1`` that
+the second round's ``repair_design`` made after the reset buffers had been
+sized, driving 180 fF at 1.13 ns of slew. The slew pin is driven by
+``_10957_``, an ``sg13g2_xnor2_1`` placed 227 um from its register, which
+``repair_design`` judges on its own wire estimate and left in both rounds.
+
+A last clean-up round (ec8ecb9, ``PCE_FINISH_LAST``) sizes the reset
+buffers again after the repairs and gives each driver over 2.0 ns of slew
+at the slow corner an ``sg13g2_buf_4`` beside it. It ran on ``mend_2``'s
+database with the settings of the make stage, from the committed script,
+while the run's top went on; its views replaced the second round's before
+the top's second clean-up round. It read -0.024 ns (the recovery path) and
++0.027 ns before, buffered ``_10957_`` (3.159 ns), estimated +0.276 ns and
++0.032 ns after, and routed 193 nets again.
+
+``pce_port_eco`` on the result, run by hand with ``--record``: SIGNOFF
+PASS, 29 checks passed (lock, rebuilt, levels, faults and record not
+applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mend_1``
+     - ``mend_2``, last round
+   * - Setup and recovery slack, slow
+     - -0.260 ns
+     - +0.290 ns
+   * - Hold slack, fast
+     - -0.022 ns
+     - +0.007 ns
+   * - Slew and load misses
+     - 3 pins, 1 load
+     - none
+   * - Cell area
+     - 428,890 um2
+     - 431,404 um2
+   * - Power at the workload
+     - 13.53 mW
+     - 13.535 mW
+
+The bench in that sign-off is the one at af7812c; the ``PORT_STATUS``
+check of a disable before the filter's verdict (09ebaac) came later, and
+its function checks ran on their own (lock, design, bench, coverage,
+mutants).
+
 What is open
 ------------
 
-- The partition of ``mend_1`` fails recovery, hold, slew and capacitance as
-  listed above. The clean-up after the clock ECO repairs setup, hold, slew
-  and load on estimates, and it does not see recovery paths. An ECO round
-  that sizes the reset fan-out, repairs the three hold endpoints and the two
-  electrical misses on the extracted database, then a top run against the
-  new views and both sign-offs, are not done.
+- The top of ``mend_2``: see the run table and the README for how far it
+  came.
+- Mutant survivors that no part kills. Each was read against the RTL, and
+  no input at the block's pins was found that shows it. Only the one marked
+  proved has a proof; the others rest on that reading, and a bench probe
+  (hierarchical references, not committed) that counted the needed state
+  in all twelve runs.
 
-- Mutant survivors that the function checks list and that no part kills:
-  ``u_drain.req_valid`` stuck at 0 in the busy flag (a request that waits
-  for its grant alone, with the frame state idle and no frame admitted, is
-  not reached by a ``PORT_STATUS`` read in any part), ``cfg_rdata[2]``
-  inverted on its hold path (read data are taken only in the cycle of the
-  acknowledge, so this is not seen at the pins), and ``frame_end_ptr``
-  without a reset (loaded before it is read).
-- Survivors of the top's draw that no part kills, read from the same run and
-  not judged one by one: ``u_band0.req_valid_out``, ``bresp_valid_q`` and
-  ``truncated_q`` without a reset, a clock gate's clock inverted, the
-  ingress's ``port_enable_q`` without a reset, the staging condition
-  ``store_position == 2'd0 && full`` stuck at 0 in ``next_half_low``, the
-  drain's ``req_valid`` stuck at 1 in ``main_granted`` and ``slot_kind !=
-  KIND_NONE`` stuck at 0 in ``stream_left``. Both levels' mutant checks
-  pass their bars. A survivor of the top's draw, a count of post and data
-  errors in ``REWRITES_LOST``, is now killed by the ``lost_rewrite`` part.
-- The ``PORT_STATUS`` read that follows a disable is not tested with a frame
-  still in its first 16 words, before the filter's verdict.
+  .. list-table::
+     :header-rows: 1
+
+     * - Mutant
+       - Why no bench run sees it
+     * - ``u_drain.req_valid`` stuck at 0 in the ``PORT_STATUS`` busy flag
+       - A request is raised only in the frame-run state and is granted
+         before the drain leaves it, so busy is already set by the frame
+         state. The probe saw a request outside that state 0 times. A PDR
+         proof ran about 25 minutes, and one on a cut-down port about 20,
+         without an answer.
+     * - ``cfg_rdata[2]`` inverted on its hold path
+       - The port's ``cfg_rdata`` differs, but the top takes it only with a
+         read's acknowledge, which carries new data. A bench of the
+         partition alone would see it; the
+         partition boundary document now states the hold.
+     * - ``frame_end_ptr`` without a reset
+       - Proved: an assertion that it is read only after a load since reset
+         holds on the port, with memories and rule enables free.
+     * - ``u_band0.req_valid_out``, ``bresp_valid_q``, ``truncated_q`` and
+         the ingress's ``port_enable_q`` without a reset (top draw)
+       - Each loads every cycle from logic that reset holds at 0, and the
+         synchronised reset lasts at least two edges, so each is 0 again
+         before reset ends.
+     * - A rule value register's clock gate with its clock inverted (top
+         draw)
+       - The register loads the same write data half a cycle early. A rule
+         write is applied only between frames and the top waits for its
+         acknowledge, so nothing reads it in that half cycle (probe: 0).
+     * - ``store_position == 2'd0 && full`` stuck at 0 in ``next_half_low``
+         (top draw)
+       - It corrupts the held half only after a line is lost for want of
+         room; storing then stops for that frame and the next frame writes
+         the half first. The probe saw the state 38 times with no effect.
+     * - The drain's ``req_valid`` stuck at 1 in ``main_granted``, and
+         ``slot_kind != KIND_NONE`` stuck at 0 in ``stream_left`` (top
+         draw)
+       - The first needs a grant with no request, the second a token after
+         a stream's last beat; the merge sends neither (probe: 0 of each).
+
+  Both levels' mutant checks pass their bars (port 27 of 30 and 20 of 20 in
+  control logic; top 26 of 30 and 16 of 20).

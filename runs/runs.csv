@@ -76,3 +76,4 @@ gate_7_top,2026-12-23,pce_top,6 GDS and clock ECO with clean-up,-0.170,-0.170,0.
 gate_7_second,2026-12-23,pce_top,clock ECO second clean-up round,0.077,n/a,0.019,0,0,n/a,"97eccd8's stage clock_eco_second by make on gate_7's databases: -0.182 ns read with derating, +0.061 ns estimated after, 20 nets routed again; pce_top_eco with --record: all checks that had ended passed (slack setup +0.077 ns, hold +0.019 ns), LVS and DRC not ended at landing, figures not recorded; pce_port_eco SIGNOFF PASS run again after its record; make flat-timing 0 of 4 sessions failed; make clock-tree FAIL as gate_7 (skew 0.786 ns, memory advance 0.165 ns); make handoff check_views PASS (19 checks)"
 mend_1_port,2026-12-23,pce_port,6 GDS and clock ECO with clean-up,-0.260,n/a,-0.022,0,0,428890,"71040f9 (mended port RTL), make -j2 signoff in a clean clone: route repair +0.048 ns estimated; clock ECO sinks 1.658 - 2.527 to 1.829 - 2.399 ns in three rounds; clean-up +0.125 ns setup estimated; pce_port_eco SIGNOFF FAIL on slack (recovery -0.260 ns from core_rst_n through a buf_1 reset fan-out at 1.11 ns slew; hold -0.022 ns on a staging scan input) and electrical (slew 3.352 ns on u_drain.post_addr[15], 348.4 fF on input2938); 27 checks passed; power 13.53 mW; record written in the clone only"
 mend_1_top,2026-12-23,pce_top,6 GDS,n/a,n/a,n/a,0,n/a,n/a,"71040f9: top to GDS against the mended partition's placed abstract (route repair +0.082 ns setup and 0.050 ns hold estimated); clock ECO started on mend_1_port's views, and the run was stopped in its first round since the partition had failed; no top sign-off"
+mend_2_port,2026-12-23,pce_port,6 GDS and clock ECO with three clean-up rounds,0.290,n/a,0.007,0,0,431404,"af7812c, make -j2 signoff in a clean clone: partition to GDS in 36 min, route repair +0.048 ns estimated; clock ECO sinks 1.658 - 2.527 to 1.875 - 2.370 ns predicted; clean-up 285 reset buffers to buf_4, +0.125 ns estimated; second round +0.261 ns; pce_port_eco FAIL (recovery -0.017 ns behind a new buf_1 fanout9379, slew 3.144 ns from xnor2_1 _10957_); last round of ec8ecb9 by hand on the database: _10957_ buffered, 193 nets; pce_port_eco SIGNOFF PASS with --record (setup +0.290 ns, hold +0.007 ns, 13.535 mW)"
