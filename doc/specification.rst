@@ -678,7 +678,13 @@ path from the clock pin, since the delay chains at the root of the
 register tree and at the partition taps only delay each side to meet the
 other, and the derating counts a tenth of the whole insertion delay into the
 skew. A clean-up then makes every small clock driver of several sinks an
-``sg13g2_buf_4`` and repairs setup and hold with the derating.
+``sg13g2_buf_4``, makes every buffer of the reset fan-out at least an
+``sg13g2_buf_4``, and repairs setup, recovery and hold with the derating.
+Because the clean-up estimates the nets that it makes without wires, each
+level takes a second round on the routed and extracted result of the first.
+The partition takes a third, which sizes reset buffers that the repairs made
+and puts an ``sg13g2_buf_4`` beside any driver over 2.0 ns of slew at the
+slow corner.
 
 The twelve partition macros block Metal1 to Metal4 and have their pins on one
 edge, so the partition tree reaches them from the channels that their pins

@@ -465,7 +465,15 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
         if {$func_misses > 0} {
             repair_design -slew_margin 30 -cap_margin 30
         }
-        repair_timing -setup -setup_margin 0.02
+        # Take the level's setup move sequence where it has one, as the
+        # routed-database repair does. In run mend_2 the top's second round
+        # stopped in the buffer move (RSZ-0074, a stale global route) on the
+        # AXI queue path that the top's sequence leaves to sizing.
+        set sequence {}
+        if {[info exists ::env(SETUP_MOVE_SEQUENCE)] && $::env(SETUP_MOVE_SEQUENCE) ne ""} {
+            set sequence [list -sequence $::env(SETUP_MOVE_SEQUENCE)]
+        }
+        repair_timing -setup -setup_margin 0.02 {*}$sequence
         repair_timing -hold -hold_margin $hold_margin
         if {$last_round} {
             foreach inst [pce_finish_reset_buffers] {
