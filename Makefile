@@ -77,6 +77,10 @@ $(PCE_STEPS)/signoff-eco-port.status: $(PCE_ECO_PORT_DONE)
 $(PCE_STEPS)/signoff-eco-top.status $(PCE_STEPS)/xcheck.status $(PCE_STEPS)/check-withdrawn-final.status \
 	$(PCE_STEPS)/clock-gating.status: $(PCE_ECO_DONE)
 $(PCE_STEPS)/scan-shift.status: $(PCE_ECO_DONE) $(PCE_STEPS)/xcheck.status
+# The top's lvs takes the partition's own passing run as the partition's
+# proof, and a sign-off run empties its folder first, so the two never run
+# side by side.
+$(PCE_STEPS)/signoff-eco-top.status: $(PCE_STEPS)/signoff-eco-port.status
 $(PCE_STEPS)/flat-timing.status $(PCE_STEPS)/clock-tree.status $(PCE_STEPS)/ir-share.status: \
 	$(PCE_STEPS)/signoff-eco-port.status $(PCE_STEPS)/signoff-eco-top.status
 $(PCE_STEPS)/clock-tree.status: $(PCE_STEPS)/flat-timing.status

@@ -11,6 +11,10 @@ PCE_TOP_WORK := build/flow/pce_top
 PCE_PORT_RESULTS := $(PCE_PORT_WORK)/results/ihp-sg13g2/pce_port/base
 PCE_TOP_RESULTS := $(PCE_TOP_WORK)/results/ihp-sg13g2/pce_top/base
 PCE_WITHDRAWN := RM_IHPSG13_1P_512x64_c2_bm_bist
+PCE_ECO_VARIANT := clock_eco
+PCE_ECO_PORT_RESULTS := $(PCE_PORT_WORK)/results/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)
+PCE_ECO_VIEWS := $(PCE_PORT_WORK)/views_$(PCE_ECO_VARIANT)
+PCE_ECO_PORT_DONE := build/flow/clock_eco_port.done
 
 # ORFS runs
 # The kit variable of the shell names another kit, so it is set here. The
@@ -208,16 +212,20 @@ $(PCE_TOP_WORK)/synth.done: $(PCE_TOP_WORK)/synth.key $(PCE_PORT_WORK)/abstract.
 	cp $(PCE_TOP_RESULTS)/1_2_yosys.v $(PCE_TOP_RESULTS)/1_synth.v
 	@touch $@
 
-# Top floorplan and placement against the routed partition's views
-# The synthesized database is written again with the routed partition's LEF.
-PCE_ORFS_TOP_ROUTED = $(PCE_ORFS_TOP) PCE_PARTITION=$(CURDIR)/$(PCE_PORT_VIEWS)
+# Top floorplan and placement against the partition's views after its clock
+# ECO
+# The synthesized database is written again with that LEF. The partition's
+# obstructions are its wires, and its ECO moves them: in run mend_2 the top,
+# routed against the views from before the ECO, had wires on five partition
+# shapes that the ECO had added (sign-off lvs, macro/pce_port).
+PCE_ORFS_TOP_ROUTED = $(PCE_ORFS_TOP) PCE_PARTITION=$(CURDIR)/$(PCE_ECO_VIEWS)
 
 floorplan-top: $(PCE_TOP_WORK)/floorplan.done
 
-$(PCE_TOP_WORK)/floorplan.key: $(PCE_TOP_WORK)/synth.key $(PCE_PORT_WORK)/views.key pce-flow-force
-	@$(PCE_STAMP) $@ $< $(PCE_PORT_WORK)/views.key $(PCE_TOP_FLOORPLAN_IN)
+$(PCE_TOP_WORK)/floorplan.key: $(PCE_TOP_WORK)/synth.key build/flow/clock_eco_port.key pce-flow-force
+	@$(PCE_STAMP) $@ $< build/flow/clock_eco_port.key $(PCE_TOP_FLOORPLAN_IN)
 
-$(PCE_TOP_WORK)/floorplan.done: $(PCE_TOP_WORK)/floorplan.key $(PCE_TOP_WORK)/synth.done $(PCE_PORT_WORK)/views.done
+$(PCE_TOP_WORK)/floorplan.done: $(PCE_TOP_WORK)/floorplan.key $(PCE_TOP_WORK)/synth.done $(PCE_ECO_PORT_DONE)
 	@rm -f $@
 	$(PCE_ORFS_TOP_ROUTED) do-1_synth do-floorplan
 	@touch $@
@@ -291,15 +299,11 @@ $(PCE_TOP_WORK)/final.done: $(PCE_TOP_WORK)/final.key $(PCE_TOP_WORK)/route.done
 # report, GDS and views are then written again from the result. The top
 # takes its rounds against those views: the first takes the same number of
 # delay buffers off every path from the clock pin, the others balance, and
-# the same clean-up follows. The top stays routed against the release
-# partition's abstract; the ECO's sign-off (signoff/*_eco.toml) judges the
-# GDS with the new partition in it. The stage reads the release databases as
-# they are and does not build them, so that no release stage is redone under
-# it.
-PCE_ECO_VARIANT := clock_eco
-PCE_ECO_PORT_RESULTS := $(PCE_PORT_WORK)/results/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)
+# the same clean-up follows. The top's own stages, from its floorplan on,
+# take the partition's views from after this ECO, so that the top is routed
+# around the partition's final wires; the ECO's sign-off (signoff/*_eco.toml)
+# judges the GDS with that partition in it.
 PCE_ECO_TOP_RESULTS := $(PCE_TOP_WORK)/results/ihp-sg13g2/pce_top/$(PCE_ECO_VARIANT)
-PCE_ECO_VIEWS := $(PCE_PORT_WORK)/views_$(PCE_ECO_VARIANT)
 PCE_ECO_WINDOW := 0.14
 PCE_ECO_PORT_ROUNDS := 1 2 3
 PCE_ECO_TOP_ROUNDS := 2 3
@@ -329,7 +333,6 @@ define pce_eco_rounds
 endef
 
 .PHONY: clock-eco signoff-eco-port signoff-eco-top
-PCE_ECO_PORT_DONE := build/flow/clock_eco_port.done
 PCE_ECO_ROUNDS_DONE := build/flow/clock_eco.done
 PCE_ECO_DONE := build/flow/clock_eco_second.done
 clock-eco: $(PCE_ECO_DONE)

@@ -2,17 +2,14 @@
 # The ECO (make clock-eco) balances the routed clock tree of both levels on
 # the release's final databases and then repairs timing, slew and load, so
 # cells and wires change inside both outlines. The top is judged with the ECO
-# partition's timing views and GDS. It stays routed against the release
-# partition's abstract, which is the one named here, so DRC and LVS, which
-# judge the GDS with the ECO partition merged in, show any partition wire
-# that the ECO moved onto a top wire at the partition's edge. The
-# synthesized netlist, logic, pins and outline stay.
+# partition's timing views, abstract and GDS, against which it is also
+# placed and routed. The synthesized netlist, logic, pins and outline stay.
 include = "signoff/pce_top.common.toml"
 
 [vars]
 results = "build/flow/pce_top/results/ihp-sg13g2/pce_top/clock_eco"
 partition_views = "build/flow/pce_port/views_clock_eco"
-partition_lef = "build/flow/pce_port/views/pce_port.lef"
+partition_lef = "build/flow/pce_port/views_clock_eco/pce_port.lef"
 partition_gds = "build/flow/pce_port/results/ihp-sg13g2/pce_port/clock_eco/6_final.gds"
 
 [frozen]

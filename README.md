@@ -86,20 +86,27 @@ lists what is open.
 
 The first run with the mended port RTL (`mend_1`, `make -j2 signoff` at
 71040f9 in a clean clone, run record *Port mends and the layout that
-carries them*) did not sign off. Its partition (`pce_port_eco`, 13.53 mW)
-failed recovery by 0.260 ns on the reset fan-out to the filter rules, hold
-by 0.022 ns on three scan inputs of the staging write data, one slew pin
-and one load; every other check passed. Its top reached GDS, and the run
-was stopped in the top's first clock ECO round. The
-release steps now run the two ECO sign-offs with `--record`
-(`PCE_SIGNOFF_RECORD`), so a passing release run writes its figures to
-`runs/signoff.csv` for commit; `mend_1`'s failing figures are not
-committed, and the file holds gate_7's.
+carries them*) did not sign off. Its partition failed recovery by 0.260 ns
+on the reset fan-out, hold by 0.022 ns, one slew pin and one load, because
+the clean-up after the clock ECO judged the nets that it made without
+wires. The clean-up now sizes every reset buffer to at least an
+`sg13g2_buf_4`, and the partition takes a second round on the routed and
+extracted result of the first and a last round that sizes reset buffers
+made by the repairs and buffers drivers over 2.0 ns of slew (af7812c,
+ec8ecb9). The setup repair of the clean-up takes the level's move sequence
+(3d6b028).
+
+The second run (`mend_2`, `make -j2 signoff` at af7812c in a clean clone,
+same record) ran the last partition round and the top's second clean-up
+round by hand on its databases, from the committed scripts, and then its
+release steps by make. The partition (`pce_port_eco`) gave SIGNOFF PASS
+(setup and recovery +0.290 ns, hold +0.007 ns, 13.535 mW), and its figures
+are in `runs/signoff.csv`. PCE_TOP_STATUS
 
 The run record *Power recovery toward release 3.0* in `runs/` holds the
 baseline of both levels by unit, the gating rule, the trials and what is
 open. `make -j2 signoff` at the head builds the present state through
-release 2.1's stages, the clock ECO and its two clean-up rounds.
+release 2.1's stages, the clock ECO and its clean-up rounds.
 
 | Figure at the workload | Release 2.1 (`release_2_1_baseline`) | `port_gate_5` (`pce_port_eco`) | `gate_7` (`pce_port_eco`, `pce_top_eco`) |
 |---|---|---|---|
