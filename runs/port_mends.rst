@@ -210,11 +210,69 @@ check of a disable before the filter's verdict (09ebaac) came later, and
 its function checks ran on their own (lock, design, bench, coverage,
 mutants).
 
+Top of mend_2
+-------------
+
+The top was floorplanned against the partition's views from before its
+clock ECO, reached GDS at 19:49 (route repair to an estimated +0.082 ns
+setup and 0.050 ns hold) and took its clock ECO rounds against the ECO
+views of the partition's second clean-up round: register sinks from 3.766 -
+4.171 ns to 3.270 - 3.420 ns predicted. Its first clean-up found 12 small
+clock drivers, 5 wide clock nets, 19 slow clock pins and one late gate
+enable, and estimated +0.048 ns setup and 0.024 ns hold after repair. The
+partition's views from its last round replaced those before the top's
+second clean-up. That round stopped in the make::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_11543_/Y' and net '_06981_' at grid (1551600, 162000): found route to 1 pins, expected 2
+
+It was in the setup repair's buffer move, on the AXI queue path that the
+top's own ``SETUP_MOVE_SEQUENCE`` leaves to sizing. The clean-up now takes
+that sequence (3d6b028), and the round ran again by hand on the run's
+database with the settings of the make stage. It read -0.084 ns setup and
+-0.129 ns hold, estimated +0.027 ns and +0.021 ns after (8 hold buffers),
+and routed 45 nets again. The rest of the release steps then ran by make.
+
+``pce_top_eco`` (make step ``signoff-eco-top``, with ``--record``): SIGNOFF
+FAIL, TOP_CHECKS_PASSED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause read from the reports
+   * - Setup, functional, slow
+     - -0.087 ns, 2 of 10,663 endpoints
+     - ``u_registers.bus_errors[1]`` to the enable of clock gate
+       ``_18413_``: the count's all-ones compare, twelve levels of
+       ``nand``/``nor`` after area mapping, then an ``sg13g2_nand2_2`` that
+       drives 43 fF to the gate. The clean-up had sized that driver in
+       both rounds and estimated +0.027 ns.
+   * - LVS, ``macro/pce_port``
+     - 5 places
+     - Top wires on TopMetal1 (four partitions, 15 um inside their east
+       edge) and on Metal4 (one) touch partition wires that its ECO added.
+       Each place is free in the views that the top was routed against
+       and covered in the ECO's views.
+   * - LVS, ``inside/pce_port``
+     - "nothing shows that this macro is clean"
+     - The partition's sign-off, run again beside the top's by ``make -j2``,
+       had emptied its folder. Run alone afterwards (``--only lvs``), this
+       item passed and only ``macro/pce_port`` failed.
+
+The flow now places and routes the top against the partition's views from
+after its ECO, and the top's sign-off step waits for the partition's
+(8a848ff). Neither change has run in a full ``make -j2 signoff``.
+
+TOP_STEPS
+
 What is open
 ------------
 
-- The top of ``mend_2``: see the run table and the README for how far it
-  came.
+- The top of ``mend_2`` is not signed off (section *Top of mend_2*). The
+  gate enable at -0.087 ns has no mend yet, and the top's placement and
+  routing against the partition's final views, which mends the LVS places,
+  has not run.
 - Mutant survivors that no part kills. Each was read against the RTL, and
   no input at the block's pins was found that shows it. Only the one marked
   proved has a proof; the others rest on that reading, and a bench probe

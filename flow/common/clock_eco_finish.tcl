@@ -305,6 +305,49 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     }
     set weak_resets [pce_finish_reset_buffers]
 
+    # Buffers and inverters that drive nothing
+    # The clock ECO rounds move sinks off a buffer and can leave it, and the
+    # chain in front of it, with no load. In run mend_2 the top kept 533
+    # buffers and inverters that drove nothing, 921 with the chains in front
+    # of them, and the flat timing counted 292 of their nets as nets without
+    # parasitics. Each is removed, its input net then loses a load, and the
+    # search repeats.
+    proc pce_finish_dangling {remove} {
+        set block [ord::get_db_block]
+        set found 0
+        set changed 1
+        while {$changed} {
+            set changed 0
+            foreach inst [$block getInsts] {
+                set name [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $name]} {
+                    set out [$inst findITerm X]
+                } elseif {[string match sg13g2_inv_* $name]} {
+                    set out [$inst findITerm Y]
+                } else {
+                    continue
+                }
+                if {$out eq "NULL"} {
+                    continue
+                }
+                set net [$out getNet]
+                if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+                    continue
+                }
+                incr found
+                if {$remove} {
+                    odb::dbInst_destroy $inst
+                    if {$net ne "NULL"} {
+                        odb::dbNet_destroy $net
+                    }
+                    set changed 1
+                }
+            }
+        }
+        return $found
+    }
+    set dangling [pce_finish_dangling 0]
+
     # Drivers over a slew at the slow corner
     # In runs mend_1 and mend_2 an sg13g2_xnor2_1 (_10957_) drove
     # u_drain.post_addr[15] 227 um away at 3.1 ns against sign-off's 2.507
@@ -417,10 +460,11 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     set late_enables [pce_finish_late_enables 0.05]
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "finish: $dangling buffer and inverter outputs that drive nothing"
     puts [format "finish: %d small clock drivers, %d clock nets over 8 loads, %d clock pins over 200 ps slow, %d small reset buffers, %d and %d slew and load misses in functional and shift mode, %d gate enables under 0.05 ns, worst setup %.3f ns and hold %.3f ns with derating" \
         [llength $small] [llength $wide] [llength $slow_pins] [llength $weak_resets] $func_misses $shift_misses [llength $late_enables] $setup $hold]
 
-    if {$small ne {} || $wide ne {} || $weak_resets ne {} || $slow_drivers ne {} || $slow_pins ne {} || $func_misses > 0 || $shift_misses > 0 || $late_enables ne {}
+    if {$dangling > 0 || $small ne {} || $wide ne {} || $weak_resets ne {} || $slow_drivers ne {} || $slow_pins ne {} || $func_misses > 0 || $shift_misses > 0 || $late_enables ne {}
         || $setup < 0.0 || $hold < 0.0} {
         # Note each net's pins and places, as the routed-database repair does
         set before [dict create]
@@ -436,6 +480,9 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
         }
         remove_fillers
         global_route -start_incremental
+        if {$dangling > 0} {
+            puts "finish: [pce_finish_dangling 1] buffers and inverters that drove nothing removed"
+        }
         foreach inst $small {
             $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
         }
