@@ -233,8 +233,11 @@ or test that closes it, or says that it is open.
      - The top was routed against the release partition's abstract and
        signed off with the ECO partition's.
      - medium
-     - Open: it goes with the clock ECO (P3).
-     - open
+     - The top is now placed and routed against the partition's views
+       from after its clock ECO (run record *Port mends and the layout
+       that carries them*, section *Top of mend_2*, where the top routed
+       the old way touched partition wires at five places).
+     - open, not yet run
    * - P7
      - ``runs/release_2_1_signoff.log`` named a machine path.
      - low

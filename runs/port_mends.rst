@@ -233,7 +233,7 @@ database with the settings of the make stage. It read -0.084 ns setup and
 and routed 45 nets again. The rest of the release steps then ran by make.
 
 ``pce_top_eco`` (make step ``signoff-eco-top``, with ``--record``): SIGNOFF
-FAIL, TOP_CHECKS_PASSED.
+FAIL on ``slack`` and ``lvs``; ``drc`` had not ended when this was written.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,30 @@ The flow now places and routes the top against the partition's views from
 after its ECO, and the top's sign-off step waits for the partition's
 (8a848ff). Neither change has run in a full ``make -j2 signoff``.
 
-TOP_STEPS
+Flat timing and the block clock tree ran by hand on the same databases
+while the top's sign-off was still in DRC (``make flat-timing`` and ``make
+clock-tree`` with the ECO checks' settings, output apart from the make's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - Flat timing, four sessions
+     - FAIL in all four on 0.256% of nets without parasitics (at most
+       0.1%). Functional slow setup -0.087 ns on the path above. Hold is
+       +0.009 ns at the fast corner in both modes, and across partition
+       edges setup is +0.367 ns and hold +0.059 ns.
+   * - Block clock tree
+     - FAIL: core_clk skew 0.982 ns (at most 0.6), partition memory clock
+       advance up to 0.136 ns (at most 0.1), insertion 3.786 ns (at most
+       5.1), and the same nets without parasitics
+
+The nets without parasitics are outputs of clock buffers that drive
+nothing: the top's ECO database holds 533 buffers and inverters with no
+load, 921 with the chains in front of them, and the release database none.
+The clean-up now removes them (0bfd3f3; tried on this database in a scratch
+session, not in a run).
 
 What is open
 ------------

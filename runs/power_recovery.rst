@@ -616,8 +616,9 @@ What is not done
   ``fintest_port``'s clean-up alone, merged under a top routed against the
   base abstract, met a top wire at the partition's edge (trial sign-off by
   hand, a wire touching the partition's inner Metal4 at 1359.36, 904.71).
-  Routing the top against the abstract of the partition that is signed
-  off, which puts the partition's ECO ahead of the top, is not done.
+  The flow now routes the top against the abstract of the partition that
+  is signed off, which puts the partition's ECO ahead of the top; no full
+  run has done so yet.
 - The cell power recovery is not in the flow: the round on the
   routed database is off (see above), and a round at global route (the
   flow's own ``RECOVER_POWER``) has not been tried. The block meets its

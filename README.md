@@ -80,10 +80,6 @@ top's run had passed every check that had ended (slack among them, setup
 top's figures are not recorded. Flat timing passed in all four sessions on
 that database; the block clock tree still fails its skew and memory clock
 advance bars.
-A full `make -j2 signoff` at the head has not been run, the block clock
-tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
-lists what is open.
-
 The first run with the mended port RTL (`mend_1`, `make -j2 signoff` at
 71040f9 in a clean clone, run record *Port mends and the layout that
 carries them*) did not sign off. Its partition failed recovery by 0.260 ns
@@ -101,7 +97,22 @@ same record) ran the last partition round and the top's second clean-up
 round by hand on its databases, from the committed scripts, and then its
 release steps by make. The partition (`pce_port_eco`) gave SIGNOFF PASS
 (setup and recovery +0.290 ns, hold +0.007 ns, 13.535 mW), and its figures
-are in `runs/signoff.csv`. PCE_TOP_STATUS
+are in `runs/signoff.csv`. Its top did not sign off (`pce_top_eco` failed
+`slack` and `lvs`): one clock gate enable misses setup by 0.087 ns behind
+the `BUS_ERRORS` count's all-ones compare, and top wires touch partition
+wires at five places, because the top was routed against the partition's
+views from before its clock ECO, which added those wires. The flow now
+routes the top against the partition's views from after its ECO, makes the
+top's sign-off wait for the partition's, and removes buffers that
+the top's clock ECO left driving nothing, 921 in `mend_2` (8a848ff,
+0bfd3f3); none of these
+has run in a full `make -j2 signoff`. Flat timing and the block clock
+tree, run by hand on `mend_2`'s databases, fail (core_clk skew 0.982 ns
+against 0.6 ns), as the run record's section *Top of mend_2* lists.
+
+A full `make -j2 signoff` at the head has not been run, the block clock
+tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
+lists what is open.
 
 The run record *Power recovery toward release 3.0* in `runs/` holds the
 baseline of both levels by unit, the gating rule, the trials and what is
