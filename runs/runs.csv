@@ -77,3 +77,4 @@ gate_7_second,2026-12-23,pce_top,clock ECO second clean-up round,0.077,n/a,0.019
 mend_1_port,2026-12-23,pce_port,6 GDS and clock ECO with clean-up,-0.260,n/a,-0.022,0,0,428890,"71040f9 (mended port RTL), make -j2 signoff in a clean clone: route repair +0.048 ns estimated; clock ECO sinks 1.658 - 2.527 to 1.829 - 2.399 ns in three rounds; clean-up +0.125 ns setup estimated; pce_port_eco SIGNOFF FAIL on slack (recovery -0.260 ns from core_rst_n through a buf_1 reset fan-out at 1.11 ns slew; hold -0.022 ns on a staging scan input) and electrical (slew 3.352 ns on u_drain.post_addr[15], 348.4 fF on input2938); 27 checks passed; power 13.53 mW; record written in the clone only"
 mend_1_top,2026-12-23,pce_top,6 GDS,n/a,n/a,n/a,0,n/a,n/a,"71040f9: top to GDS against the mended partition's placed abstract (route repair +0.082 ns setup and 0.050 ns hold estimated); clock ECO started on mend_1_port's views, and the run was stopped in its first round since the partition had failed; no top sign-off"
 mend_2_port,2026-12-23,pce_port,6 GDS and clock ECO with three clean-up rounds,0.290,n/a,0.007,0,0,431404,"af7812c, make -j2 signoff in a clean clone: partition to GDS in 36 min, route repair +0.048 ns estimated; clock ECO sinks 1.658 - 2.527 to 1.875 - 2.370 ns predicted; clean-up 285 reset buffers to buf_4, +0.125 ns estimated; second round +0.261 ns; pce_port_eco FAIL (recovery -0.017 ns behind a new buf_1 fanout9379, slew 3.144 ns from xnor2_1 _10957_); last round of ec8ecb9 by hand on the database: _10957_ buffered, 193 nets; pce_port_eco SIGNOFF PASS with --record (setup +0.290 ns, hold +0.007 ns, 13.535 mW)"
+mend_2_top,2026-12-23,pce_top,6 GDS and clock ECO with two clean-up rounds,-0.087,-0.087,0.009,0,n/a,n/a,"af7812c: top against the partition views from before its ECO, to GDS at 19:49 (route repair +0.082 ns estimated); clock ECO sinks 3.766 - 4.171 to 3.270 - 3.420 ns predicted; second clean-up stopped on RSZ-0074 in the make and ran again by hand with 3d6b028 (+0.027 ns estimated); pce_top_eco FAIL on slack (-0.087 ns, u_registers.bus_errors[1] to clock gate _18413_ enable) and lvs (five top wires on partition wires that its ECO added; inside/pce_port passed when run alone); flat timing 4 of 4 sessions FAIL (0.256% unannotated, load-less clock buffers), clock tree FAIL (skew 0.982 ns, memory advance 0.136 ns); hold is flat timing's fast-corner figure; figures not recorded"
