@@ -283,6 +283,9 @@ clock-tree`` with the ECO checks' settings, output apart from the make's).
        advance up to 0.136 ns (at most 0.1), insertion 3.786 ns (at most
        5.1), and the same nets without parasitics
 
+The IR share step, which reads both sign-off reports, had not run, since
+the top's report is written only when its DRC ends.
+
 The nets without parasitics are outputs of clock buffers that drive
 nothing: the top's ECO database holds 533 buffers and inverters with no
 load, 921 with the chains in front of them, and the release database none.
