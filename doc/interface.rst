@@ -425,16 +425,18 @@ the port's ``REWRITES_LOST``, and the slot keeps what the fabric left in it,
 usually the posted record with ``done`` clear. The block retries nothing.
 
 A port issues its rewrites in slot order, and their responses return in that
-order, so a host that reads records in order gets past a lost rewrite as
-follows. Read ``REWRITES_LOST`` first, then the slot at your read index. If
-the slot holds no done record of the current lap and ``REWRITES_LOST`` differs
-from the number of lost rewrites that you have already passed, that slot lost
-its rewrite. Count it as passed, and release it with ``RECORD_READ`` as you
-would a record that you have read. This works with every legal
-``RECORD_SLOTS`` as long as a rewrite answered with SLVERR or DECERR leaves no
-done record of the current lap in its slot. After a core reset or a write of
-the record ring's set-up, count the passed rewrites on from the value that
-``REWRITES_LOST`` reads then.
+order. The port's ``REWRITES_ANSWERED`` counts the responses to its rewrites,
+whatever their kind, so a host that reads records in order gets past a lost
+rewrite as follows. Keep the number of slots that you have read or passed
+since the record ring last started at slot 0, and the value that
+``REWRITES_ANSWERED`` read then. Read ``REWRITES_ANSWERED`` first, then the
+slot at your read index. If the slot holds a done record of the current lap,
+read it. If it does not, and ``REWRITES_ANSWERED`` has grown since the start
+by more than the number of slots that you have read or passed, the slot's
+rewrite has been answered and left no done record. Pass the slot, and release
+it with ``RECORD_READ`` as you would a record that you have read. Otherwise
+its rewrite is still to come, so read the slot again later. This holds with
+every legal ``RECORD_SLOTS``, whatever a failed write left in the slot.
 
 Time base
 ---------
@@ -714,6 +716,11 @@ and ``RECORD_SLOTS`` hold legal sizes.
      - Bit 0: busy, set while the port has an open frame, staged lines not yet
        sent, a frame in its drain, a post or rewrite not yet issued, or a write
        whose response has not returned
+   * - 0x130
+     - ``REWRITES_ANSWERED``
+     - RO
+     - 0
+     - Rewrites of this port's records answered, with any response
    * - 0x200 + r x 0x20
      - ``RULE_CTRL``
      - RW

@@ -371,7 +371,9 @@ Host data ring full
 Write error
    A non-OKAY response to a frame's post or data sets the record's host write
    error flag. A non-OKAY response to a rewrite is counted in ``BUS_ERRORS``
-   and in the port's ``REWRITES_LOST``.
+   and in the port's ``REWRITES_LOST``. Every response to a rewrite is counted
+   in the port's ``REWRITES_ANSWERED``, which tells the host when the slot at
+   its read index has had its rewrite answered.
 
 Runt storm
    Frames shorter than about 40 bytes on all four ports at line rate can need
@@ -972,7 +974,9 @@ to the sign-off limits of each level.
        whose burst gets SLVERR and whose post's response is held for 400
        cycles, so that the rewrite must wait for the post alone. After a core
        reset, lost rewrites with record rings of two and four slots, passed by a
-       host that follows the rule with ``REWRITES_LOST``.
+       host that follows the rule with ``REWRITES_ANSWERED``, and a rewrite
+       written to host memory and still answered SLVERR, which that host must
+       read and not pass.
    * - ``ring_full``
      - One port's host data ring held full while the others run, staging full
        at a frame's start, and a full record ring. A long frame that stops

@@ -41,6 +41,7 @@ module pce_completion (
     output logic         count_done,
     output logic         count_truncated,
     output logic         count_rw_lost,
+    output logic         count_rw_answered,
     output logic         busy
 );
 
@@ -448,6 +449,7 @@ module pce_completion (
     assign count_done      = rw_grant && (hold_state == HOLD_REQUEST);
     assign count_truncated = count_done && hold_info[18];
     assign count_rw_lost   = bresp_valid && bresp_error && !tag_main[tag_head];
+    assign count_rw_answered = bresp_valid && !tag_main[tag_head];
 
     // Work of the port still in the builder
     assign busy = (pending_count != 2'd0) || (track_used != 4'd0) || (hold_state != HOLD_IDLE) || (tag_used != 5'd0);

@@ -337,6 +337,7 @@ module pce_port #(
     logic         count_done;
     logic         count_truncated;
     logic         count_rw_lost;
+    logic         count_rw_answered;
     logic         completion_busy;
 
     pce_completion u_completion (
@@ -375,6 +376,7 @@ module pce_port #(
         .count_done        (count_done),
         .count_truncated   (count_truncated),
         .count_rw_lost     (count_rw_lost),
+        .count_rw_answered (count_rw_answered),
         .busy              (completion_busy)
     );
 
@@ -417,7 +419,8 @@ module pce_port #(
         .count_overflow     (count_overflow),
         .count_truncated    (count_truncated),
         .count_done         (count_done),
-        .count_rw_lost      (count_rw_lost)
+        .count_rw_lost      (count_rw_lost),
+        .count_rw_answered  (count_rw_answered)
     );
 
     // Scan chains are stitched by the flow

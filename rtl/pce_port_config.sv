@@ -37,7 +37,8 @@ module pce_port_config #(
     input  logic         count_overflow,
     input  logic         count_truncated,
     input  logic         count_done,
-    input  logic         count_rw_lost
+    input  logic         count_rw_lost,
+    input  logic         count_rw_answered
 );
 
     // Input registers
@@ -86,6 +87,7 @@ module pce_port_config #(
     logic        truncated_q;
     logic        done_q;
     logic        rw_lost_q;
+    logic        rw_answered_q;
     logic        busy_q;
     logic [31:0] frames_seen;
     logic [31:0] frames_filtered;
@@ -94,6 +96,7 @@ module pce_port_config #(
     logic [31:0] frames_truncated;
     logic [31:0] frames_done;
     logic [31:0] rewrites_lost;
+    logic [31:0] rewrites_answered;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -104,6 +107,7 @@ module pce_port_config #(
             truncated_q      <= 1'b0;
             done_q           <= 1'b0;
             rw_lost_q        <= 1'b0;
+            rw_answered_q    <= 1'b0;
             busy_q           <= 1'b0;
             frames_seen      <= 32'd0;
             frames_filtered  <= 32'd0;
@@ -112,6 +116,7 @@ module pce_port_config #(
             frames_truncated <= 32'd0;
             frames_done      <= 32'd0;
             rewrites_lost    <= 32'd0;
+            rewrites_answered <= 32'd0;
         end else begin
             seen_q           <= count_seen;
             filtered_q       <= count_filtered;
@@ -120,6 +125,7 @@ module pce_port_config #(
             truncated_q      <= count_truncated;
             done_q           <= count_done;
             rw_lost_q        <= count_rw_lost;
+            rw_answered_q    <= count_rw_answered;
             busy_q           <= port_busy;
             // Count on the event, so that each counter stands behind a
             // clock gate between frames
@@ -144,6 +150,9 @@ module pce_port_config #(
             if (rw_lost_q) begin
                 rewrites_lost <= rewrites_lost + 32'd1;
             end
+            if (rw_answered_q) begin
+                rewrites_answered <= rewrites_answered + 32'd1;
+            end
         end
     end
 
@@ -164,6 +173,7 @@ module pce_port_config #(
             8'd9:    read_data = frames_done;
             8'd10:   read_data = rewrites_lost;
             8'd11:   read_data = {31'd0, busy_q};
+            8'd12:   read_data = rewrites_answered;
             default: read_data = rule_access ? rule_read_data : 32'd0;
         endcase
     end

@@ -633,6 +633,7 @@ module pce_tb;
   inject_t    injections [$];
   hold_t      b_holds [$];
   int         injected = 0;
+  bit         injected_writes = 1'b0;
   bit         reset_outputs_checked = 1'b0;
   int         reset_low_edges = 0;
   bit         axi_reset_noise = 1'b0;
@@ -699,6 +700,7 @@ module pce_tb;
         continue;
       end
       b.resp = j.resp;
+      b.error_written = injected_writes;
       injected++;
       $display("note: %s response on port %0d burst at %0h", j.resp == 2'b10 ? "SLVERR" : "DECERR", b.port, b.addr);
       injections.delete(i);
@@ -868,7 +870,7 @@ module pce_tb;
       else
         post(b, slot);
     end
-    if (b.resp == 2'b00)
+    if (b.resp == 2'b00 || b.error_written)
       for (int i = 0; i < b.beats; i++)
         memory[b.addr[39:4] + i] = b.data[i];
   endfunction
@@ -1250,7 +1252,7 @@ module pce_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int unsigned offset = 0; offset <= P_RECORD_READ; offset += 4)
         list.push_back(port_reg(p, offset));
-      for (int unsigned offset = P_MAX_LENGTH; offset <= P_PORT_STATUS; offset += 4)
+      for (int unsigned offset = P_MAX_LENGTH; offset <= P_REWRITES_ANSWERED; offset += 4)
         list.push_back(port_reg(p, offset));
       for (int r = 0; r < NUM_RULES; r++)
         for (int unsigned offset = P_RULE_CTRL; offset <= P_RULE_MASK_LO; offset += 4)
@@ -1454,6 +1456,7 @@ module pce_tb;
       $display("%s: core reset before the next part", name);
       host_run = 1'b0;
       injected = 0;
+      injected_writes = 1'b0;
       assert_core_reset();
       for (int p = 0; p < NUM_PORTS; p++) begin
         allow_losses(p, 1'b0, 1'b0, 1'b0);
@@ -2626,7 +2629,7 @@ module pce_tb;
     // Register map, time base and ring status bits
     task automatic run_registers();
       int unsigned list [$];
-      int unsigned unlisted [$] = '{32'h001C, 32'h0028, 32'h0034, 32'h0FFC, 32'h1018, 32'h10FC, 32'h1130, 32'h1300,
+      int unsigned unlisted [$] = '{32'h001C, 32'h0028, 32'h0034, 32'h0FFC, 32'h1018, 32'h10FC, 32'h1134, 32'h1300,
                                      32'h13FC, 32'h2000, 32'h8000, 32'hFFFC};
       bit [7:0] status;
       bit [31:0] data;

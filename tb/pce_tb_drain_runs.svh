@@ -115,26 +115,27 @@
         fail($sformatf("FRAMES_NO_SLOT %0d, expected one drop in each of %0d rounds", no_slot_counter[0], rounds + 8));
     endtask
 
-    // Host that reads each port's records in ring order from host memory. It reads REWRITES_LOST first, and
-    // passes a slot that is not done while the count is ahead of the lost rewrites that it has passed.
+    // Host that reads each port's records in ring order from host memory. It reads REWRITES_ANSWERED first, and
+    // passes a slot that is not done once the count shows that the slot's rewrite has been answered.
     longint rule_read_abs [NUM_PORTS];
+    bit [31:0] rule_answered_base [NUM_PORTS];
     bit [31:0] rule_passed [NUM_PORTS];
     bit rule_host_on;
     bit rule_host_busy;
 
     task automatic read_records(int p);
-      bit [31:0] lost;
+      bit [31:0] answered;
       longint start = rule_read_abs[p];
       int slots = record_slots[p];
-      reg_read(port_reg(p, P_REWRITES_LOST), lost);
+      reg_read(port_reg(p, P_REWRITES_ANSWERED), answered);
       forever begin
         bit [35:0] addr = record_base_addr[p][39:4] + 36'(rule_read_abs[p] % slots);
         bit [127:0] r = memory.exists(addr) ? memory[addr] : 128'h0;
         bit phase = (rule_read_abs[p] / slots) % 2 == 0;
         if (r[112] && r[113] == phase)
           rule_read_abs[p]++;
-        else if (lost != rule_passed[p]) begin
-          $display("lost_rewrite: host passes port %0d slot %0d, REWRITES_LOST %0d", p, rule_read_abs[p] % slots, lost);
+        else if (answered - rule_answered_base[p] > 32'(rule_read_abs[p])) begin
+          $display("lost_rewrite: host passes port %0d slot %0d, REWRITES_ANSWERED %0d", p, rule_read_abs[p] % slots, answered);
           rule_passed[p]++;
           rule_read_abs[p]++;
         end else
@@ -173,17 +174,18 @@
       setup_port(3, 4, 64);
       reg_write(REG_CTRL, 4'hF);
       host_run = 1'b1;
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
         hold_record[p] = 1'b1;
         rule_read_abs[p] = 0;
         rule_passed[p] = 0;
+        reg_read(port_reg(p, P_REWRITES_ANSWERED), rule_answered_base[p]);
       end
       rule_host_on = 1'b1;
       fork
         while (rule_host_on) begin
           rule_host_busy = 1'b1;
-          read_records(0);
-          read_records(1);
+          for (int p = 0; p < NUM_PORTS; p++)
+            read_records(p);
           rule_host_busy = 1'b0;
           wait_cycles(100);
         end
@@ -236,15 +238,33 @@
       end
 
       wait_quiet();
+
+      // A rewrite of port 3 written to host memory and still answered SLVERR, which the host reads as a record
+      $display("lost_rewrite: the rewrite of port 3 slot 3 written and answered SLVERR, frames 3,000 cycles apart");
+      injected_writes = 1'b1;
+      injections.push_back('{port: 3, kind: KIND_POST, line: 3, skip: 1, resp: 2'b10});
+      pace_restart(3);
+      for (int i = 0; i < 4; i++) begin
+        pce_tb_frame f = new_frame(3, 200);
+        f.gap = 3000;
+        send(f, 1'b0);
+      end
+      wait_quiet();
+      injected_writes = 1'b0;
+      wait_cycles(400);
       rule_host_stop();
-      if (injected != 6 || injections.size() != 0)
-        fail($sformatf("%0d of 6 error responses injected", injected));
+      if (injected != 7 || injections.size() != 0)
+        fail($sformatf("%0d of 7 error responses injected", injected));
       reg_expect(port_reg(0, P_REWRITES_LOST), 1, " (REWRITES_LOST of port 0)");
       reg_expect(port_reg(1, P_REWRITES_LOST), 3, " (REWRITES_LOST of port 1)");
       reg_expect(port_reg(2, P_REWRITES_LOST), 0, " (REWRITES_LOST of port 2)");
-      reg_expect(port_reg(3, P_REWRITES_LOST), 0, " (REWRITES_LOST of port 3)");
-      if (rule_passed[0] != 1 || rule_passed[1] != 3)
-        fail($sformatf("the host passed %0d and %0d lost slots, expected 1 and 3", rule_passed[0], rule_passed[1]));
+      reg_expect(port_reg(3, P_REWRITES_LOST), 1, " (REWRITES_LOST of port 3)");
+      if (rule_passed[0] != 1 || rule_passed[1] != 3 || rule_passed[2] != 0 || rule_passed[3] != 0)
+        fail($sformatf("the host passed %0d, %0d, %0d and %0d slots, expected 1, 3, 0 and 0",
+                       rule_passed[0], rule_passed[1], rule_passed[2], rule_passed[3]));
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (rule_read_abs[p] != post_next_abs[p])
+          fail($sformatf("port %0d: the host read or passed %0d slots of %0d posted", p, rule_read_abs[p], post_next_abs[p]));
       account();
     endtask
 

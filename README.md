@@ -47,8 +47,9 @@ so far, and it is not signed off:
   frames with input that the interface allows, each with a bench part that
   fails on the earlier RTL and passes now (commits 2214405, 71040f9 and
   df5bed3): a frame dropped for want of a record slot frees its staging
-  lines only after the lines granted before it, a lost rewrite counts in the
-  port's `REWRITES_LOST` so that a host can pass its slot, a write of a
+  lines only after the lines granted before it, the port's
+  `REWRITES_ANSWERED` counts the responses to its rewrites so that a host can
+  pass a slot whose rewrite was lost, a write of a
   ring's base or size restarts that ring, `PORT_STATUS` tells when a
   disabled port is idle and a disable ends an open frame, each frame keeps
   the `MAX_LENGTH` of its SOF, a drain read that lost to a staging write goes
