@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: all check model model-check cases bench reset-capture latency port-retry
+.PHONY: all check model model-check cases bench reset-capture latency port-retry bus-errors-proof
 .PHONY: signoff-function signoff-early signoff
 
 all: check
@@ -35,6 +35,10 @@ port-retry:
 # Reset synchronizer capture test
 reset-capture:
 	sh scripts/reset_capture.sh
+
+# Error count against the registers at HEAD, proved by induction
+bus-errors-proof:
+	bash scripts/bus_errors_proof.sh
 
 # Function checks of both levels
 signoff-function:

@@ -175,14 +175,20 @@ module pce_core_registers (
     end
 
     // Count error responses, holding at the top. A write clears the count,
-    // and an error in the same cycle counts after the clear.
+    // and an error in the same cycle counts after the clear. The full flag
+    // keeps the 32-bit compare out of the count's clock gate enable.
+    logic bus_errors_full;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bus_errors <= '0;
+            bus_errors      <= '0;
+            bus_errors_full <= 1'b0;
         end else if (local_write && block && block_index == 4'd12) begin
-            bus_errors <= 32'(bus_error);
-        end else if (bus_error && bus_errors != 32'hFFFF_FFFF) begin
-            bus_errors <= bus_errors + 32'd1;
+            bus_errors      <= 32'(bus_error);
+            bus_errors_full <= 1'b0;
+        end else if (bus_error && !bus_errors_full) begin
+            bus_errors      <= bus_errors + 32'd1;
+            bus_errors_full <= bus_errors == 32'hFFFF_FFFE;
         end
     end
 
