@@ -45,8 +45,8 @@ so far, and it is not signed off:
   top.
 - The port partition's RTL mends seven ways in which it lost or corrupted
   frames with input that the interface allows, each with a bench part that
-  fails on the earlier RTL and passes now (commits 2214405, 71040f9 and
-  df5bed3): a frame dropped for want of a record slot frees its staging
+  fails on the earlier RTL and passes now (commits 2214405, 71040f9,
+  df5bed3 and 4cb41f5): a frame dropped for want of a record slot frees its staging
   lines only after the lines granted before it, the port's
   `REWRITES_ANSWERED` counts the responses to its rewrites so that a host can
   pass a slot whose rewrite was lost, a write of a
@@ -110,6 +110,11 @@ the top's clock ECO left driving nothing, 921 in `mend_2` (8a848ff,
 has run in a full `make -j2 signoff`. Flat timing and the block clock
 tree, run by hand on `mend_2`'s databases, fail (core_clk skew 0.982 ns
 against 0.6 ns), as the run record's section *Top of mend_2* lists.
+
+The count `BUS_ERRORS` now keeps a flag that it is full, so that its
+clock gate enable no longer holds the 32-bit compare (9834385), and
+`make bus-errors-proof` proves the registers' outputs equal to those before
+the change in every cycle.
 
 A full `make -j2 signoff` at the head has not been run, the block clock
 tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
@@ -264,6 +269,7 @@ netlists, and the bad-input tests of the clock gating and power scripts. Other t
 | `make bench` | The twelve bench runs on the RTL, quickly; `bash tb/run_bench.sh NAME` also runs one part alone (`staging_release`, `lost_rewrite`, `ring_shrink`, `sof_cut`, `disable_open`, `max_length_write`, `drain_cadence`) |
 | `make port-retry` | One partition alone against a merge that sends its next token 1 to 16 cycles after an invalid beat, at one word a cycle and with words 3 and 4 cycles apart, every frame checked byte for byte |
 | `make latency` | Stamp and drain latency of every partition |
+| `make bus-errors-proof` | Equivalence of the core registers with and without the `BUS_ERRORS` full flag, by induction (SymbiYosys); `tests/faults/bus_errors_full_early.sh` is its bad-input test |
 | `make model` | The Murphi models of the host write ordering |
 | `make place-port`, `make place-top` | The flow through placement |
 | `make check-floorplan-port`, `make check-floorplan-top` | Floorplan and scan targets on the placed designs |
