@@ -29,7 +29,12 @@
 #   late:  its driver taken out when that is a one-load buffer in a chain,
 #          a larger driver when the driver feeds only the group, a larger
 #          driver one level up, or its leaf buffer hung on another clock net
-#          nearby behind the same clock gate.
+#          nearby behind the same clock gate;
+#   gate:  the clock gate of a late group hung on an earlier clock net
+#          ahead of every gate, which moves every group behind the gate.
+# A memory clock pin is a group of its own, aimed at the mean arrival of its
+# interface registers once the round's other changes are made. It may take a
+# buffer ahead of it, as an early group does, or lose the one it has.
 # A change is judged by the placement estimate of the changed tree, offset
 # by what the extraction added to the group before the change, and is taken
 # only when it brings the group at least 0.01 ns nearer the aim.
@@ -60,6 +65,7 @@ if {$eco_step ni {plan apply}} {
     utl::error FLW 965 "unknown step '$eco_step', expected plan or apply"
 }
 set eco_gain 0.01
+set eco_memory_tolerance [expr {[info exists ::env(PCE_CLOCK_ECO_MEMORY_TOLERANCE)] ? $::env(PCE_CLOCK_ECO_MEMORY_TOLERANCE) : 0.03}]
 set eco_aim_shift [expr {[info exists ::env(PCE_CLOCK_ECO_AIM_SHIFT)] ? $::env(PCE_CLOCK_ECO_AIM_SHIFT) : 0.0}]
 set eco_shift [expr {[info exists ::env(PCE_CLOCK_ECO_SHIFT)] && $::env(PCE_CLOCK_ECO_SHIFT) eq "1"}]
 set eco_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -379,9 +385,28 @@ proc eco_undo_reparent {input old} {
     $input connect $old
 }
 
+# Take out the buffer ahead of a memory when it feeds the memory alone
+proc eco_release {sinks} {
+    set inst [eco_group_driver $sinks]
+    if {$inst eq "NULL"} {
+        return none
+    }
+    return [eco_bypass_inst $inst 1]
+}
+
+# Hang a clock gate on another clock net
+proc eco_lift {inst net_name} {
+    set input [$inst findITerm CLK]
+    set old [$input getNet]
+    $input disconnect
+    $input connect [[ord::get_db_block] findNet $net_name]
+    return [list [list eco_undo_reparent $input $old]]
+}
+
 proc eco_apply {change sinks {target ""}} {
     switch -- $change {
         reparent { return [eco_reparent $sinks $target] }
+        lift { return [eco_lift [lindex $target 0] [lindex $target 1]] }
         insert_4 { return [eco_insert $sinks sg13g2_buf_4] }
         insert_2 { return [eco_insert $sinks sg13g2_buf_2] }
         insert_4_4 {
@@ -391,6 +416,7 @@ proc eco_apply {change sinks {target ""}} {
         }
         smaller { return [eco_resize $sinks -1] }
         bypass { return [eco_bypass $sinks] }
+        release { return [eco_release $sinks] }
         unchain { return [eco_bypass_inst $target 1] }
         larger { return [eco_resize $sinks 1] }
         larger_parent { return [eco_upsize_parent $sinks] }
@@ -429,7 +455,8 @@ if {$eco_step eq "plan"} {
 
     # Find the groups of sinks
     # A group is the set of clock sinks on one net; a partition pin is a group
-    # of its own, timed at its pin plus the partition's insertion middle.
+    # of its own, timed at its pin plus the partition's insertion middle, and
+    # so is a memory clock pin.
     set groups {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -439,6 +466,8 @@ if {$eco_step eq "plan"} {
         foreach sink [eco_sinks $net] {
             if {[[$sink getMTerm] getName] eq "core_clk"} {
                 lappend groups [list [list $sink] $partition_middle]
+            } elseif {[[$sink getMTerm] getName] eq "A_CLK"} {
+                lappend groups [list [list $sink] 0.0 memory]
             } else {
                 lappend registers $sink
             }
@@ -478,7 +507,7 @@ if {$eco_step eq "plan"} {
         }
         lappend kept_groups $group
         lappend kept_times $time
-        if {[lindex $group 1] == 0.0} {
+        if {[lindex $group 1] == 0.0 && [lindex $group 2] ne "memory"} {
             foreach sink [lindex $group 0] {
                 lappend sink_times $time
             }
@@ -509,6 +538,47 @@ if {$eco_step eq "plan"} {
     set sorted [lsort -real $sink_times]
     puts [format "clock eco: round %d, %d groups, register sinks from %.3f to %.3f ns, aim %.3f ns, window %.3f to %.3f ns, partition pins aimed at %.3f ns" \
         $eco_round [llength $groups] [lindex $sorted 0] [lindex $sorted end] $aim [expr {$aim - $eco_window}] [expr {$aim + $eco_window}] $aim_pins]
+
+    # Aim each memory at its interface registers
+    # They launch its inputs or take its read data, and the block's clock
+    # check holds the memory within 0.1 ns ahead of their mean.
+    set memory_aims [dict create]
+    set memory_interfaces [dict create]
+    set index -1
+    foreach group $groups {
+        incr index
+        if {[lindex $group 2] ne "memory"} {
+            continue
+        }
+        set inst [[lindex $group 0 0] getInst]
+        set name [$inst getName]
+        set inputs [get_pins -quiet -filter "direction == input" $name/*]
+        set outputs [get_pins -quiet -filter "direction == output" $name/*]
+        set times {}
+        foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+                             [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
+            set other [sta::sta_to_db_inst $cell]
+            if {$other eq "NULL" || $other eq $inst} {
+                continue
+            }
+            set clock [$other findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+                continue
+            }
+            set time [eco_arrival $clock]
+            if {$time ne ""} {
+                lappend times $time
+                dict lappend memory_interfaces $index [list $clock $time]
+            }
+        }
+        if {$times eq {}} {
+            utl::error FLW 970 "$name has no clocked interface register"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set memory_aims $index $mean
+        puts [format "clock eco: memory %s clock %.3f ns, %d interface registers at %.3f ns on average, advance %.3f ns" \
+            $name [lindex $extracted $index] [llength $times] $mean [expr {$mean - [lindex $extracted $index]}]]
+    }
 
     # The estimate before any change, for each group's offset
     estimate_parasitics -placement
@@ -563,12 +633,18 @@ if {$eco_step eq "plan"} {
         # Find the groups outside the window
         set early {}
         set late {}
+        set memories {}
         set targets {}
         set index -1
         foreach group $groups time $extracted {
             incr index
             set tolerance [expr {[lindex $group 1] != 0.0 ? $eco_pin_tolerance : $eco_window}]
             set target [expr {[lindex $group 1] != 0.0 ? $aim_pins : $aim}]
+            if {[lindex $group 2] eq "memory"} {
+                lappend targets [dict get $memory_aims $index]
+                lappend memories $index
+                continue
+            }
             lappend targets $target
             if {$time < $target - $tolerance} {
                 lappend early $index
@@ -629,11 +705,131 @@ if {$eco_step eq "plan"} {
             }
         }
 
+        # Find earlier nets for the gates of late groups
+        # Every group behind a clock gate shares the gate's own delay and its
+        # subtree, which no change to the group removes. A gate whose groups
+        # all lie above the window may hang on a clock net ahead of every
+        # gate, within 250 um, with a load free, that arrives earlier by no
+        # more than its earliest group has to spare. The three that bring its
+        # latest group nearest the aim are judged.
+        set lift_ranks 3
+        set lift_reach [ord::microns_to_dbu 250.0]
+        set lift_load_limit 0.02
+        set gate_groups [dict create]
+        set index -1
+        foreach group $groups {
+            incr index
+            if {[lindex $group 1] != 0.0 || [lindex $group 2] eq "memory"} {
+                continue
+            }
+            set gate [eco_gate [[lindex $group 0 0] getNet]]
+            if {$gate ne ""} {
+                dict lappend gate_groups $gate $index
+            }
+        }
+        set free_nets {}
+        foreach net $clock_nets {
+            if {[eco_gate $net] eq "" && [dict exists $net_extracted [$net getName]]
+                && [dict exists $net_estimated [$net getName]] && [llength [$net getITerms]] - 1 < 8} {
+                lappend free_nets $net
+            }
+        }
+        set lift_targets [dict create]
+        set lift_inputs [dict create]
+        foreach index $late {
+            set gate [eco_gate [[lindex $groups $index 0 0] getNet]]
+            if {$gate eq "" || [dict exists $lift_targets $gate] || ![dict exists $gate_groups $gate]} {
+                continue
+            }
+            set times [lmap member [dict get $gate_groups $gate] { lindex $extracted $member }]
+            set room [expr {[tcl::mathfunc::min {*}$times] - ($aim - $eco_window)}]
+            set inst [$block findInst $gate]
+            set input [$inst findITerm CLK]
+            set old [$input getNet]
+            if {$room < $eco_gain || $old eq "NULL" || ![dict exists $net_extracted [$old getName]]
+                || ![dict exists $net_estimated [$old getName]]} {
+                continue
+            }
+            set local [expr {[tcl::mathfunc::max {*}$times] - [dict get $net_extracted [$old getName]]}]
+            lassign [$input getAvgXY] found pin_x pin_y
+            set ranked {}
+            foreach net $free_nets {
+                set name [$net getName]
+                set gain [expr {[dict get $net_extracted [$old getName]] - [dict get $net_extracted $name]}]
+                if {$name eq [$old getName] || $gain < $eco_gain || $gain > $room} {
+                    continue
+                }
+                lassign [[eco_driver $net] getAvgXY] found x y
+                if {abs($x - $pin_x) + abs($y - $pin_y) > $lift_reach} {
+                    continue
+                }
+                lappend ranked [list [expr {abs([dict get $net_extracted $name] + $local - $aim)}] $name]
+            }
+            set rank 0
+            foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$lift_ranks - 1}]] {
+                dict set lift_targets $gate $rank [lindex $entry 1]
+                incr rank
+            }
+            if {$rank} {
+                dict set lift_inputs $gate [$old getName]
+            }
+        }
+
+        # Judge the gates, each rank at once
+        # A group behind a lifted gate is predicted as its estimate now, plus
+        # what the extraction added to the new net and to the group below the
+        # old one. The gate's pin and wire load the new net, so a lift that
+        # delays that net, and every sink below it, by 0.02 ns or more is
+        # refused.
+        set lift_predicted [dict create]
+        set lift_refused 0
+        for {set rank 0} {$rank < $lift_ranks} {incr rank} {
+            set undos {}
+            set tried {}
+            set taken {}
+            dict for {gate ranks} $lift_targets {
+                if {![dict exists $ranks $rank] || [dict get $ranks $rank] in $taken} {
+                    continue
+                }
+                set target [dict get $ranks $rank]
+                lappend taken $target
+                lappend undos {*}[eco_lift [$block findInst $gate] $target]
+                lappend tried $gate
+            }
+            if {$tried eq {}} {
+                continue
+            }
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            foreach gate $tried {
+                set target [dict get $lift_targets $gate $rank]
+                set old [dict get $lift_inputs $gate]
+                set members [dict get $gate_groups $gate]
+                set times {}
+                foreach member $members now [eco_measure [lmap member $members { lindex $groups $member }]] {
+                    lappend times [expr {$now + [dict get $net_extracted $target] - [dict get $net_estimated $target]
+                        + ([lindex $extracted $member] - [dict get $net_extracted $old])
+                        - ([lindex $estimated $member] - [dict get $net_estimated $old])}]
+                }
+                set loaded [eco_net_arrivals [list [$block findNet $target]]]
+                if {![dict exists $loaded $target] || [dict get $loaded $target] - [dict get $net_estimated $target] >= $lift_load_limit} {
+                    incr lift_refused
+                } else {
+                    dict set lift_predicted $gate $rank $times
+                }
+            }
+            foreach undo [lreverse $undos] {
+                {*}$undo
+            }
+            puts "clock eco: judged gate lift $rank on [llength $tried] gates, $lift_refused refused so far for delaying others"
+        }
+
         # Judge every change on the groups that it may serve, all at once
         # Changes to different groups are independent apart from a shared parent,
         # which a larger parent changes for all its groups alike.
         set predicted [dict create]
-        set batches [list insert_4 $early insert_2 $early insert_4_4 $early smaller $early \
+        set batches [list insert_4 [concat $early $memories] insert_2 [concat $early $memories] \
+            insert_4_4 [concat $early $memories] smaller $early release $memories \
             bypass $late larger $late larger_parent $late]
         for {set rank 0} {$rank < $reparent_ranks} {incr rank} {
             lappend batches reparent_$rank [dict keys $reparent_targets]
@@ -714,9 +910,97 @@ if {$eco_step eq "plan"} {
                 }
             }
         }
+        # Take the best lift of each gate
+        # A lift must keep every group of the gate above the window and bring
+        # the gate's groups nearer the aim than before; it replaces the
+        # changes of those groups, which were judged without it.
+        set lifts [dict create]
+        set lift_times [dict create]
+        set lift_nets {}
+        dict for {gate ranks} $lift_predicted {
+            set members [dict get $gate_groups $gate]
+            set best ""
+            set best_error [expr {[tcl::mathfunc::max {*}[lmap member $members {
+                expr {abs([lindex $extracted $member] - $aim)} }]] - $eco_gain}]
+            dict for {rank times} $ranks {
+                set target [dict get $lift_targets $gate $rank]
+                if {$target in $lift_nets || [tcl::mathfunc::min {*}$times] < $aim - $eco_window} {
+                    continue
+                }
+                set error [tcl::mathfunc::max {*}[lmap time $times { expr {abs($time - $aim)} }]]
+                if {$error < $best_error} {
+                    set best $rank
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            set target [dict get $lift_targets $gate $best]
+            lappend lift_nets $target
+            dict set lifts $gate $target
+            set times [dict get $ranks $best]
+            puts [format "clock eco: gate %s from %s to %s, its %d groups predicted from %.3f to %.3f ns" $gate \
+                [dict get $lift_inputs $gate] $target [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+            foreach member $members time [dict get $ranks $best] {
+                dict set lift_times $member $time
+                dict unset chosen $member
+            }
+        }
+
+        # Take the best change of each memory
+        # Each interface register is taken to move as its group is predicted
+        # to, and the memory's change is the one that comes nearest their new
+        # mean, if it gains 0.01 ns and the memory lies outside the tolerance.
+        set group_of [dict create]
+        set index -1
+        foreach group $groups {
+            incr index
+            foreach sink [lindex $group 0] {
+                dict set group_of $sink $index
+            }
+        }
+        foreach index $memories {
+            set sum 0.0
+            set count 0
+            foreach entry [dict get $memory_interfaces $index] {
+                lassign $entry clock time
+                if {[dict exists $group_of $clock]} {
+                    set member [dict get $group_of $clock]
+                    if {[dict exists $chosen $member]} {
+                        set time [expr {$time + [dict get $predicted $member [dict get $chosen $member]] - [lindex $extracted $member]}]
+                    } elseif {[dict exists $lift_times $member]} {
+                        set time [expr {$time + [dict get $lift_times $member] - [lindex $extracted $member]}]
+                    }
+                }
+                set sum [expr {$sum + $time}]
+                incr count
+            }
+            set target [expr {$sum / $count}]
+            dict set memory_aims $index $target
+            set before [expr {abs([lindex $extracted $index] - $target)}]
+            if {$before <= $eco_memory_tolerance || ![dict exists $predicted $index]} {
+                continue
+            }
+            set best ""
+            set best_error [expr {$before - $eco_gain}]
+            dict for {change time} [dict get $predicted $index] {
+                if {abs($time - $target) < $best_error} {
+                    set best $change
+                    set best_error [expr {abs($time - $target)}]
+                }
+            }
+            if {$best ne ""} {
+                dict set chosen $index $best
+            }
+        }
+
         set counts [dict create]
         dict for {index change} $chosen {
             dict incr counts [expr {[string match reparent_* $change] ? "reparent" : $change}]
+        }
+        if {[dict size $lifts]} {
+            dict set counts lift [dict size $lifts]
         }
         puts "clock eco: changes taken: [expr {[dict size $counts] ? $counts : {none}}]"
 
@@ -726,9 +1010,14 @@ if {$eco_step eq "plan"} {
             incr index
             if {[dict exists $chosen $index]} {
                 set time [dict get $predicted $index [dict get $chosen $index]]
+            } elseif {[dict exists $lift_times $index]} {
+                set time [dict get $lift_times $index]
             }
-            if {[lindex $group 1] == 0.0} {
+            if {[lindex $group 1] == 0.0 && [lindex $group 2] ne "memory"} {
                 lappend predicted_times $time
+            } elseif {[lindex $group 2] eq "memory"} {
+                puts [format "clock eco: memory %s predicted at %.3f ns, its interface registers at %.3f ns, advance %.3f ns" \
+                    [[[lindex $group 0 0] getInst] getName] $time [dict get $memory_aims $index] [expr {[dict get $memory_aims $index] - $time}]]
             }
         }
         set predicted_times [lsort -real $predicted_times]
@@ -744,8 +1033,11 @@ if {$eco_step eq "plan"} {
             }
             puts $handle [list $change [[$sink getInst] getName] [[$sink getMTerm] getName] $target]
         }
+        dict for {gate target} $lifts {
+            puts $handle [list lift $gate CLK $target]
+        }
         close $handle
-        puts "clock eco: [dict size $chosen] changes planned in $eco_plan"
+        puts "clock eco: [expr {[dict size $chosen] + [dict size $lifts]}] changes planned in $eco_plan"
     }
 }
 
@@ -765,16 +1057,20 @@ if {$eco_step eq "apply"} {
             lappend changes [list unchain {} $inst]
             continue
         }
+        if {$change eq "lift" && $inst ne "NULL"} {
+            lappend changes [list lift {} [list $inst $target]]
+            continue
+        }
         if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
             utl::error FLW 966 "plan names $inst_name/$pin_name, which the database does not have"
         }
         set sink [$inst findITerm $pin_name]
-        if {$pin_name eq "core_clk"} {
+        if {$pin_name in {core_clk A_CLK}} {
             set sinks [list $sink]
         } else {
             set sinks {}
             foreach other [eco_sinks [$sink getNet]] {
-                if {[[$other getMTerm] getName] ne "core_clk"} {
+                if {[[$other getMTerm] getName] ni {core_clk A_CLK}} {
                     lappend sinks $other
                 }
             }
@@ -810,14 +1106,14 @@ if {$eco_step eq "apply"} {
         # Apply the changes, the larger parents first
         set eco_final 1
         set bypassed {}
-        foreach order {unchain larger_parent larger reparent bypass smaller insert_2 insert_4 insert_4_4} {
+        foreach order {unchain lift larger_parent larger reparent bypass release smaller insert_2 insert_4 insert_4_4} {
             foreach entry $changes {
                 lassign $entry change sinks target
                 if {$change ne $order} {
                     continue
                 }
                 set undo [eco_apply $change $sinks $target]
-                if {$change in {bypass unchain} && $undo ne "none"} {
+                if {$change in {bypass unchain release} && $undo ne "none"} {
                     lappend bypassed [lindex $undo 0 1] [lindex $undo 0 3]
                 }
             }
