@@ -352,10 +352,17 @@ PCE_ECO_PORT_SECOND_HOLD := 0.03
 # a new sg13g2_buf_1 (fanout9379) that drove 180 fF, and an
 # sg13g2_xnor2_1 at 3.14 ns of slew, against sign-off's 2.507 ns.
 PCE_ECO_PORT_LAST_SLEW := 2.0
+# The last round runs twice, the second time on the first's routed and
+# extracted result. In run mend_3 the last round's own moves, judged on
+# wires from before them, left setup at -0.135 ns at sign-off
+# (record_base_q[0] to u_drain.post_addr[34]); the repeat read -0.123 ns,
+# repaired it and routed 48 nets again. A repeat changes nothing when
+# nothing misses.
+PCE_ECO_PORT_LAST_ROUNDS := 5_9_clock_eco_last 5_10_clock_eco_repeat
 build/flow/clock_eco_port.key: $(PCE_PORT_WORK)/views.key pce-flow-force
 	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key flow/common/clock_eco.tcl flow/common/clock_eco_extract.tcl \
 		flow/common/clock_eco_finish.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS) \
-		$(PCE_ECO_PORT_SECOND_HOLD) $(PCE_ECO_PORT_LAST_SLEW)
+		$(PCE_ECO_PORT_SECOND_HOLD) $(PCE_ECO_PORT_LAST_SLEW) $(PCE_ECO_PORT_LAST_ROUNDS)
 
 $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 	@rm -f $@
@@ -375,12 +382,12 @@ $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 			RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl RUN_LOG_NAME_STEM=5_8_clock_eco_second_$$step run > /dev/null || exit 1; \
 		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/5_8_clock_eco_second_$$step.log || exit 1; \
 	done
-	for step in extract repair; do \
+	for stem in $(PCE_ECO_PORT_LAST_ROUNDS); do for step in extract repair; do \
 		$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) PCE_FINISH_STEP=$$step PCE_FINISH_HOLD_MARGIN=$(PCE_ECO_PORT_SECOND_HOLD) \
 			PCE_FINISH_LAST=1 PCE_FINISH_SLEW=$(PCE_ECO_PORT_LAST_SLEW) RUN_SCRIPT=$(CURDIR)/flow/common/clock_eco_finish.tcl \
-			RUN_LOG_NAME_STEM=5_9_clock_eco_last_$$step run > /dev/null || exit 1; \
-		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/5_9_clock_eco_last_$$step.log || exit 1; \
-	done
+			RUN_LOG_NAME_STEM=$${stem}_$$step run > /dev/null || exit 1; \
+		grep '^finish:' $(PCE_PORT_WORK)/logs/ihp-sg13g2/pce_port/$(PCE_ECO_VARIANT)/$${stem}_$$step.log || exit 1; \
+	done; done
 	$(PCE_ORFS_PORT_ECO) $(PCE_CORNERS) do-6_final.sdc do-6_report do-gds > /dev/null
 	rm -rf $(PCE_ECO_VIEWS)
 	mkdir -p $(PCE_ECO_VIEWS)
