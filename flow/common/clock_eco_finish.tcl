@@ -363,14 +363,29 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
             }
             set slew [get_property $pin slew_max]
             if {$slew ne "" && $slew > $limit} {
-                lappend found [list $pin $slew]
+                lappend found [list [get_full_name $pin] $slew]
             }
         }
         return $found
     }
-    proc pce_finish_buffer_slow_drivers {limit} {
+    proc pce_finish_critical_drivers {limit margin} {
+        set found {}
         foreach entry [pce_finish_slow_drivers $limit] {
-            lassign $entry pin slew
+            set slack [get_property [get_pins [lindex $entry 0]] slack_max]
+            if {$slack ne "" && $slack < $margin} {
+                lappend found $entry
+            }
+        }
+        return $found
+    }
+    proc pce_finish_buffer_slow_drivers {drivers} {
+        foreach entry $drivers {
+            lassign $entry name slew
+            # Skip a driver that the repairs took out
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
             set inst [[sta::sta_to_db_pin $pin] getInst]
             set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
             lassign [$inst getLocation] x y
@@ -396,6 +411,15 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     if {$last_round} {
         set slow_drivers [pce_finish_slow_drivers $slew_limit]
     }
+
+    # Slow drivers near a setup miss
+    # IHP has one size of xnor2, nand3 and o21ai, so sizing cannot speed
+    # them and the buffer move failed where one drove a long wire. In run
+    # mend_3 an sg13g2_xnor2_1 drove 107 fF over 276 um at 1.38 ns of slew
+    # to u_drain.post_addr[34], 0.27 ns short at sign-off. The last round
+    # buffers drivers over 0.6 ns of slew whose setup slack with derating is
+    # under 0.3 ns.
+    set critical_drivers {}
 
     # Find the small clock drivers of several sinks
     set small {}
@@ -458,14 +482,23 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
 
     set func_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set late_enables [pce_finish_late_enables 0.05]
+    if {$last_round} {
+        set critical_drivers [pce_finish_critical_drivers 0.6 0.3]
+        set critical_drivers [lmap entry $critical_drivers {
+            expr {[lindex $entry 1] > $slew_limit ? [continue] : $entry}
+        }]
+    }
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts "finish: $dangling buffer and inverter outputs that drive nothing"
     puts [format "finish: %d small clock drivers, %d clock nets over 8 loads, %d clock pins over 200 ps slow, %d small reset buffers, %d and %d slew and load misses in functional and shift mode, %d gate enables under 0.05 ns, worst setup %.3f ns and hold %.3f ns with derating" \
         [llength $small] [llength $wide] [llength $slow_pins] [llength $weak_resets] $func_misses $shift_misses [llength $late_enables] $setup $hold]
+    if {$last_round} {
+        puts "finish: [llength $slow_drivers] drivers over $slew_limit ns of slew, [llength $critical_drivers] over 0.6 ns with setup slack under 0.3 ns"
+    }
 
     if {$dangling > 0 || $small ne {} || $wide ne {} || $weak_resets ne {} || $slow_drivers ne {} || $slow_pins ne {} || $func_misses > 0 || $shift_misses > 0 || $late_enables ne {}
-        || $setup < 0.0 || $hold < 0.0} {
+        || $critical_drivers ne {} || $setup < 0.0 || $hold < 0.0} {
         # Note each net's pins and places, as the routed-database repair does
         set before [dict create]
         foreach net [$block getNets] {
@@ -527,7 +560,8 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
                 $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
                 puts "finish: [$inst getName], a reset buffer that repair made, now sg13g2_buf_4"
             }
-            pce_finish_buffer_slow_drivers $slew_limit
+            pce_finish_buffer_slow_drivers [pce_finish_slow_drivers $slew_limit]
+            pce_finish_buffer_slow_drivers $critical_drivers
         }
         detailed_placement
         global_connect
