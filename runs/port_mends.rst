@@ -292,6 +292,84 @@ load, 921 with the chains in front of them, and the release database none.
 The clean-up now removes them (0bfd3f3; tried on this database in a scratch
 session, not in a run).
 
+Layout run mend_3
+-----------------
+
+Run ``mend_3`` is ``make -j2 signoff`` at 9834385 in a clean clone. Its RTL
+adds ``REWRITES_ANSWERED`` (4cb41f5) and the ``BUS_ERRORS`` full flag
+(9834385), and its flow places and routes the top against the partition's
+views from after its clock ECO. The partition went to GDS in 43 minutes,
+and its clock ECO took the register sinks from 1.587 - 2.347 ns to 1.753 -
+2.366 ns read at the third round. The three clean-up rounds estimated
++0.124, +0.122 and +0.025 ns setup with derating after their repairs, and
+routed 1,727, 642 and 404 nets again.
+
+``pce_port_eco`` (the make's step ``signoff-eco-port``, with ``--record``):
+SIGNOFF FAIL on ``slack`` alone, 28 checks passed::
+
+    fail setup/func/slow_1p08V_125C: -0.1347 ns (at least 0), record_base_q[0]$_DFF_P_/Q to u_drain.post_addr[34]$_DFFE_PP_/D; 1 of 7840 endpoints miss
+
+The path ends in three cells that the kit has in one size only: an
+``sg13g2_o21ai_1`` driving 59 fF, an ``sg13g2_nand3_1`` driving 62 fF and an
+``sg13g2_xnor2_1`` driving 101 fF over 276 um to the register, at 0.90, 0.86
+and 1.31 ns of slew. Read in one STA session on the final database, the
+path had +0.26 ns on the flow's own extraction (``6_final.spef``, not
+scaled) and -0.13 ns on sign-off's, whose capacitances are about 1.1 times
+the flow's. The clean-up rounds scale the flow's extraction by 1.12 for the
+slow corner.
+
+Two rounds then ran by hand on a copy of the partition's result, at 4
+threads, from the committed script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Read before, setup / hold with derating
+     - Changes and estimate after
+     - Sign-off setup
+   * - Repeat of the last round (1a8fbce's settings)
+     - -0.123 / +0.028 ns
+     - one cell sized, pins swapped on two, one hold buffer; +0.089 /
+       +0.031 ns; 48 nets routed again
+     - -0.270 ns, same path (run without ``--record``, ``slack`` its only
+       failure)
+   * - With slow-driver buffering (82c359d)
+     - -0.260 / +0.030 ns
+     - 8 drivers over 0.6 ns of slew with setup slack under 0.3 ns take an
+       ``sg13g2_buf_4``; +0.320 / +0.031 ns; 275 nets routed again
+     - +0.267 ns
+
+The repeat's estimate failed because its pin swaps and sizing were judged
+on wires from before them, and the route that followed lengthened the two
+nets of the miss (62 to 70 fF and 101 to 107 fF). The flow now runs the
+last round twice, and the last round buffers such drivers (1a8fbce,
+82c359d), so a full run repeats what ran here by hand, in its order but not
+on the same database.
+
+``pce_port_eco`` on the second hand round's result, run by hand with
+``--record``: SIGNOFF PASS, 29 checks passed (lock, rebuilt, levels, faults
+and record not applicable). Excerpts are in ``runs/mend_3_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mend_2``, last round
+     - ``mend_3``, second hand round
+   * - Setup and recovery slack, slow
+     - +0.290 ns
+     - +0.267 ns
+   * - Hold slack, fast
+     - +0.007 ns
+     - +0.019 ns
+   * - Cell area
+     - 431,404 um2
+     - 431,798 um2
+   * - Power at the workload
+     - 13.535 mW
+     - 13.191 mW
+
 What is open
 ------------
 
