@@ -370,6 +370,59 @@ and record not applicable). Excerpts are in ``runs/mend_3_signoff.txt``.
      - 13.535 mW
      - 13.191 mW
 
+Partition clock tree: mend_4
+----------------------------
+
+The block clock tree check of ``mend_2`` read core_clk skew 0.982 ns and
+partition memory clock advance up to 0.136 ns. Read on ``mend_2``'s
+partition, 237 of the 238 late register groups sat behind 35 clock gates
+whose own taps arrived 1.15 to 1.77 ns from the pin, where no move of the
+clock ECO (at the leaf or one level up) reaches. The staging banks'
+memories hung on ungated leaves while 128 of their 138 interface registers
+are gated, and the ECO timed each memory with its leaf's latest register.
+The ECO now aims each memory clock pin at its interface registers and may
+hang a late gate on an earlier ungated clock net (566a9a9).
+
+Run ``mend_4`` is ``make -j2 signoff`` at 566a9a9 in a clean clone, started
+from ``mend_3``'s partition build up to its views (the same inputs, so the
+content stamps held) and stopped once the partition's sign-off had begun,
+since its top could not end within the time left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mend_3``
+     - ``mend_4``
+   * - Register sinks read at the third round
+     - 1.753 - 2.366 ns
+     - 1.741 - 2.108 ns
+   * - Memories, predicted advance on their interface registers
+     - not judged
+     - 0.015, 0.038 and 0.030 ns
+   * - Gate lifts in three rounds
+     - none
+     - 14, 8 and 4
+   * - Clean-up estimates of setup with derating
+     - +0.124, +0.122, +0.025 ns
+     - +0.290, +0.333, +0.332 ns
+   * - Slow view insertion over 3,762 clock pins
+     - 1.587 - 2.227 ns
+     - 1.562 - 1.962 ns
+   * - ``pce_port_eco``, by make with ``--record``
+     - FAIL, setup -0.135 ns (PASS after two hand rounds)
+     - PASS, setup +0.334 ns, hold +0.021 ns
+   * - Power at the workload, cell area
+     - 13.191 mW, 431,798 um2 (after the hand rounds)
+     - 13.137 mW, 430,666 um2
+
+``runs/signoff.csv`` holds ``mend_4``'s figures, and the routed picture
+``runs/pce_port_eco_route.png`` is its partition. Excerpts are in
+``runs/mend_4_signoff.txt``. The block clock tree check needs a top built
+on these views, which has not run, so the block skew and memory advance of
+this ECO are not measured. The head's flow adds the repeat of the last
+clean-up round and the slow-driver buffering to this run's.
+
 What is open
 ------------
 
