@@ -370,6 +370,64 @@ and record not applicable). Excerpts are in ``runs/mend_3_signoff.txt``.
      - 13.535 mW
      - 13.191 mW
 
+Top of mend_3
+-------------
+
+``mend_3``'s top was floorplanned, placed and routed against the
+partition's views from after its clock ECO, from the partition's result
+before the two hand rounds. Its clock ECO rounds read the register sinks at
+3.739 - 4.151 ns and then 3.150 - 3.585 ns, and predicted 3.317 - 3.564 ns.
+The make was stopped by mistake during the first clean-up's repair; that
+session ran on, and the rest of the make's stages ran by hand with the same
+settings. The first clean-up removed 551 buffers and inverters that drove
+nothing and estimated +0.023 ns setup after its repairs. The second read
++0.112 ns setup and +0.009 ns hold on the extracted result and routed 10
+nets again.
+
+``pce_top_eco``, run by hand with every check but ``drc`` and without
+``--record``: SIGNOFF FAIL, 26 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - ``slack``
+     - Setup +0.118 ns, hold +0.018 ns. The only failure is that nothing
+       fails under the pending row of ``mend_2``'s gate enable miss, so the
+       row is removed.
+   * - ``lvs``
+     - Clean. The only failure is the pending row of ``mend_2``'s five
+       touches, under which nothing fails, so the row is removed.
+   * - ``levels``
+     - Fails because the partition's own report from the make says FAIL.
+       The top's GDS holds that partition, from before the hand rounds.
+   * - ``drc``
+     - Not run. It took over two hours at the top in ``mend_2``.
+   * - Power at the workload
+     - 89.955 mW (goal 115 mW)
+
+Flat timing and the block clock tree then ran by hand on the same databases
+(``make flat-timing`` and ``make clock-tree`` with the ECO checks' settings,
+apart from the make's output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - Flat timing, four sessions
+     - FAIL in the functional slow session only: setup -0.141 ns on
+       ``u_drain.post_addr[34]`` in each partition, the path of the
+       partition's failed sign-off. Hold +0.016 ns at the fast corner, and
+       across partition edges setup +0.790 ns and hold +0.094 ns. No net is
+       without parasitics.
+   * - Block clock tree
+     - FAIL: core_clk skew 1.034 ns (at most 0.6), partition memory clock
+       advance up to 0.174 ns (at most 0.1), insertion 3.832 ns (at most
+       5.1). Without derating the sinks spread 0.705 ns, partition flops
+       2.945 - 3.650 ns and top flops 3.046 - 3.446 ns.
+
 Partition clock tree: mend_4
 ----------------------------
 
@@ -426,10 +484,13 @@ clean-up round and the slow-driver buffering to this run's.
 What is open
 ------------
 
-- The top of ``mend_2`` is not signed off (section *Top of mend_2*). The
-  gate enable at -0.087 ns has no mend yet, and the top's placement and
-  routing against the partition's final views, which mends the LVS places,
-  has not run.
+- The block is not signed off. No run has taken the head's flow through
+  both levels. ``mend_3``'s top failed only ``levels`` among the checks
+  that ran, once two pending rows under which nothing failed are removed
+  (section *Top of mend_3*), its DRC has not run, and the block clock tree
+  fails its skew and memory clock advance bars. ``mend_4``'s partition
+  (section *Partition clock tree: mend_4*) narrows the partition's clock
+  sinks, but no top has been built on it.
 - Mutant survivors that no part kills. Each was read against the RTL, and
   no input at the block's pins was found that shows it. Only the one marked
   proved has a proof; the others rest on that reading, and a bench probe

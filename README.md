@@ -12,7 +12,8 @@ block top.
 
 The routed block of release 2.1, with its four partitions in a column on the
 west edge and the burst buffer memories in two pairs in the east strip. The
-routed partition is in `runs/pce_port_eco_route.png`, and release 2.0's
+routed partition of run `mend_4` (release 3.0 in progress) is in
+`runs/pce_port_eco_route.png`, and release 2.0's
 partition and block in `runs/pce_port_route.png` and `runs/pce_top_route.png`.
 
 The specification is in `doc/` (reStructuredText): the interface
@@ -106,8 +107,7 @@ views from before its clock ECO, which added those wires. The flow now
 routes the top against the partition's views from after its ECO, makes the
 top's sign-off wait for the partition's, and removes buffers that
 the top's clock ECO left driving nothing, 921 in `mend_2` (8a848ff,
-0bfd3f3); none of these
-has run in a full `make -j2 signoff`. Flat timing and the block clock
+0bfd3f3), which `mend_3` below ran. Flat timing and the block clock
 tree, run by hand on `mend_2`'s databases, fail (core_clk skew 0.982 ns
 against 0.6 ns), as the run record's section *Top of mend_2* lists.
 
@@ -115,6 +115,33 @@ The count `BUS_ERRORS` now keeps a flag that it is full, so that its
 clock gate enable no longer holds the 32-bit compare (9834385), and
 `make bus-errors-proof` proves the registers' outputs equal to those before
 the change in every cycle.
+
+The third run with the mended RTL (`mend_3`, `make -j2 signoff` at 9834385
+in a clean clone, run record *Port mends and the layout that carries them*,
+section *Layout run mend_3*) holds `REWRITES_ANSWERED` and the full flag.
+Its partition missed setup by 0.135 ns after the last clean-up round, on a
+path whose drivers the kit has in one size only. Two rounds by hand on its
+database, a repeat of the last round and one that buffers slow drivers near
+a setup miss, gave `pce_port_eco` SIGNOFF PASS (setup +0.267 ns, hold
++0.019 ns, 13.191 mW). The flow now runs the last round twice and buffers
+such drivers (1a8fbce, 82c359d).
+Its top, placed and routed against the partition's views from after its
+clock ECO and judged by hand with every check but DRC (section *Top of
+mend_3*), met setup (+0.118 ns) and hold (+0.018 ns) and is LVS clean. It
+failed only `levels`, since its GDS holds the partition from before the
+hand rounds. Flat timing failed only on that partition path (-0.141 ns),
+with no net left without parasitics, and the block clock tree failed
+(core_clk skew 1.034 ns, memory clock advance 0.174 ns).
+
+The clock ECO now aims each partition memory's clock at its interface
+registers and can hang a late clock gate on an earlier ungated clock net
+(566a9a9). Run `mend_4` (`make -j2 signoff` at 566a9a9 from `mend_3`'s
+partition views, same record, section *Partition clock tree: mend_4*) took
+the partition's register sinks to 1.741 - 2.108 ns against mend_3's 1.753 -
+2.366 ns, and `pce_port_eco` gave SIGNOFF PASS by make (setup +0.334 ns,
+hold +0.021 ns, 13.137 mW). Its figures are in `runs/signoff.csv`. Its top
+was stopped in placement, so the block clock tree with this ECO is not
+measured.
 
 A full `make -j2 signoff` at the head has not been run, the block clock
 tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
