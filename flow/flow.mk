@@ -164,7 +164,7 @@ PCE_REPAIR = RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM
 final-port: $(PCE_PORT_WORK)/final.done
 
 $(PCE_PORT_WORK)/final.key: $(PCE_PORT_WORK)/grt.key pce-flow-force
-	@$(PCE_STAMP) $@ $< flow/common/route_extract.tcl flow/common/route_repair.tcl
+	@$(PCE_STAMP) $@ $< flow/common/route_extract.tcl flow/common/route_repair.tcl flow/common/partition_nets.tcl
 
 $(PCE_PORT_WORK)/final.done: $(PCE_PORT_WORK)/final.key $(PCE_PORT_WORK)/route.done
 	@rm -f $@
@@ -279,7 +279,7 @@ $(PCE_TOP_WORK)/route.done: $(PCE_TOP_WORK)/grt.done
 final-top: $(PCE_TOP_WORK)/final.done
 
 $(PCE_TOP_WORK)/final.key: $(PCE_TOP_WORK)/grt.key pce-flow-force
-	@$(PCE_STAMP) $@ $< flow/common/route_extract.tcl flow/common/route_repair.tcl
+	@$(PCE_STAMP) $@ $< flow/common/route_extract.tcl flow/common/route_repair.tcl flow/common/partition_nets.tcl
 
 $(PCE_TOP_WORK)/final.done: $(PCE_TOP_WORK)/final.key $(PCE_TOP_WORK)/route.done
 	@rm -f $@

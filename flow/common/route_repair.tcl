@@ -138,6 +138,8 @@ if {![repair_state before] && $recover == 0} {
         }
     }
     puts "repair: $changed nets to route again"
+    source $::env(PCE_FLOW)/common/partition_nets.tcl
+    puts "repair: [pce_free_partition_nets] nets on partition pins to route again whole"
     global_route -end_incremental
 
     # Route, fill and save
