@@ -481,16 +481,95 @@ on these views, which has not run, so the block skew and memory advance of
 this ECO are not measured. The head's flow adds the repeat of the last
 clean-up round and the slow-driver buffering to this run's.
 
+Layout run mend_5
+-----------------
+
+Run ``mend_5`` is ``make -j2 signoff`` at 96e5e83 (the head's flow
+before 0139647) in a clean clone, with its top built in a second clone.
+
+The partition came out identical to ``mend_4``'s: the same
+``6_final.odb`` (same checksum) and the same views, since the repeat of
+the last clean-up round found nothing to change and no driver needed the
+slow-driver buffering. Its sign-off by make gave SIGNOFF PASS with
+``mend_4``'s figures (setup +0.334 ns, hold +0.021 ns, 13.137 mW), so
+``runs/signoff.csv`` stays as recorded. The clone was then stopped, as
+its top would have stopped where the second clone's did.
+
+The second clone took ``mend_4``'s partition build and made the top from
+its floorplan on. Two faults in the handling of that clone are part of the
+record:
+
+- The first try was started with ``make -o`` on the partition's ECO
+  stage. Make passes no ``-o`` to the sub-makes of the release steps, so
+  two of them started the partition's clock ECO again side by side in the
+  same folder. That try was stopped, the partition build was copied again
+  from ``mend_4``, and the stage's time stamp was set just after its key,
+  so that no make takes it for out of date.
+- The top's route repair stopped with DRT-1231 (pin
+  ``u_port1/beat_data[51]`` without access point) three minutes into its
+  detailed route. Most of the partitions' pins in the top lie where no
+  routing track crosses their centre (over 1,000 DRT-0419 warnings in
+  the first detailed route), and this net was not one that the repair had
+  touched. The route repair now takes the wires off every signal net on a
+  partition pin before its incremental global route (0139647,
+  ``flow/common/partition_nets.tcl``). That stage ran by hand with
+  0139647's script (1,400 changed nets and 1,611 nets on partition pins
+  routed again, to zero violations, 4 minutes), and make took the rest of
+  the top from it with 96e5e83's scripts. The clock ECO rounds and
+  clean-ups do not take the change; they routed without the fault here and
+  in ``mend_3``.
+
+The top's clock ECO read its register sinks at 3.481 - 3.959 ns in the
+first round, 3.127 - 3.435 ns in the third, and predicted 3.149 - 3.338 ns.
+Its clean-ups estimated setup at +0.169 and +0.035 ns with derating and
+routed 989 and 53 nets again. Sign-off of the top then ran with every
+check but ``drc`` (``signoff run --only``, own output folder,
+``--record``), and flat timing, the block clock tree and the IR share ran
+by hand on those layouts with the ECO checks' settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``pce_top_eco``, every check but ``drc``
+     - SIGNOFF PARTIAL: 29 passed, ``drc`` not run. Setup +0.046 ns, hold
+       +0.015 ns, 90.186 mW at the workload (goal 115 mW), LVS clean,
+       ``levels`` passed on the partition's passing report.
+   * - ``drc``
+     - Not run. It took over two hours at the top in ``mend_2``, and the
+       top's GDS was written 90 minutes before the end of the time left for
+       this run.
+   * - Flat timing, four sessions
+     - PASS: functional slow setup +0.046 ns, fast hold +0.002 ns; across
+       partition edges setup +1.100 ns and hold +0.067 ns; no net without
+       parasitics.
+   * - Block clock tree
+     - FAIL on skew alone: core_clk skew 0.763 ns with derating (at most
+       0.6; ``gate_7`` read 0.786 ns,
+       ``mend_3`` 1.034 ns), 0.454 ns without. Partition memory clock
+       advance at most 0.039 ns (at most 0.1), insertion 3.484 ns (at most
+       5.1), ring_clk skew 0.372 ns.
+   * - IR share
+     - PASS: VDD 0.068% + 0.129% = 0.197%, VSS 0.063% + 0.146% = 0.209%.
+
+Without derating the sinks lie at 2.864 - 3.318 ns: top flops 2.864 -
+3.267 ns, partition flops 2.869 - 3.318 ns and memories 2.945 - 3.222 ns.
+Derating at 5% early and late over the whole insertion adds 0.309 ns, so
+the 0.6 ns bar needs the sinks within about 0.29 ns. The partitions' own
+spread (0.389 ns in each) is most of it. Excerpts are in
+``runs/mend_5_signoff.txt`` and the routed top is
+``runs/mend_5_top_route.png``.
+
 What is open
 ------------
 
-- The block is not signed off. No run has taken the head's flow through
-  both levels. ``mend_3``'s top failed only ``levels`` among the checks
-  that ran, once two pending rows under which nothing failed are removed
-  (section *Top of mend_3*), its DRC has not run, and the block clock tree
-  fails its skew and memory clock advance bars. ``mend_4``'s partition
-  (section *Partition clock tree: mend_4*) narrows the partition's clock
-  sinks, but no top has been built on it.
+- The block is not signed off. ``mend_5``'s top passed every check of its
+  sign-off that ran, but its ``drc`` has not run, and the top's route
+  repair ran by hand with the head's script. The block clock tree misses
+  its skew bar (0.763 ns against 0.6 ns). A full ``make -j2 signoff`` at
+  the head takes longer than one working session here (partition about 2
+  hours, top about 2.5 hours, the top's ``drc`` over 2 hours).
 - Mutant survivors that no part kills. Each was read against the RTL, and
   no input at the block's pins was found that shows it. Only the one marked
   proved has a proof; the others rest on that reading, and a bench probe

@@ -12,9 +12,9 @@ block top.
 
 The routed block of release 2.1, with its four partitions in a column on the
 west edge and the burst buffer memories in two pairs in the east strip. The
-routed partition of run `mend_4` (release 3.0 in progress) is in
-`runs/pce_port_eco_route.png`, and release 2.0's
-partition and block in `runs/pce_port_route.png` and `runs/pce_top_route.png`.
+routed partition of run `mend_4` and the routed block of run `mend_5`
+(release 3.0 in progress) are in `runs/pce_port_eco_route.png` and
+`runs/mend_5_top_route.png`, and release 2.0's partition and block in `runs/pce_port_route.png` and `runs/pce_top_route.png`.
 
 The specification is in `doc/` (reStructuredText): the interface
 specification, the partition boundary, the specification with its floorplan
@@ -26,150 +26,65 @@ review and the protocol models.
 Release 3.0 lowers the block's power at the sign-off workload to at most
 115 mW (169.04 mW in release 2.1) and each partition's to at most 20 mW
 (29.12 mW), on the same outline, clock and limits, with clock gating
-throughout. The goals stand as `[[goal]]` rows on `power_mw` in
-`signoff/pce_top.common.toml` and `signoff/pce_port.common.toml`, which the
-release's and the clock ECO's configurations both take. The head holds its work
-so far, and it is not signed off:
+throughout, and carries the port partition's RTL mends. The goals stand as
+`[[goal]]` rows on `power_mw` in `signoff/pce_top.common.toml` and
+`signoff/pce_port.common.toml`. It is not signed off: `signoff/pending`
+lists what is open.
 
 - Synthesis gates every group of eight flops or more that share a load
   enable (specification, section *Scan and clock gating*), and wide
-  data-path registers at both levels now load only with their valid. In
-  trial synthesis 475 of 3,555 partition flops and 394 of 4,586 top flops
-  stay on the free clock, against 2,762 and 2,784 in release 2.1.
+  data-path registers at both levels load only with their valid.
   `make clock-gating` checks the rule on a netlist.
-- The partition keeps release 2.1's die, memories hang only on free clock
-  leaves, clock buffers stand 200 um apart and partition leaf buffers move
-  to their registers. The top's clock gates hang on any free net of their
-  own clock, so that gated registers no longer set the leaf balance.
-- The cell power recovery round on the routed databases is off: it gained
-  0.1% of cell area in the partition and left slew and load misses in the
-  top.
 - The port partition's RTL mends seven ways in which it lost or corrupted
   frames with input that the interface allows, each with a bench part that
   fails on the earlier RTL and passes now (commits 2214405, 71040f9,
-  df5bed3 and 4cb41f5): a frame dropped for want of a record slot frees its staging
-  lines only after the lines granted before it, the port's
-  `REWRITES_ANSWERED` counts the responses to its rewrites so that a host can
-  pass a slot whose rewrite was lost, a write of a
-  ring's base or size restarts that ring, `PORT_STATUS` tells when a
-  disabled port is idle and a disable ends an open frame, each frame keeps
-  the `MAX_LENGTH` of its SOF, a drain read that lost to a staging write goes
-  first at its next try, and the record path counts room one cycle ahead
-  so that a frame cut by a SOF no longer drops its successor. The interface
-  states each rule. Release 2.1 and the gate runs below have the earlier
-  RTL.
+  df5bed3 and 4cb41f5): a frame dropped for want of a record slot frees its
+  staging lines only after the lines granted before it, the port's
+  `REWRITES_ANSWERED` counts the responses to its rewrites so that a host
+  can pass a slot whose rewrite was lost, a write of a ring's base or size
+  restarts that ring, `PORT_STATUS` tells when a disabled port is idle and
+  a disable ends an open frame, each frame keeps the `MAX_LENGTH` of its
+  SOF, a drain read that lost to a staging write goes first at its next
+  try, and the record path counts room one cycle ahead so that a frame cut
+  by a SOF no longer drops its successor. The interface states each rule.
+- The count `BUS_ERRORS` keeps a flag that it is full, so that its clock
+  gate enable no longer holds a 32-bit compare (9834385);
+  `make bus-errors-proof` proves the registers' outputs equal to those
+  before the change in every cycle.
+- After the clock ECO rounds both levels take clean-up rounds
+  (`flow/common/clock_eco_finish.tcl`): the partition three on routed and
+  extracted results, the last of them twice, and the top two. The clock
+  ECO aims each partition memory's clock at its interface registers and can
+  hang a late clock gate on an earlier ungated clock net (566a9a9). The
+  route repair routes the nets on partition pins again whole (0139647).
 
-The third full run with gating throughout (`gate_7`, commit f9e4969,
-`make -j2 signoff` in a clean clone) adds a clean-up after the clock ECO
-rounds at both levels (`flow/common/clock_eco_finish.tcl`: clock nets over 8
-loads split, slow register clock pins given a driver beside them, late
-clock gate enables' drivers upsized, slew and load repaired in shift mode
-too). The block came to 90.43 mW at the workload, under its goal of 115
-mW, with each partition at 12.97 mW, under its goal of 20 mW. Its
-partition sign-off (`pce_port_eco`) passed every check but `record`, which
-was open because release 3.0's figures were not yet recorded. The top's
-(`pce_top_eco`) failed on one memory read path at -0.170 ns, and the
-make's flat timing (the same path) and block clock tree steps failed: the
-flattened skew is 0.786 ns against 0.6 ns, and the partition memories'
-clock leads their registers by up to 0.165 ns against 0.1 ns.
+The run record *Port mends and the layout that carries them* in `runs/`
+holds each layout run with the mended RTL (`mend_1` to `mend_5`) and what
+is open; *Power recovery toward release 3.0* holds the gating runs
+(`gate_1` to `gate_7`).
 
-A second clean-up round of the top on its own routed result (97eccd8, the
-make stage `clock_eco_second`) then ran by make on gate_7's databases, and
-both levels' sign-offs ran by hand with `--record` after it (run record,
-section *Third full run: gate_7*): `pce_port_eco` gave SIGNOFF PASS; the
-top's run had passed every check that had ended (slack among them, setup
-+0.077 ns), but its LVS and DRC had not ended when this was written, so the
-top's figures are not recorded. Flat timing passed in all four sessions on
-that database; the block clock tree still fails its skew and memory clock
-advance bars.
-The first run with the mended port RTL (`mend_1`, `make -j2 signoff` at
-71040f9 in a clean clone, run record *Port mends and the layout that
-carries them*) did not sign off. Its partition failed recovery by 0.260 ns
-on the reset fan-out, hold by 0.022 ns, one slew pin and one load, because
-the clean-up after the clock ECO judged the nets that it made without
-wires. The clean-up now sizes every reset buffer to at least an
-`sg13g2_buf_4`, and the partition takes a second round on the routed and
-extracted result of the first and a last round that sizes reset buffers
-made by the repairs and buffers drivers over 2.0 ns of slew (af7812c,
-ec8ecb9). The setup repair of the clean-up takes the level's move sequence
-(3d6b028).
+The last layout run, `mend_5` (`make -j2 signoff` at 96e5e83, run record
+section *Layout run mend_5*), gave:
 
-The second run (`mend_2`, `make -j2 signoff` at af7812c in a clean clone,
-same record) ran the last partition round and the top's second clean-up
-round by hand on its databases, from the committed scripts, and then its
-release steps by make. The partition (`pce_port_eco`) gave SIGNOFF PASS
-(setup and recovery +0.290 ns, hold +0.007 ns, 13.535 mW), and its figures
-are in `runs/signoff.csv`. Its top did not sign off (`pce_top_eco` failed
-`slack` and `lvs`): one clock gate enable misses setup by 0.087 ns behind
-the `BUS_ERRORS` count's all-ones compare, and top wires touch partition
-wires at five places, because the top was routed against the partition's
-views from before its clock ECO, which added those wires. The flow now
-routes the top against the partition's views from after its ECO, makes the
-top's sign-off wait for the partition's, and removes buffers that
-the top's clock ECO left driving nothing, 921 in `mend_2` (8a848ff,
-0bfd3f3), which `mend_3` below ran. Flat timing and the block clock
-tree, run by hand on `mend_2`'s databases, fail (core_clk skew 0.982 ns
-against 0.6 ns), as the run record's section *Top of mend_2* lists.
+| Figure | Release 3.0 goal or limit | `mend_5` |
+|---|---|---|
+| Partition sign-off (`pce_port_eco`) | SIGNOFF PASS | SIGNOFF PASS by make, setup +0.334 ns, hold +0.021 ns (the same database as `mend_4`'s) |
+| Top sign-off (`pce_top_eco`) | SIGNOFF PASS | every check but `drc` passed (29), setup +0.046 ns, hold +0.015 ns, LVS clean; `drc` not run |
+| Partition power at the workload | at most 20 mW | 13.137 mW |
+| Block power at the workload | at most 115 mW | 90.186 mW |
+| Flat timing, four sessions | no miss | pass; setup +0.046 ns, hold +0.002 ns |
+| Block clock skew with derating | at most 0.6 ns | 0.763 ns (not met; 0.454 ns without derating) |
+| Partition memory clock advance | at most 0.1 ns | 0.039 ns |
+| Clock insertion delay | at most 5.1 ns | 3.484 ns |
+| Static IR drop over both levels | at most 3% | 0.197% VDD, 0.209% VSS |
 
-The count `BUS_ERRORS` now keeps a flag that it is full, so that its
-clock gate enable no longer holds the 32-bit compare (9834385), and
-`make bus-errors-proof` proves the registers' outputs equal to those before
-the change in every cycle.
-
-The third run with the mended RTL (`mend_3`, `make -j2 signoff` at 9834385
-in a clean clone, run record *Port mends and the layout that carries them*,
-section *Layout run mend_3*) holds `REWRITES_ANSWERED` and the full flag.
-Its partition missed setup by 0.135 ns after the last clean-up round, on a
-path whose drivers the kit has in one size only. Two rounds by hand on its
-database, a repeat of the last round and one that buffers slow drivers near
-a setup miss, gave `pce_port_eco` SIGNOFF PASS (setup +0.267 ns, hold
-+0.019 ns, 13.191 mW). The flow now runs the last round twice and buffers
-such drivers (1a8fbce, 82c359d).
-Its top, placed and routed against the partition's views from after its
-clock ECO and judged by hand with every check but DRC (section *Top of
-mend_3*), met setup (+0.118 ns) and hold (+0.018 ns) and is LVS clean. It
-failed only `levels`, since its GDS holds the partition from before the
-hand rounds. Flat timing failed only on that partition path (-0.141 ns),
-with no net left without parasitics, and the block clock tree failed
-(core_clk skew 1.034 ns, memory clock advance 0.174 ns).
-
-The clock ECO now aims each partition memory's clock at its interface
-registers and can hang a late clock gate on an earlier ungated clock net
-(566a9a9). Run `mend_4` (`make -j2 signoff` at 566a9a9 from `mend_3`'s
-partition views, same record, section *Partition clock tree: mend_4*) took
-the partition's register sinks to 1.741 - 2.108 ns against mend_3's 1.753 -
-2.366 ns, and `pce_port_eco` gave SIGNOFF PASS by make (setup +0.334 ns,
-hold +0.021 ns, 13.137 mW). Its figures are in `runs/signoff.csv`. Its top
-was stopped in placement, so the block clock tree with this ECO is not
-measured.
-
-A full `make -j2 signoff` at the head has not been run, the block clock
-tree bar is not met, and release 3.0 is not signed off; `signoff/pending`
-lists what is open.
-
-The run record *Power recovery toward release 3.0* in `runs/` holds the
-baseline of both levels by unit, the gating rule, the trials and what is
-open. `make -j2 signoff` at the head builds the present state through
-release 2.1's stages, the clock ECO and its clean-up rounds.
-
-| Figure at the workload | Release 2.1 (`release_2_1_baseline`) | `port_gate_5` (`pce_port_eco`) | `gate_7` (`pce_port_eco`, `pce_top_eco`) |
-|---|---|---|---|
-| Partition power | 29.12 mW | 12.87 mW | 12.97 mW |
-| Partition clock | 9.84 mW | 4.92 mW | 5.01 mW |
-| Partition sequential | 15.17 mW | 4.11 mW | 4.11 mW |
-| Partition combinational | 1.24 mW | 1.05 mW | 1.05 mW |
-| Partition memories | 2.87 mW | 2.80 mW | 2.80 mW |
-| Top's own share | 52.56 mW | not run | 38.54 mW |
-| Top's own clock | 18.22 mW | not run | 13.68 mW |
-| Top's own sequential | 16.88 mW | not run | 8.55 mW |
-| Top's own combinational | 4.84 mW | not run | 4.16 mW |
-| Top's own memories (four) | 12.63 mW | not run | 12.15 mW |
-| Block power | 169.04 mW | not run | 90.43 mW |
-
-The `gate_7` column is from its make run's sign-off reports, before the
-top's second clean-up round; the top's own share is the block figure less
-four partitions, and its memories are summed from the sign-off's power
-table.
+The top's route repair in that run stopped on a partition pin without
+access point and ran by hand with the head's script, which now routes the
+nets on partition pins again whole (0139647); the rest of the top ran by
+make. `runs/signoff.csv` holds the partition's figures (`mend_4`), and the
+routed top of `mend_5` is `runs/mend_5_top_route.png`. `make -j2 signoff`
+at the head builds the whole release; it has not run end to end at the
+head.
 
 ## Release 2.1
 
