@@ -238,6 +238,10 @@
       end
 
       wait_quiet();
+      // Neither error is a rewrite's, so neither port counts a lost rewrite yet; the check stands here,
+      // since port 3's count at the end also holds its one lost rewrite below
+      reg_expect(port_reg(2, P_REWRITES_LOST), 0, " (REWRITES_LOST of port 2 after SLVERR on a data burst)");
+      reg_expect(port_reg(3, P_REWRITES_LOST), 0, " (REWRITES_LOST of port 3 after SLVERR on a post)");
 
       // A rewrite of port 3 written to host memory and still answered SLVERR, which the host reads as a record
       $display("lost_rewrite: the rewrite of port 3 slot 3 written and answered SLVERR, frames 3,000 cycles apart");
