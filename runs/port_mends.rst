@@ -537,9 +537,13 @@ by hand on those layouts with the ECO checks' settings.
        +0.015 ns, 90.186 mW at the workload (goal 115 mW), LVS clean,
        ``levels`` passed on the partition's passing report.
    * - ``drc``
-     - Not run. It took over two hours at the top in ``mend_2``, and the
-       top's GDS was written 90 minutes before the end of the time left for
-       this run.
+     - Not run in that pass: it took over two hours at the top in
+       ``mend_2``, and the top's GDS was written 90 minutes before the end
+       of the time left for it. A full ``signoff run`` of ``pce_top_eco``
+       on the same databases followed in the same clone (``-j 8``,
+       ``--record``, with the lock beside it): SIGNOFF PASS, 31 checks,
+       ``drc`` 3 of 3 in 1,250 s and the whole run in 43 minutes, with the
+       figures of the partial pass.
    * - Flat timing, four sessions
      - PASS: functional slow setup +0.046 ns, fast hold +0.002 ns; across
        partition edges setup +1.100 ns and hold +0.067 ns; no net without
@@ -561,15 +565,95 @@ spread (0.389 ns in each) is most of it. Excerpts are in
 ``runs/mend_5_signoff.txt`` and the routed top is
 ``runs/mend_5_top_route.png``.
 
+Layout run mend_6
+-----------------
+
+Run ``mend_6`` builds the top with make at the head's flow (a1f995b,
+which holds 0139647's route repair) and signs off both levels with
+``make -j2 signoff`` at 7b074e8, whose bench adds two register checks to
+the ``lost_rewrite`` part (below). It ran in a clone whose build folder
+was copied from ``mend_5``'s second clone: the partition build of
+``mend_4`` (the same database as ``mend_5``'s) and the top's stages up to
+its detailed route, made there by 96e5e83's scripts.
+
+At a1f995b the content keys of every stage from the partition's final
+stage on change, since that stage's key now lists
+``flow/common/partition_nets.tcl``. In the partition the script does
+nothing, as its flow sets no ``PCE_PARTITION``, and the top's stages up
+to the detailed route have no input that 0139647 changed. Make wrote the
+new keys, the time stamps of those stages' done files were then set after
+their keys in the order of the stages, and ``make clock-eco`` redid the
+top's route repair, final stage and clock ECO from the detailed route.
+
+- The route repair reported the same counts as the stage run by hand in
+  ``mend_5`` (1,400 nets and 1,611 nets on partition pins routed again),
+  and the clock ECO the same sinks and predictions (3.127 - 3.435 ns read
+  in the third round, 3.149 - 3.338 ns predicted).
+- The top's ``6_final.odb`` of the final stage and of the clock ECO have
+  the same checksums as ``mend_5``'s. Each ``6_final.gds`` has the same
+  length as ``mend_5``'s and differs only inside the date fields of its
+  library and structure headers. So the routed top of ``mend_5``
+  (``runs/mend_5_top_route.png``) is the database that make builds at the
+  head from this partition.
+
+``make -j2 signoff`` then ran every release step on these databases in 47
+minutes, with the lock beside the clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``pce_port_eco``
+     - SIGNOFF PASS, 30 checks: setup +0.334 ns, hold +0.021 ns,
+       13.137 mW; mutants 27 of 30 and 20 of 20 in control logic; lines
+       99.5% and branches 98.7%.
+   * - ``pce_top_eco``
+     - SIGNOFF PASS, 31 checks, ``drc`` 3 of 3 in 1,209 s: setup +0.046
+       ns, hold +0.015 ns, 90.186 mW at the workload, LVS clean; mutants
+       26 of 30 and 16 of 20 in control logic; lines 99.7% and branches
+       99.1%.
+   * - Latency, withdrawn memory (placed and final), floorplan, four-state
+       and scan shift simulations, clock gating
+     - pass
+   * - Flat timing, four sessions
+     - PASS: functional slow setup +0.046 ns, fast hold +0.002 ns; across
+       partition edges setup +1.100 ns and hold +0.067 ns.
+   * - IR share
+     - PASS: 0.197% on VDD and 0.209% on VSS.
+   * - Block clock tree
+     - FAIL on skew alone: 0.763 ns with derating against 0.6 ns (0.454
+       ns without); memory clock advance 0.039 ns, insertion 3.484 ns. The
+       make target ends ``signoff: failed: clock-tree``.
+
+The mutant draw of ``mend_5``'s top held a survivor that the list below
+did not name: ``tag_main[tag_head]`` inverted in port 3's
+``count_rw_lost``, which counts the errors of data and post writes in
+``REWRITES_LOST`` in place of those of rewrites. Port 3 takes one post
+error and then one rewrite error in ``lost_rewrite``, so its final count
+was 1 either way. The part now also reads ``REWRITES_LOST`` of ports 2
+and 3 after their data and post errors, before the rewrite error, and
+expects 0 (7b074e8). The mutated bench, built again with that part,
+fails the ``errors`` run on that mutant (``REWRITES_LOST`` of port 3
+reads 1) and passes it with no mutant; in ``mend_6`` the mutant is
+caught. Excerpts are in ``runs/mend_6_signoff.txt``, and the figures of
+both levels in ``runs/signoff.csv``.
+
 What is open
 ------------
 
-- The block is not signed off. ``mend_5``'s top passed every check of its
-  sign-off that ran, but its ``drc`` has not run, and the top's route
-  repair ran by hand with the head's script. The block clock tree misses
-  its skew bar (0.763 ns against 0.6 ns). A full ``make -j2 signoff`` at
-  the head takes longer than one working session here (partition about 2
-  hours, top about 2.5 hours, the top's ``drc`` over 2 hours).
+- The block clock tree misses its skew target: 0.763 ns with derating
+  against 0.6 ns in ``mend_6``, within the 0.786 ns listed before the
+  mends. Without derating the sinks lie within 0.454 ns, and each
+  partition's own sinks within 0.389 ns; derating adds about 0.31 ns, so
+  the target needs the sinks of the whole block within about 0.29 ns,
+  which takes a new partition layout. Both levels pass the sign-off
+  command.
+- ``make -j2 signoff`` has not run end to end at the head from an empty
+  build folder: ``mend_6`` took its partition and the top's stages up to
+  the detailed route from earlier runs at earlier commits, as described
+  above. Such a run takes longer than one working session here (partition
+  about 2 hours, top about 2.5 hours, the release steps about 50 minutes).
 - Mutant survivors that no part kills. Each was read against the RTL, and
   no input at the block's pins was found that shows it. Only the one marked
   proved has a proof; the others rest on that reading, and a bench probe
@@ -616,5 +700,5 @@ What is open
        - The first needs a grant with no request, the second a token after
          a stream's last beat; the merge sends neither (probe: 0 of each).
 
-  Both levels' mutant checks pass their bars (port 27 of 30 and 20 of 20 in
-  control logic; top 26 of 30 and 16 of 20).
+  Both levels' mutant checks pass their bars in ``mend_6`` (port 27 of 30
+  and 20 of 20 in control logic; top 26 of 30 and 16 of 20).

@@ -82,4 +82,6 @@ mend_3_port,2026-12-24,pce_port,6 GDS and clock ECO with three clean-up rounds a
 mend_4_port,2026-12-24,pce_port,clock ECO with three clean-up rounds,0.334,n/a,0.021,0,0,430666,"566a9a9 (memory clock groups and gate lifts in the clock ECO), make -j2 signoff in a clean clone from mend_3's partition views (same inputs): register sinks 1.587 - 2.347 ns at the first round, 1.741 - 2.108 ns read at the third, 1.764 - 2.108 ns predicted; 26 gate lifts; memories predicted within 0.038 ns of their interface registers; clean-up rounds +0.290, +0.333 and +0.332 ns setup estimated, 1,964, 117 and 108 nets routed again; slow view insertion 1.562 - 1.962 ns over 3,762 clock pins (mend_3: 1.587 - 2.227 ns); pce_port_eco SIGNOFF PASS with --record (setup +0.334 ns, hold +0.021 ns, 13.137 mW); top stopped in its placement"
 mend_3_top,2026-12-24,pce_top,6 GDS and clock ECO with two clean-up rounds,0.118,n/a,0.018,0,n/a,n/a,"9834385: top against the partition's ECO views (from before the partition's hand rounds); clock ECO sinks 3.739 - 4.151 to 3.150 - 3.585 ns read, 3.317 - 3.564 ns predicted; make stopped by mistake in the first clean-up, rest by hand; first clean-up removed 551 load-less buffers, +0.023 ns estimated; second read +0.112 ns and routed 10 nets; pce_top_eco by hand without drc and --record: FAIL on levels (partition report FAIL) and on two pending rows under which nothing fails (slack, lvs); 89.955 mW; flat timing FAIL in func slow only (-0.141 ns, the partition path fixed by its hand rounds), no unannotated nets; clock tree FAIL (skew 1.034 ns, memory advance 0.174 ns)"
 mend_5_port,2026-12-24,pce_port,6 GDS and clock ECO with four clean-up rounds,0.334,n/a,0.021,0,0,430666,"96e5e83, make -j2 signoff in a clean clone: 6_final.odb and views identical to mend_4's (same checksum); the repeat of the last round and the slow-driver buffering changed nothing; pce_port_eco SIGNOFF PASS with --record (setup +0.334 ns, hold +0.021 ns, 13.137 mW); stopped before its top"
-mend_5_top,2026-12-24,pce_top,6 GDS and clock ECO with two clean-up rounds,0.046,n/a,0.015,0,n/a,553960,"96e5e83 in a second clone from mend_4's partition build; route repair stopped on DRT-1231 (u_port1/beat_data[51]) and ran by hand with 0139647's route_repair.tcl (1,611 partition-pin nets routed again, zero violations); clock ECO sinks 3.481 - 3.959 to 3.127 - 3.435 ns read, 3.149 - 3.338 ns predicted; pce_top_eco without drc, --record: 29 passed (setup +0.046 ns, hold +0.015 ns, LVS clean, 90.186 mW); drc not run; flat timing PASS 4 of 4; clock tree FAIL on skew only (0.763 ns, memory advance 0.039 ns, insertion 3.484 ns); IR share PASS (0.197% and 0.209%)"
+mend_5_top,2026-12-24,pce_top,6 GDS and clock ECO with two clean-up rounds,0.046,n/a,0.015,0,0,553960,"96e5e83 in a second clone from mend_4's partition build; route repair stopped on DRT-1231 (u_port1/beat_data[51]) and ran by hand with 0139647's route_repair.tcl (1,611 partition-pin nets routed again, zero violations); clock ECO sinks 3.481 - 3.959 to 3.127 - 3.435 ns read, 3.149 - 3.338 ns predicted; pce_top_eco without drc, --record: 29 passed (setup +0.046 ns, hold +0.015 ns, LVS clean, 90.186 mW); drc not run in that pass; a full pce_top_eco run on the same databases afterwards in the same clone: SIGNOFF PASS, 31 checks, drc 3 of 3; flat timing PASS 4 of 4; clock tree FAIL on skew only (0.763 ns, memory advance 0.039 ns, insertion 3.484 ns); IR share PASS (0.197% and 0.209%)"
+mend_6_port,2026-12-24,pce_port,6 GDS and clock ECO with four clean-up rounds,0.334,n/a,0.021,0,0,430666,"mend_5's partition database, taken with mend_5's build; make -j2 signoff at 7b074e8: pce_port_eco SIGNOFF PASS with --record (30 checks; setup +0.334 ns, hold +0.021 ns, 13.137 mW; mutants 27 of 30 and 20 of 20)"
+mend_6_top,2026-12-24,pce_top,6 GDS and clock ECO with two clean-up rounds,0.046,n/a,0.015,0,0,553960,"make clock-eco at a1f995b from mend_5's detailed route (stage keys written by make, done files of the unchanged stages set after them): route repair, final stage and clock ECO gave 6_final.odb identical to mend_5's; make -j2 signoff at 7b074e8: pce_top_eco SIGNOFF PASS with --record (31 checks, drc 3 of 3; setup +0.046 ns, hold +0.015 ns, 90.186 mW; mutants 26 of 30 and 16 of 20); flat timing PASS 4 of 4; IR share PASS; clock tree FAIL on skew only (0.763 ns, memory advance 0.039 ns, insertion 3.484 ns); every other release step passed"

@@ -51,21 +51,21 @@ pce_top,setup_slack_ns,0.025653
 pce_top,synth_cells,15571
 pce_top,timed_endpoints,24170
 pce_top,wire_length_um,3.68252e+06
-pce_top_eco,bench_cycles,18281
+pce_top_eco,bench_cycles,18206
 pce_top_eco,bench_load_from_ns,31305
 pce_top_eco,bench_load_to_ns,80805
 pce_top_eco,bench_lost_frames,0
-pce_top_eco,bench_merge_load_pct,67
-pce_top_eco,cell_area_um2,547584
+pce_top_eco,bench_merge_load_pct,66.9
+pce_top_eco,cell_area_um2,553962
 pce_top_eco,core_area_um2,5.80528e+06
 pce_top_eco,die_area_um2,5.95495e+06
-pce_top_eco,excepted_endpoints,2988
+pce_top_eco,excepted_endpoints,2990
 pce_top_eco,exceptions,10
-pce_top_eco,hold_slack_ns,0.041464
+pce_top_eco,hold_slack_ns,0.015157
 pce_top_eco,max_delays_ns,47.5
 pce_top_eco,period_ns,7.5
-pce_top_eco,power_mw,169.044
-pce_top_eco,setup_slack_ns,0.159269
-pce_top_eco,synth_cells,15571
-pce_top_eco,timed_endpoints,24170
-pce_top_eco,wire_length_um,3.69043e+06
+pce_top_eco,power_mw,90.1861
+pce_top_eco,setup_slack_ns,0.045673
+pce_top_eco,synth_cells,14315
+pce_top_eco,timed_endpoints,24298
+pce_top_eco,wire_length_um,3.73887e+06

@@ -12,8 +12,8 @@ block top.
 
 The routed block of release 2.1, with its four partitions in a column on the
 west edge and the burst buffer memories in two pairs in the east strip. The
-routed partition of run `mend_4` and the routed block of run `mend_5`
-(release 3.0 in progress) are in `runs/pce_port_eco_route.png` and
+routed partition of run `mend_4` and the routed block of runs `mend_5`
+and `mend_6` (release 3.0 in progress) are in `runs/pce_port_eco_route.png` and
 `runs/mend_5_top_route.png`, and release 2.0's partition and block in `runs/pce_port_route.png` and `runs/pce_top_route.png`.
 
 The specification is in `doc/` (reStructuredText): the interface
@@ -28,8 +28,10 @@ Release 3.0 lowers the block's power at the sign-off workload to at most
 (29.12 mW), on the same outline, clock and limits, with clock gating
 throughout, and carries the port partition's RTL mends. The goals stand as
 `[[goal]]` rows on `power_mw` in `signoff/pce_top.common.toml` and
-`signoff/pce_port.common.toml`. It is not signed off: `signoff/pending`
-lists what is open.
+`signoff/pce_port.common.toml`. Both levels of run `mend_6` pass the
+sign-off command (SIGNOFF PASS), but the block clock skew misses its
+target, so the release is not complete: `signoff/pending` lists what is
+open.
 
 - Synthesis gates every group of eight flops or more that share a load
   enable (specification, section *Scan and clock gating*), and wide
@@ -59,17 +61,19 @@ lists what is open.
   route repair routes the nets on partition pins again whole (0139647).
 
 The run record *Port mends and the layout that carries them* in `runs/`
-holds each layout run with the mended RTL (`mend_1` to `mend_5`) and what
+holds each layout run with the mended RTL (`mend_1` to `mend_6`) and what
 is open; *Power recovery toward release 3.0* holds the gating runs
 (`gate_1` to `gate_7`).
 
-The last layout run, `mend_5` (`make -j2 signoff` at 96e5e83, run record
-section *Layout run mend_5*), gave:
+The last layout run, `mend_6` (run record section *Layout run mend_6*),
+built the top with make at a1f995b from the detailed route of run `mend_5`
+and ran `make -j2 signoff` at 7b074e8 on it and on `mend_5`'s partition
+(the same database as `mend_4`'s):
 
-| Figure | Release 3.0 goal or limit | `mend_5` |
+| Figure | Release 3.0 goal or limit | `mend_6` |
 |---|---|---|
-| Partition sign-off (`pce_port_eco`) | SIGNOFF PASS | SIGNOFF PASS by make, setup +0.334 ns, hold +0.021 ns (the same database as `mend_4`'s) |
-| Top sign-off (`pce_top_eco`) | SIGNOFF PASS | every check but `drc` passed (29), setup +0.046 ns, hold +0.015 ns, LVS clean; `drc` not run |
+| Partition sign-off (`pce_port_eco`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.334 ns, hold +0.021 ns |
+| Top sign-off (`pce_top_eco`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC and LVS clean; setup +0.046 ns, hold +0.015 ns |
 | Partition power at the workload | at most 20 mW | 13.137 mW |
 | Block power at the workload | at most 115 mW | 90.186 mW |
 | Flat timing, four sessions | no miss | pass; setup +0.046 ns, hold +0.002 ns |
@@ -77,14 +81,17 @@ section *Layout run mend_5*), gave:
 | Partition memory clock advance | at most 0.1 ns | 0.039 ns |
 | Clock insertion delay | at most 5.1 ns | 3.484 ns |
 | Static IR drop over both levels | at most 3% | 0.197% VDD, 0.209% VSS |
+| Other release steps (latency, withdrawn memory, floorplan, four-state and scan shift simulations, clock gating) | pass | pass |
 
-The top's route repair in that run stopped on a partition pin without
-access point and ran by hand with the head's script, which now routes the
-nets on partition pins again whole (0139647); the rest of the top ran by
-make. `runs/signoff.csv` holds the partition's figures (`mend_4`), and the
-routed top of `mend_5` is `runs/mend_5_top_route.png`. `make -j2 signoff`
-at the head builds the whole release; it has not run end to end at the
-head.
+The top's databases of `mend_6` are the same files as those of `mend_5`,
+whose route repair ran by hand with the script of 0139647 (same checksums
+of both `6_final.odb`); the routed top is `runs/mend_5_top_route.png`.
+`runs/signoff.csv` holds both levels' figures of `mend_6`. `make -j2
+signoff` at the head builds the whole release, but has not run end to end
+from an empty build folder at the head: `mend_6` took its partition and
+the top's stages up to the detailed route from runs at earlier commits,
+whose changes since do not reach those stages (run record section *Layout
+run mend_6*).
 
 ## Release 2.1
 
