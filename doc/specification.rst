@@ -617,6 +617,14 @@ lines drain in the gap before the next frame. Even if every data token were
 lost at that rate, four ports of 64-byte frames would need 4 x (2 + 4 / 0.78) /
 35.84 = 80% of the merge's cycles at one token a cycle.
 
+The merge gives each token first to a stream that needs only one more, then
+to the oldest stream. A one-beat post or rewrite, or a stream whose last
+token came back invalid, then gets its token at once and ends when that beat
+is back 7 cycles later, so that its port can start its next stream. For
+65-byte frames the margin is small: in the
+``overload`` run's part of 6,000 such frames a port at line rate, W carries a
+beat in 77.1% of cycles, what the frames need, and none may be lost.
+
 By beat count alone, four ports exceed the merge only with frames of 17 bytes
 or less. With the tokens lost to staging write conflicts counted as well,
 frames shorter than about 40 bytes can exceed it. Those frames are runts, and
@@ -949,6 +957,9 @@ to the sign-off limits of each level.
      - One word a cycle on every port with mixed lengths. Order, data, no
        stall, counted overflow. The storm with slow responses starts with
        ``axi_awready`` low for 300 cycles and must reach 32 bursts waiting.
+       After a core reset, 6,000 frames of 65 bytes a port at line rate
+       (about 218,000 cycles) with the host always ready, none lost or
+       truncated.
    * - ``runts``
      - A runt storm on four ports, then traffic that must complete.
    * - ``filter``

@@ -1828,6 +1828,42 @@ module pce_tb;
         fail("overload never overflowed staging, so the run proves nothing");
     endtask
 
+    // Frames of 65 bytes, the worst legal length, at line rate on every port for 6,000 frames (about 218,000
+    // cycles), with the host always ready and no loss allowed. They need 77.2% of the merge's cycles, close to
+    // what it carries, so a merge that carries a little less falls behind by a fraction of a frame every 1,000
+    // cycles. Staging holds about 50 of these frames a port, so such a merge overflows it before the end, while
+    // the 7,200-cycle window of the overload part sees only a few more frames in flight.
+    task automatic run_line_rate_long();
+      int frames = 6000;
+      longint window_start;
+      longint beats_start;
+      real in_flight;
+      int losses = 0;
+      set_host(100, 100, 0, 40);
+      setup_all(16, 1024);
+      host_run = 1'b1;
+      calibrate_run();
+
+      $display("line_rate_long: %0d frames of 65 bytes at line rate on each port, none may be lost", frames);
+      line_rate_traffic(frames, 65);
+      wait_cycles(1500);
+      window_start = cycle;
+      beats_start = w_beats_total;
+      for (int step = 1; step <= 6; step++) begin
+        wait_cycles(35000);
+        mean_in_flight(600, in_flight);
+        $display("line_rate_long: %0.1f frames in flight at cycle %0d, W carried a beat in %0.2f%% of cycles", in_flight,
+                 cycle, 100.0 * real'(w_beats_total - beats_start) / real'(cycle - window_start));
+      end
+      wait_quiet();
+      account();
+      for (int p = 0; p < NUM_PORTS; p++)
+        losses += overflow_counter[p] + trunc_count[p];
+      $display("line_rate_long: %0d frames dropped or truncated", losses);
+      if (losses != 0)
+        fail($sformatf("%0d frames of 65 bytes dropped or truncated at line rate; the merge falls behind", losses));
+    endtask
+
     // Runt storm on four ports at line rate, then normal traffic
     task automatic run_runts();
       int losses = 0;
@@ -3223,7 +3259,11 @@ module pce_tb;
     steps.start_run();
     case (test_name)
       "workload":   steps.run_workload();
-      "overload":   steps.run_overload();
+      "overload": begin
+        steps.run_overload();
+        steps.next_part("overload");
+        steps.run_line_rate_long();
+      end
       "runts":      steps.run_runts();
       "filter":     steps.run_filter();
       "long": begin
@@ -3267,6 +3307,7 @@ module pce_tb;
       "disable_open":     steps.run_disable_open();
       "max_length_write": steps.run_max_length_write();
       "drain_cadence":    steps.run_drain_cadence();
+      "line_rate_long":   steps.run_line_rate_long();
       default:      steps.fatal($sformatf("unknown run '%s'", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
