@@ -76,7 +76,10 @@ in their bench check, and the partition is tested where it stands in the top.
      - Two 128-bit banks, with consecutive beats alternating between them, so
        every beat costs one write and one read of one bank.
      - ``workload`` (merge load at 64-byte frames) and ``overload`` (four
-       ports of 65-byte frames at line rate, no backlog growth)
+       ports of 65-byte frames at line rate, words back to back or 12.8 ns
+       apart, none lost; with a backlog after a 1,500-cycle ``axi_awready``
+       stall W carries a beat in 81.1% to 81.5% of cycles, seeds 1 to 5,
+       against the 77.2% that the frames need, and the backlog drains)
    * - R8
      - A SLVERR on a frame's second data burst still let the rewrite mark the
        frame done and clean. A SLVERR on the post left the previous lap's

@@ -110,16 +110,22 @@ or a post from the main request, or a rewrite from the holding slot.
    below).
 #. After a grant, the merge sends one ``beat_token`` pulse for each beat it
    wants, starting no earlier than the cycle after the grant. It sends at most
-   one token a cycle over all ports, and never more than the beats that the
-   stream still owes.
+   one token a cycle over all ports, no port a token in the cycle after its
+   previous one, and never more than the beats that the stream still owes.
 #. For each token seen at its input in cycle c, the port drives
    ``beat_valid`` and ``beat_data`` in cycle c + ``BEAT_LATENCY``
    (``BEAT_LATENCY`` is 5). ``beat_valid`` high carries the stream's next
    beat. ``beat_valid`` low means that the port could not read staging in
-   that slot, because a MAC word was written, and the merge sends another
-   token, at any time it chooses. With frames of two words or more, the port
-   answers at most two tokens in a row with ``beat_valid`` low, whatever the
-   MAC's cadence. The port never sends more beats than the stream holds.
+   that slot, because a held MAC word was written, and the merge sends
+   another token, at any time it chooses. With frames of two words or more,
+   the port answers at most two tokens in a row with ``beat_valid`` low,
+   whatever the MAC's cadence and the spacing of the tokens. With tokens at
+   least two cycles apart, a drain read loses its slot only where two halves
+   complete in consecutive cycles while a held write waits, which takes a
+   frame that ends within a few words of its start just after another frame's
+   end; the port retry bench, with such tokens and frames of 64 to 72 bytes
+   and of 8,000 bytes at several word cadences, sees none. The port never
+   sends more beats than the stream holds.
 #. The port may raise its next request as soon as it has seen the grant of
    its current stream. It may keep ``req_valid`` high through a grant and
    present the next request's fields in the cycle after it sees the grant,

@@ -154,13 +154,19 @@ writer packs two MAC words into a 64-bit half line and writes it into the bank
 that the half belongs to. The drain reads a whole line, both banks at the same
 address, in a cycle with no write.
 
-A write has priority over a drain read, except over a read whose previous
-attempt lost. That read goes ahead, and the write waits one cycle in the held
-write register, which then has the banks before anything else. A half that
-completes in that cycle takes the held write register in turn, so one register
-is enough at one word a cycle and no word is lost. A stream therefore makes
-progress whatever the MAC cadence and whenever the merge sends its next token,
-within the bound that *Port partition boundary* gives.
+A drain read has priority over a write. A half that completes in the cycle
+of a read waits in the held write register, which has the banks in the next
+cycle with no read. The merge sends a port's tokens at least two cycles apart
+(see Host merge), so such a cycle follows every read. A held write yields to
+at most one read, so it waits at most two cycles, and it yields to none in a
+cycle in which another half completes, which then takes the held write
+register in turn. One register is therefore enough at one word a cycle and no
+word is lost. A read loses its slot only in that last case: two halves that
+complete in consecutive cycles, at a frame's end, with a held write already
+waiting. With the tokens two cycles apart that takes a frame that ends within
+a few words of its start, just after another frame's end. A stream therefore makes progress whatever
+the MAC cadence and whenever the merge sends its next token, within the bound
+that *Port partition boundary* gives.
 
 The manager holds a frame in staging until its verdict. On an accept, the
 drain sends the frame in bursts of up to 16 lines that cross neither the host
@@ -267,9 +273,11 @@ ports' bursts and posts and the rewrites that are ready. It grants a request
 only when the burst buffer has room for all of its beats and fewer than 32
 bursts wait for their write responses. A grant reserves consecutive buffer
 slots, and the merge then fetches the beats with ``beat_token`` pulses, at most
-one a cycle, as *Port partition boundary* describes. With one band register
-each way and the port's 5 cycles, a beat arrives 7 cycles after its token. A
-beat that comes back with ``beat_valid`` low met a staging write, and the merge
+one a cycle, as *Port partition boundary* describes. A port gets no token in
+the cycle after its previous one, so that a held staging write has the banks
+between two of its reads (see Staging manager). With one band register each
+way and the port's 5 cycles, a beat arrives 7 cycles after its token. A beat
+that comes back with ``beat_valid`` low met a staging write, and the merge
 sends another token for it.
 
 The burst buffer is the four macros used as two banks of 256 beats of 128 bits.
@@ -376,8 +384,8 @@ Write error
    its read index has had its rewrite answered.
 
 Runt storm
-   Frames shorter than about 40 bytes on all four ports at line rate can need
-   more beats than the merge has (see Throughput). Staging then overflows, and
+   Frames shorter than about 48 bytes on all four ports at line rate can need
+   more of the merge than it has (see Throughput). Staging then overflows, and
    frames are truncated or dropped and counted, without a stall and without
    loss of order. Traffic of legal length that follows completes normally.
 
@@ -608,26 +616,44 @@ frames of legal length. Longer frames need fewer beats for each byte time.
 Each port accepts one word a cycle, which is above line rate, so sustained
 overload is absorbed by staging and reported as truncations and drops.
 
-While a 64-byte frame arrives, the writer takes 8 of the 35.84 cycles, one for
-each 64-bit half, and a drain read needs a cycle with no write. Staging write
-conflicts therefore cost about a fifth (22%) of a port's drain slots at line
-rate. A token that falls in such a slot returns an invalid beat and is sent
-again. For 64-byte frames the verdict comes as the frame ends, so most of their
-lines drain in the gap before the next frame. Even if every data token were
-lost at that rate, four ports of 64-byte frames would need 4 x (2 + 4 / 0.78) /
-35.84 = 80% of the merge's cycles at one token a cycle.
+The beats are not the only limit. A port has one stream in the merge at a
+time, and its next stream starts when the current stream's last beat is back,
+7 cycles after its last token (see Host merge), and a port's tokens go out at
+least two cycles apart. A 65-byte frame takes three streams, its five-beat
+data burst, the post and the rewrite, so it holds its port for at least 15, 7
+and 7 cycles, 29 of its 36.27, before any wait for a token that another port
+takes. A token that met a staging write would cost its port another 7 cycles,
+but a drain read has priority over a staging write and a port's reads are two
+cycles apart (see Staging manager), so in traffic of legal frames the tokens
+are the frames' beats alone.
 
 The merge gives each token first to a stream that needs only one more, then
-to the oldest stream. A one-beat post or rewrite, or a stream whose last
-token came back invalid, then gets its token at once and ends when that beat
-is back 7 cycles later, so that its port can start its next stream. For
-65-byte frames the margin is small: in the
-``overload`` run's part of 6,000 such frames a port at line rate, W carries a
-beat in 77.1% of cycles, what the frames need, and none may be lost.
+to the stream that owes the fewest tokens, and of streams that owe as many to
+the oldest. A one-beat post or rewrite then gets its token at once and ends
+when that beat is back 7 cycles later, so that its port can start its next
+stream, and a short frame's burst goes ahead of the 16-beat bursts of long
+frames on other ports, whose ports have time to spare. Taken in age order
+alone, two ports' long bursts could hold every token for about 31 cycles, in
+turn every other cycle, while a port of short frames waited.
+
+At 65 bytes, the worst legal length, the ``overload`` run measures the margin
+(seeds 1 to 5, RTL). Four ports of such frames at line rate need a beat in
+77.2% of the cycles, and W carries exactly that, with at most 20 frames in
+flight, whether the words of each frame come back to back or one every 12.8
+ns, as a 2.5 Gb/s MAC passes them on, and with the ports in step or at other
+phases. After ``axi_awready`` has been held low for 1,500 cycles every port
+holds a backlog, and W then carries a beat in 81.1% to 81.5% of the cycles,
+3.9 to 4.3 points or about 5% more than the frames need, so the backlog of
+about 150 frames drains in 26,500 to 29,500 cycles. No frame is lost. With
+1,518-byte frames on two ports and 65-byte or 81-byte frames on the other
+two, the ``workload`` run loses none and has at most 27 frames in flight.
 
 By beat count alone, four ports exceed the merge only with frames of 17 bytes
-or less. With the tokens lost to staging write conflicts counted as well,
-frames shorter than about 40 bytes can exceed it. Those frames are runts, and
+or less. With the stream times counted as well, a 48-byte frame leaves its
+port 4 of its 29 cycles beyond its streams (at least 11 for three data beats
+and 14 for the post and the rewrite), and shorter frames leave less, so a
+storm of frames under about 48 bytes can exceed the merge. This bound is
+reckoned, not measured. Those frames are runts, and
 the plan keeps the post and rewrite of every frame and lets such a storm
 overflow staging into counted truncations (see Special cases).
 
@@ -952,14 +978,23 @@ to the sign-off limits of each level.
      - What it drives and checks
    * - ``workload``
      - Four ports at line rate with 64-byte frames. Prints the merge load and
-       the lost frames, and gives the activity for power.
+       the lost frames, and gives the activity for power. After core resets,
+       1,518-byte frames on ports 0 and 1 and 65-byte, then 81-byte, frames
+       on ports 2 and 3, all at line rate with the host always ready, none
+       lost.
    * - ``overload``
      - One word a cycle on every port with mixed lengths. Order, data, no
        stall, counted overflow. The storm with slow responses starts with
        ``axi_awready`` low for 300 cycles and must reach 32 bursts waiting.
        After a core reset, 6,000 frames of 65 bytes a port at line rate
        (about 218,000 cycles) with the host always ready, none lost or
-       truncated.
+       truncated. After further core resets, 1,700 such frames a port with
+       each word 12.8 ns after the one before, with the ports in step and
+       then started 0, 3, 7 and 13 cycles apart, none lost; and 1,600 such
+       frames a port with ``axi_awready`` low for 1,500 cycles, after which
+       the frames in flight must be back at their level before the stall
+       within 45,000 cycles, while the traffic still runs; the run prints the
+       share of cycles in which W carries a beat while the backlog drains.
    * - ``runts``
      - A runt storm on four ports, then traffic that must complete.
    * - ``filter``

@@ -189,21 +189,30 @@ module pce_merge (
     end
 
     // Give the token to a stream that needs only one more, then to the
-    // oldest stream. A stream's tokens then go out back to back, and its
-    // loop time overlaps the tokens of other ports.
+    // stream that owes the fewest tokens, the oldest of those that owe as
+    // few. A short stream, which holds its port for a larger share of its
+    // frame, then goes ahead of a long burst of another port, and two
+    // streams' tokens go out in turn, every other cycle each, while each
+    // one's loop time overlaps the tokens of other ports.
     logic [3:0]      wants_token;
     logic [3:0]      last_token;
     logic [3:0]      first_choice;
     logic [3:0][3:0] older;
+    logic [3:0][3:0] ahead;
     logic            token_found;
     logic [1:0]      token_port;
 
-    // Count a slot wasted in this cycle as owed again at once
+    // Count a slot wasted in this cycle as owed again at once. A port that
+    // had a token in the last cycle gets none in this one, so that each of
+    // its staging reads is followed by a cycle in which a held staging write
+    // takes the banks (see pce_staging) and no data token comes back invalid
+    // for want of such a cycle.
     for (genvar port = 0; port < 4; port++) begin : g_token
         logic owes_one;
 
         assign owes_one          = wasted[port] ? owed[port] == 5'd0 : owed[port] == 5'd1;
-        assign wants_token[port] = sent_armed[port] || busy[port] && (wasted[port] || owed[port] != 5'd0);
+        assign wants_token[port] = !expect_beat[0][port]
+                                   && (sent_armed[port] || busy[port] && (wasted[port] || owed[port] != 5'd0));
         assign last_token[port]  = sent_armed[port] ? armed_len[port] == 4'd0 : busy[port] && owes_one;
     end
 
@@ -213,7 +222,7 @@ module pce_merge (
         token_found = 1'b0;
         token_port  = '0;
         for (int port = 0; port < 4; port++) begin
-            if (first_choice[port] && (first_choice & older[port]) == 4'd0) begin
+            if (first_choice[port] && (first_choice & ahead[port]) == 4'd0) begin
                 token_found = 1'b1;
                 token_port  = 2'(port);
             end
@@ -300,6 +309,24 @@ module pce_merge (
     logic token_load;
 
     assign token_load = wants_token != '0 || expect_beat != '0 || reserve;
+
+    // Order the streams for the next token: ahead[p][q] is set while port
+    // q's stream owes fewer tokens than port p's, or as many and is older.
+    // It is taken from the owed counts of the cycle before, which keeps the
+    // comparison off the token choice; owed and older change only in cycles
+    // that load it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ahead <= '0;
+        end else if (token_load) begin
+            for (int port = 0; port < 4; port++) begin
+                for (int other = 0; other < 4; other++) begin
+                    ahead[port][other] <= other != port
+                                          && (owed[other] < owed[port] || owed[other] == owed[port] && older[port][other]);
+                end
+            end
+        end
+    end
 
     // Follow the tokens
     always_ff @(posedge clk or negedge rst_n) begin

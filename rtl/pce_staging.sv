@@ -257,8 +257,10 @@ module pce_staging (
     assign record_stamp = frame_stamp;
     assign record_info  = {next_rule, next_rule_hit, end_mac_error, end_truncated || next_lost, end_runt, end_fcs_error, next_stored};
 
-    // Bank ports: a write wins over a read, except over a read that lost in its
-    // last attempt, and the drain reads both banks in a cycle with no write
+    // Bank ports: a drain read wins over a write, and the write waits in the
+    // held write register; a held write has the banks before anything else
+    // once it has yielded to one read, or when another half completes, and the
+    // drain reads both banks in a cycle with no write
     logic         bank_a_enable;
     logic         bank_a_write;
     logic [7:0]   bank_a_addr;
@@ -270,8 +272,8 @@ module pce_staging (
     logic [63:0]  bank_b_rdata;
 
     // Select the address and data of a possible write from the word alone, so that
-    // only the enables wait for the admission and verdict logic. The read slot is
-    // yielded to every word that can complete a half, stored or not.
+    // only the enables wait for the admission and verdict logic. The held write
+    // goes ahead of every word that can complete a half, stored or not.
     logic         word_slot;
     logic         slot_bank;
     logic [7:0]   slot_line;
@@ -283,66 +285,70 @@ module pce_staging (
     assign slot_line    = (word_slot && store_position == 2'd0) ? write_ptr[7:0] : line;
     assign slot_data    = word_slot ? {store_data, store_position[0] ? half_low : store_data} : {half_low, half_low};
 
-    // Hold a write for one cycle when a read takes the banks
-    // A read that lost goes ahead of the next word's write, which waits in the
-    // held write register and has the banks in the next cycle before anything
-    // else. A word that arrives in that cycle takes the held register in turn, so
-    // one register is enough at one word a cycle, and every drain read that
-    // loses is served at its next attempt unless a held write is pending.
-    logic         read_lost;
-    logic         read_first;
+    // Hold a write while a read takes the banks
+    // The merge sends a port's tokens at least two cycles apart, so a cycle
+    // with no read follows every read and the held write goes then. A held
+    // write yields to at most one read, which bounds its wait to two cycles,
+    // and yields to none in a cycle in which another half completes, which
+    // then takes the held write register in turn. One register is therefore
+    // enough at one word a cycle and no word is lost.
     logic         held_valid;
+    logic         held_yielded;
     logic         held_bank;
     logic [7:0]   held_line;
     logic [63:0]  held_data;
+    logic         held_first;
 
-    assign read_first   = read_request && read_lost;
-    assign read_granted = read_request && !held_valid && (read_lost || !write_slot);
+    assign read_granted = read_request && !(held_valid && (write_slot || held_yielded));
+    assign held_first   = held_valid && !read_granted;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_lost     <= 1'b0;
             held_valid    <= 1'b0;
+            held_yielded  <= 1'b0;
             bank_a_enable <= 1'b0;
             bank_a_write  <= 1'b0;
             bank_b_enable <= 1'b0;
             bank_b_write  <= 1'b0;
         end else begin
-            if (read_request) begin
-                read_lost <= !read_granted;
-            end
-            held_valid <= (held_valid || read_granted) && write_now;
-            if (held_valid) begin
+            held_valid   <= write_now && (held_valid || read_granted) || held_valid && read_granted;
+            held_yielded <= held_valid && read_granted;
+            if (read_granted) begin
+                bank_a_enable <= 1'b1;
+                bank_a_write  <= 1'b0;
+                bank_b_enable <= 1'b1;
+                bank_b_write  <= 1'b0;
+            end else if (held_valid) begin
                 bank_a_enable <= !held_bank;
                 bank_a_write  <= !held_bank;
                 bank_b_enable <= held_bank;
                 bank_b_write  <= held_bank;
             end else begin
-                bank_a_enable <= (write_now && !write_bank) || read_granted;
-                bank_a_write  <= write_now && !write_bank && !read_granted;
-                bank_b_enable <= (write_now && write_bank) || read_granted;
-                bank_b_write  <= write_now && write_bank && !read_granted;
+                bank_a_enable <= write_now && !write_bank;
+                bank_a_write  <= write_now && !write_bank;
+                bank_b_enable <= write_now && write_bank;
+                bank_b_write  <= write_now && write_bank;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (write_slot && (held_valid || read_first)) begin
+        if (write_slot && (held_valid || read_request)) begin
             held_bank <= slot_bank;
             held_line <= slot_line;
             held_data <= slot_data;
         end
     end
 
-    // Load the address and data registers for the held write, the word's write or the read
+    // Load the address and data registers for the read, the held write or the word's write
     always_ff @(posedge clk) begin
-        if (held_valid) begin
+        if (held_first) begin
             bank_a_addr <= held_line;
             bank_b_addr <= held_line;
             bank_wdata  <= held_data;
         end else begin
-            bank_a_addr <= (write_slot && !slot_bank && !read_first) ? slot_line : read_line;
-            bank_b_addr <= (write_slot && slot_bank && !read_first) ? slot_line : read_line;
+            bank_a_addr <= (write_slot && !slot_bank && !read_request) ? slot_line : read_line;
+            bank_b_addr <= (write_slot && slot_bank && !read_request) ? slot_line : read_line;
             if (write_slot) begin
                 bank_wdata <= slot_data;
             end

@@ -104,6 +104,9 @@ module pce_port_retry_tb;
     // token whose beat came back invalid is sent again retry_delay cycles after that beat.
     int           cycle = 0;
     int           retry_delay = 6;
+    int           token_gap = 1;
+    bit           refuse_none = 1'b0;
+    bit           token_last = 1'b0;
     bit           stream_busy = 1'b0;
     bit           stream_rewrite;
     logic [35:0]  stream_addr;
@@ -137,6 +140,9 @@ module pce_port_retry_tb;
             end else if (token_pipe[BEAT_LATENCY+1] && !beat_valid) begin
                 tokens_wasted++;
                 refused_run++;
+                if (refuse_none) begin
+                    fail($sformatf("beat refused with tokens %0d cycles apart", token_gap));
+                end
                 if (refused_run == REFUSED_LIMIT + 1) begin
                     fail($sformatf("more than %0d beats refused in a row", REFUSED_LIMIT));
                 end
@@ -164,12 +170,16 @@ module pce_port_retry_tb;
                 owed++;
             end
 
-            // Send one token a cycle while the stream owes beats
-            if (stream_busy && owed > 0) begin
+            // Send one token a cycle while the stream owes beats, or one every
+            // other cycle when token_gap is 2, as the merge sends them
+            if (stream_busy && owed > 0 && !(token_gap == 2 && token_last)) begin
+                token_last = 1'b1;
                 beat_token <= 1'b1;
                 token_pipe[0] = 1'b1;
                 owed--;
                 tokens_sent++;
+            end else begin
+                token_last = 1'b0;
             end
 
             // Grant the next stream once the last one has all its beats
@@ -309,6 +319,23 @@ module pce_port_retry_tb;
             retry_delay = delay;
             send_frame(FRAME_BYTES, 3, 4);
             check_frame(FRAME_BYTES, $sformatf("retry %0d, words 3 and 4 cycles apart", delay));
+        end
+
+        $display("Tokens two cycles apart, as the merge sends them: no beat may be refused");
+        token_gap = 2;
+        refuse_none = 1'b1;
+        retry_delay = 6;
+        send_frame(FRAME_BYTES, 1, 1);
+        check_frame(FRAME_BYTES, "tokens two cycles apart, one word a cycle");
+        send_frame(FRAME_BYTES, 1, 2);
+        check_frame(FRAME_BYTES, "tokens two cycles apart, words 1 and 2 cycles apart");
+        send_frame(FRAME_BYTES, 3, 4);
+        check_frame(FRAME_BYTES, "tokens two cycles apart, words 3 and 4 cycles apart");
+        for (int length = 64; length <= 72; length++) begin
+            for (int frame = 0; frame < 4; frame++) begin
+                send_frame(length, 1, frame % 2 + 1);
+                check_frame(length, $sformatf("tokens two cycles apart, %0d-byte frame", length));
+            end
         end
 
         if (failures == 0) begin

@@ -1864,6 +1864,154 @@ module pce_tb;
         fail($sformatf("%0d frames of 65 bytes dropped or truncated at line rate; the merge falls behind", losses));
     endtask
 
+    // Frames of 65 bytes at line rate on every port with each word 12.8 ns after the one before, as a 2.5 Gb/s
+    // MAC with a 32-bit word passes them on, one word every 128/75 cycles. The host is always ready and answers
+    // each burst 2 to 10 cycles after its last beat, and no frame may be lost. The words of the next frame then
+    // arrive while the frame before drains, so staging writes fall among the drain's reads. Port p starts
+    // phase[p] cycles late, so that the ports run in step or at other phases.
+    task automatic run_line_rate_spread(string name, int frames, int phase [NUM_PORTS]);
+      longint window_start;
+      longint beats_start;
+      int peak = 0;
+      int losses = 0;
+      set_host(100, 100, 2, 10);
+      setup_all(256, 16384);
+      host_run = 1'b1;
+      calibrate_run();
+
+      $display("%s: %0d frames of 65 bytes a port at line rate, one word every 12.8 ns, ports started %0d, %0d, %0d and %0d cycles late",
+               name, frames, phase[0], phase[1], phase[2], phase[3]);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        pace_restart(p);
+        pace_next[p] = longint'(phase[p]) * 75;
+      end
+      for (int i = 0; i < frames; i++)
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          pce_tb_frame f = new_frame(p, 65, 1'b1, MAC_HOST, {40'h02_00_00_00_01, 8'(p)}, TYPE_IP);
+          f.spread = 1'b1;
+          send(f);
+        end
+      wait_cycles(1500);
+      window_start = cycle;
+      beats_start = w_beats_total;
+      while (!drivers_idle()) begin
+        wait_cycles(50);
+        if (frames_in_flight() > peak)
+          peak = frames_in_flight();
+      end
+      $display("%s: W carried a beat in %0.2f%% of cycles, at most %0d frames in flight", name,
+               100.0 * real'(w_beats_total - beats_start) / real'(cycle - window_start), peak);
+      wait_quiet();
+      account();
+      for (int p = 0; p < NUM_PORTS; p++)
+        losses += overflow_counter[p] + trunc_count[p];
+      $display("%s: %0d frames dropped or truncated", name, losses);
+      if (losses != 0)
+        fail($sformatf("%0d frames of 65 bytes dropped or truncated at line rate with words 12.8 ns apart", losses));
+    endtask
+
+    // Frames of 65 bytes at line rate on every port with the words of each frame back to back. After a level is
+    // reached, AWREADY is held low for 1,500 cycles, and the frames in flight must then fall back to their level
+    // before the stall: the merge must carry more beats than the frames need while staging holds a backlog. The
+    // frames need 77.2% of the cycles; the run prints the share that W carries while every port holds a backlog.
+    task automatic run_stall_recovery();
+      int frames = 1600;
+      real level_before;
+      real level;
+      longint stall_end;
+      longint drain_start;
+      longint beats_start;
+      real drain_load;
+      bit recovered = 1'b0;
+      int losses = 0;
+      set_host(100, 100, 2, 10);
+      setup_all(256, 16384);
+      host_run = 1'b1;
+      calibrate_run();
+
+      $display("stall_recovery: %0d frames of 65 bytes a port at line rate, AWREADY low for 1,500 cycles", frames);
+      line_rate_traffic(frames, 65);
+      wait_cycles(5000);
+      mean_in_flight(2000, level_before);
+      set_host(0, 100, 2, 10);
+      wait_cycles(1500);
+      set_host(100, 100, 2, 10);
+      stall_end = cycle;
+
+      // The share of cycles in which W carries a beat while every port still holds a backlog. The traffic lasts
+      // about 58,000 cycles, and the frames in flight must be back at their level by 45,000 cycles after the
+      // stall, while it still runs.
+      wait_cycles(1000);
+      drain_start = cycle;
+      beats_start = w_beats_total;
+      wait_cycles(14000);
+      drain_load = 100.0 * real'(w_beats_total - beats_start) / real'(cycle - drain_start);
+      $display("stall_recovery: W carried a beat in %0.2f%% of cycles from 1,000 to 15,000 cycles after the stall",
+               drain_load);
+      $display("FIGURE stall_drain_load_pct %0.2f", drain_load);
+      for (int step = 0; step < 30 && !recovered; step++) begin
+        mean_in_flight(500, level);
+        $display("stall_recovery: %0.1f frames in flight %0d cycles after the stall, %0.1f before it", level,
+                 cycle - stall_end, level_before);
+        if (drivers_idle())
+          break;
+        recovered = level <= level_before + real'(NUM_PORTS);
+        if (!recovered)
+          wait_cycles(500);
+      end
+      if (!recovered)
+        fail($sformatf("frames in flight still at %0.1f, %0d cycles after the stall, against %0.1f before it", level,
+                       cycle - stall_end, level_before));
+      $display("FIGURE stall_recovery_cycles %0d", recovered ? cycle - stall_end : -1);
+      wait_quiet();
+      account();
+      for (int p = 0; p < NUM_PORTS; p++)
+        losses += overflow_counter[p] + trunc_count[p];
+      $display("stall_recovery: %0d frames dropped or truncated", losses);
+      if (losses != 0)
+        fail($sformatf("%0d frames of 65 bytes dropped or truncated around the stall", losses));
+    endtask
+
+    // Ports 0 and 1 at line rate with 1,518-byte frames, whose bursts of 16 beats take the merge's tokens every
+    // other cycle for about 31 cycles each, and ports 2 and 3 at line rate with shorter frames, 65 bytes (five
+    // data beats) or 81 bytes (six), each with a post and a rewrite. The host is always ready and no frame may
+    // be lost. The short frames' streams must get their tokens ahead of the long bursts: given the tokens in age
+    // order, ports 2 and 3 wait for the bursts of ports 0 and 1 and fall behind.
+    task automatic run_mixed_line_rate(int short_length);
+      string name = $sformatf("mixed_%0d", short_length);
+      longint window_start;
+      longint beats_start;
+      int peak = 0;
+      int losses = 0;
+      set_host(100, 100, 2, 10);
+      setup_all(256, 16384);
+      host_run = 1'b1;
+      calibrate_run();
+
+      $display("%s: 1,518-byte frames on ports 0 and 1, %0d-byte frames on ports 2 and 3, at line rate", name,
+               short_length);
+      line_rate_traffic(64, 1518, 4'h3);
+      line_rate_traffic(64 * 1538 / (short_length + 20), short_length, 4'hC);
+      wait_cycles(1500);
+      window_start = cycle;
+      beats_start = w_beats_total;
+      while (!drivers_idle()) begin
+        wait_cycles(50);
+        if (frames_in_flight() > peak)
+          peak = frames_in_flight();
+      end
+      $display("%s: W carried a beat in %0.2f%% of cycles, at most %0d frames in flight", name,
+               100.0 * real'(w_beats_total - beats_start) / real'(cycle - window_start), peak);
+      wait_quiet();
+      account();
+      for (int p = 0; p < NUM_PORTS; p++)
+        losses += overflow_counter[p] + trunc_count[p];
+      $display("%s: %0d frames dropped or truncated", name, losses);
+      if (losses != 0)
+        fail($sformatf("%0d frames dropped or truncated with 1,518-byte and %0d-byte frames at line rate", losses,
+                       short_length));
+    endtask
+
     // Runt storm on four ports at line rate, then normal traffic
     task automatic run_runts();
       int losses = 0;
@@ -3258,11 +3406,23 @@ module pce_tb;
     $display("run %s, core clock %0.2f ns", test_name, core_period);
     steps.start_run();
     case (test_name)
-      "workload":   steps.run_workload();
+      "workload": begin
+        steps.run_workload();
+        steps.next_part("workload");
+        steps.run_mixed_line_rate(65);
+        steps.next_part("workload");
+        steps.run_mixed_line_rate(81);
+      end
       "overload": begin
         steps.run_overload();
         steps.next_part("overload");
         steps.run_line_rate_long();
+        steps.next_part("overload");
+        steps.run_line_rate_spread("spread_in_step", 1700, '{0, 0, 0, 0});
+        steps.next_part("overload");
+        steps.run_line_rate_spread("spread_phases", 1700, '{0, 3, 7, 13});
+        steps.next_part("overload");
+        steps.run_stall_recovery();
       end
       "runts":      steps.run_runts();
       "filter":     steps.run_filter();
@@ -3308,6 +3468,11 @@ module pce_tb;
       "max_length_write": steps.run_max_length_write();
       "drain_cadence":    steps.run_drain_cadence();
       "line_rate_long":   steps.run_line_rate_long();
+      "spread_in_step":   steps.run_line_rate_spread("spread_in_step", 1700, '{0, 0, 0, 0});
+      "spread_phases":    steps.run_line_rate_spread("spread_phases", 1700, '{0, 3, 7, 13});
+      "stall_recovery":   steps.run_stall_recovery();
+      "mixed_65":         steps.run_mixed_line_rate(65);
+      "mixed_81":         steps.run_mixed_line_rate(81);
       default:      steps.fatal($sformatf("unknown run '%s'", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
@@ -3320,8 +3485,10 @@ module pce_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, longer for the overload run, whose parts at line rate take about 600,000 cycles
   initial begin
+    if ($test$plusargs("test=overload"))
+      watchdog_us = 6000;
     #(watchdog_us * 1000.0);
     steps.fatal($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_us));
   end
