@@ -1013,7 +1013,11 @@ to the sign-off limits of each level.
      - A SOF inside open frames of 1 to 20 words. After a core reset, a frame
        ended by the SOF of the next one two cycles after an EOF, on every port,
        with every frame kept, and eight one-word frames back to back, of which
-       the first three and then every other one are kept.
+       the first three and then every other one are kept. After another core
+       reset, frames of 65 to 68 and 73 to 76 bytes, each followed at once by
+       a one-word or three-word frame, at one word a cycle on every port, so
+       that staging halves complete in two or three cycles in a row while the
+       drain reads; every stored frame is checked byte for byte.
    * - ``errors``
      - FCS and MAC errors, and SLVERR and DECERR on data bursts, on posts and
        on a rewrite, whose slot must keep its posted record. A one-burst frame

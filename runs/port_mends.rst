@@ -654,14 +654,12 @@ What is open
   the detailed route from earlier runs at earlier commits, as described
   above. Such a run takes longer than one working session here (partition
   about 2 hours, top about 2.5 hours, the release steps about 50 minutes).
-- Four ports of 65-byte frames at line rate leave the merge almost no
-  margin. A probe in a copy of the bench (not committed) held
-  ``axi_awready`` low for 1,500 cycles in such traffic and then high: the
-  frames in flight stayed at about 182 for the next 18,000 cycles and did
-  not fall, with W carrying a beat in 77.2% of cycles, what the frames
-  need. The ``overload`` run's part of 6,000 such frames a port loses
-  none, with at most 56 frames in flight in four seeds, but longer traffic
-  of this kind is not shown to stay within staging.
+- The merge's margin at four ports of 65-byte frames at line rate, the
+  worst legal length, is about 5%: with a backlog in staging W carries a
+  beat in 81.1% to 81.5% of cycles (seeds 1 to 5) against the 77.2% that the
+  frames need, so a backlog of about 150 frames drains in 26,500 to 29,500
+  cycles. That is the RTL of cc844e0 (run record *Line rate mend and the
+  layout that carries it*); before it the merge had none and lost frames.
 - Mutant survivors that no part kills. Each was read against the RTL, and
   no input at the block's pins was found that shows it. Only the one marked
   proved has a proof; the others rest on that reading, and a bench probe

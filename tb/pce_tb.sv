@@ -3437,6 +3437,8 @@ module pce_tb;
         steps.run_sof_abort();
         steps.next_part("sof_abort");
         steps.run_sof_cut();
+        steps.next_part("sof_abort");
+        steps.run_held_write();
       end
       "errors": begin
         steps.run_errors();
@@ -3464,6 +3466,7 @@ module pce_tb;
       "lost_rewrite":     steps.run_lost_rewrite();
       "ring_shrink":      steps.run_ring_shrink();
       "sof_cut":          steps.run_sof_cut();
+      "held_write":       steps.run_held_write();
       "disable_open":     steps.run_disable_open();
       "max_length_write": steps.run_max_length_write();
       "drain_cadence":    steps.run_drain_cadence();

@@ -283,3 +283,34 @@
         end
       account();
     endtask
+
+    // Frames whose last half completes in the cycle after the half before it (73 to 76 bytes, last word in
+    // position 2; 65 to 68 bytes, position 0), each followed at once by a one-word or three-word frame, back to
+    // back at one word a cycle on every port, so that staging completes halves in two or three cycles in a row
+    // while the drain reads the backlog every other cycle. A held staging write that meets a read in the cycle
+    // in which another half completes must take the banks ahead of the read; every stored frame is checked
+    // byte for byte in host memory, and staging may overflow.
+    task automatic run_held_write();
+      set_host(100, 100, 2, 10);
+      setup_all(16, 1024);
+      host_run = 1'b1;
+      calibrate_run();
+
+      $display("held_write: frames of 65 to 68 and 73 to 76 bytes, each followed by a one-word or three-word frame");
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        allow_losses(p, 1'b1, 1'b1, 1'b1);
+        pace_restart(p);
+        for (int i = 0; i < 400; i++) begin
+          pce_tb_frame a = new_frame(p, ($urandom_range(1) ? 73 : 65) + $urandom_range(3));
+          pce_tb_frame b = new_frame(p, $urandom_range(1) ? 4 : 12, 1'b0);
+          a.gap = (i % 16 == 0) ? 30 : 0;
+          b.gap = 0;
+          send(a, 1'b0);
+          send(b, 1'b0);
+        end
+      end
+      wait_quiet();
+      account();
+      for (int p = 0; p < NUM_PORTS; p++)
+        $display("held_write: port %0d has %0d done records of %0d frames", p, done_count[p], sent[p].size());
+    endtask
