@@ -705,6 +705,15 @@ What is open
          draw)
        - The first needs a grant with no request, the second a token after
          a stream's last beat; the merge sends neither (probe: 0 of each).
+     * - The merge's ``start[3]`` stuck at 1 where ``older`` is cleared
+         (top draw, from cc844e0 on)
+       - Port 3's stream then never counts as older, which matters only
+         between two streams that owe equally many tokens; the other one
+         takes the token a cycle later, since no port takes two in a row.
+         Built into the bench, ``stall_recovery`` printed the same log line
+         for line, cycle counts included, and ``spread_in_step``,
+         ``spread_phases``, ``mixed_65`` and ``mixed_81`` the same per-port
+         peaks of frames in flight.
 
   Both levels' mutant checks pass their bars in ``mend_6`` (port 27 of 30
   and 20 of 20 in control logic; top 26 of 30 and 16 of 20).

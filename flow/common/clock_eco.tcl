@@ -34,7 +34,8 @@
 #          ahead of every gate, which moves every group behind the gate.
 # A memory clock pin is a group of its own, aimed at the mean arrival of its
 # interface registers once the round's other changes are made. It may take a
-# buffer ahead of it, as an early group does, or lose the one it has.
+# buffer ahead of it, as an early group does, lose the one it has, or hang on
+# another clock net ahead of every gate near its pin.
 # A change is judged by the placement estimate of the changed tree, offset
 # by what the extraction added to the group before the change, and is taken
 # only when it brings the group at least 0.01 ns nearer the aim.
@@ -394,6 +395,14 @@ proc eco_release {sinks} {
     return [eco_bypass_inst $inst 1]
 }
 
+# Hang a memory's clock pin on another clock net
+proc eco_rehang {pin net_name} {
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect [[ord::get_db_block] findNet $net_name]
+    return [list [list eco_undo_reparent $pin $old]]
+}
+
 # Hang a clock gate on another clock net
 proc eco_lift {inst net_name} {
     set input [$inst findITerm CLK]
@@ -406,6 +415,7 @@ proc eco_lift {inst net_name} {
 proc eco_apply {change sinks {target ""}} {
     switch -- $change {
         reparent { return [eco_reparent $sinks $target] }
+        rehang { return [eco_rehang [lindex $sinks 0] $target] }
         lift { return [eco_lift [lindex $target 0] [lindex $target 1]] }
         insert_4 { return [eco_insert $sinks sg13g2_buf_4] }
         insert_2 { return [eco_insert $sinks sg13g2_buf_2] }
@@ -960,6 +970,17 @@ if {$eco_step eq "plan"} {
                 dict set group_of $sink $index
             }
         }
+        # A memory may also hang its clock pin on another clock net ahead of
+        # every gate, within 300 um of the pin, with a load free, whose
+        # extracted arrival plus the memory's own delay below its net now comes
+        # nearest the aim. In run mend_7 the completion queue hung on a free
+        # leaf that the placement estimate put 0.054 ns from its interface
+        # registers; routed, that leaf's parent drove 0.33 pF and the memory
+        # clock came 0.52 ns after the registers, which no change below the
+        # memory's own net could take back.
+        set rehang_reach [ord::microns_to_dbu 300.0]
+        set rehang_targets [dict create]
+        set rehang_nets {}
         foreach index $memories {
             set sum 0.0
             set count 0
@@ -979,19 +1000,47 @@ if {$eco_step eq "plan"} {
             set target [expr {$sum / $count}]
             dict set memory_aims $index $target
             set before [expr {abs([lindex $extracted $index] - $target)}]
-            if {$before <= $eco_memory_tolerance || ![dict exists $predicted $index]} {
+            if {$before <= $eco_memory_tolerance} {
                 continue
             }
             set best ""
             set best_error [expr {$before - $eco_gain}]
-            dict for {change time} [dict get $predicted $index] {
-                if {abs($time - $target) < $best_error} {
-                    set best $change
-                    set best_error [expr {abs($time - $target)}]
+            if {[dict exists $predicted $index]} {
+                dict for {change time} [dict get $predicted $index] {
+                    if {abs($time - $target) < $best_error} {
+                        set best $change
+                        set best_error [expr {abs($time - $target)}]
+                    }
+                }
+            }
+            set sink [lindex $groups $index 0 0]
+            set old [$sink getNet]
+            if {[dict exists $net_extracted [$old getName]]} {
+                set local [expr {[lindex $extracted $index] - [dict get $net_extracted [$old getName]]}]
+                lassign [$sink getAvgXY] found pin_x pin_y
+                foreach net $free_nets {
+                    set name [$net getName]
+                    if {$name eq [$old getName] || $name in $rehang_nets} {
+                        continue
+                    }
+                    lassign [[eco_driver $net] getAvgXY] found x y
+                    if {abs($x - $pin_x) + abs($y - $pin_y) > $rehang_reach} {
+                        continue
+                    }
+                    set time [expr {[dict get $net_extracted $name] + $local}]
+                    if {abs($time - $target) < $best_error} {
+                        set best rehang
+                        set best_error [expr {abs($time - $target)}]
+                        dict set rehang_targets $index $name
+                        dict set predicted $index rehang $time
+                    }
                 }
             }
             if {$best ne ""} {
                 dict set chosen $index $best
+                if {$best eq "rehang"} {
+                    lappend rehang_nets [dict get $rehang_targets $index]
+                }
             }
         }
 
@@ -1030,6 +1079,8 @@ if {$eco_step eq "plan"} {
             if {[string match reparent_* $change]} {
                 set target [dict get $reparent_targets $index [string range $change 9 end]]
                 set change reparent
+            } elseif {$change eq "rehang"} {
+                set target [dict get $rehang_targets $index]
             }
             puts $handle [list $change [[$sink getInst] getName] [[$sink getMTerm] getName] $target]
         }
@@ -1106,7 +1157,7 @@ if {$eco_step eq "apply"} {
         # Apply the changes, the larger parents first
         set eco_final 1
         set bypassed {}
-        foreach order {unchain lift larger_parent larger reparent bypass release smaller insert_2 insert_4 insert_4_4} {
+        foreach order {unchain lift larger_parent larger reparent rehang bypass release smaller insert_2 insert_4 insert_4_4} {
             foreach entry $changes {
                 lassign $entry change sinks target
                 if {$change ne $order} {
@@ -1143,13 +1194,21 @@ if {$eco_step eq "apply"} {
             }
         }
         puts "clock eco: $changed nets to route again"
-        global_route -end_incremental
+        # The incremental global route may end with overflow that the detailed
+        # route clears: in run mend_7 the partition's first round, 259 buffers
+        # added and 3,411 nets routed again, stopped here with GRT-0232; with
+        # the overflow allowed its detailed route ended with no violation. The
+        # antenna repair below routes its nets again in a global route of its
+        # own, whose guides the detailed route refuses while they carry
+        # overflow (DRT-0352 in the same round), so it allows it too. A
+        # violation that remains fails the sign-off's drc.
+        global_route -end_incremental -allow_congestion
         detailed_route -output_drc $::env(REPORTS_DIR)/5_6_clock_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
         # Repair the antennas of the routed nets again
         set round 0
         while {[check_antennas] && $round < 3} {
-            repair_antennas
+            repair_antennas -allow_congestion
             detailed_route -output_drc $::env(REPORTS_DIR)/5_6_clock_eco_drc.rpt -droute_end_iter 64 -verbose 1
             incr round
         }

@@ -585,11 +585,13 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
             }
         }
         puts "finish: $changed nets to route again"
-        global_route -end_incremental
+        # Overflow allowed, as in the clock ECO's rounds (clock_eco.tcl), whose
+        # added buffers can leave the global route congested in places
+        global_route -end_incremental -allow_congestion
         detailed_route -output_drc $::env(REPORTS_DIR)/5_7_clock_eco_finish_drc.rpt -droute_end_iter 64 -verbose 1
         set round 0
         while {[check_antennas] && $round < 3} {
-            repair_antennas
+            repair_antennas -allow_congestion
             detailed_route -output_drc $::env(REPORTS_DIR)/5_7_clock_eco_finish_drc.rpt -droute_end_iter 64 -verbose 1
             incr round
         }
