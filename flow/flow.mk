@@ -361,7 +361,7 @@ PCE_ECO_PORT_LAST_SLEW := 2.0
 PCE_ECO_PORT_LAST_ROUNDS := 5_9_clock_eco_last 5_10_clock_eco_repeat
 build/flow/clock_eco_port.key: $(PCE_PORT_WORK)/views.key pce-flow-force
 	@$(PCE_STAMP) $@ $(PCE_PORT_WORK)/views.key flow/common/clock_eco.tcl flow/common/clock_eco_extract.tcl \
-		flow/common/clock_eco_finish.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS) \
+		flow/common/clock_eco_finish.tcl flow/common/legalize_changed.tcl flow/common/abstract.tcl -- $(PCE_ECO_WINDOW) $(PCE_ECO_PORT_ROUNDS) \
 		$(PCE_ECO_PORT_SECOND_HOLD) $(PCE_ECO_PORT_LAST_SLEW) $(PCE_ECO_PORT_LAST_ROUNDS)
 
 $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
@@ -403,7 +403,7 @@ $(PCE_ECO_PORT_DONE): build/flow/clock_eco_port.key $(PCE_PORT_WORK)/views.done
 # (clock_eco_finish.tcl), report and GDS
 build/flow/clock_eco.key: build/flow/clock_eco_port.key $(PCE_TOP_WORK)/final.key pce-flow-force
 	@$(PCE_STAMP) $@ build/flow/clock_eco_port.key $(PCE_TOP_WORK)/final.key flow/common/clock_eco.tcl \
-		flow/common/clock_eco_extract.tcl flow/common/clock_eco_finish.tcl -- $(PCE_ECO_WINDOW) \
+		flow/common/clock_eco_extract.tcl flow/common/clock_eco_finish.tcl flow/common/legalize_changed.tcl -- $(PCE_ECO_WINDOW) \
 		$(PCE_ECO_TOP_ROUNDS) $(PCE_ECO_AIM_SHIFT)
 
 $(PCE_ECO_ROUNDS_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_WORK)/final.done
@@ -430,7 +430,7 @@ $(PCE_ECO_ROUNDS_DONE): build/flow/clock_eco.key $(PCE_ECO_PORT_DONE) $(PCE_TOP_
 # ns, repaired it and routed 20 nets again. It changes nothing when nothing
 # misses.
 build/flow/clock_eco_second.key: build/flow/clock_eco.key pce-flow-force
-	@$(PCE_STAMP) $@ build/flow/clock_eco.key flow/common/clock_eco_finish.tcl
+	@$(PCE_STAMP) $@ build/flow/clock_eco.key flow/common/clock_eco_finish.tcl flow/common/legalize_changed.tcl
 
 $(PCE_ECO_DONE): build/flow/clock_eco_second.key $(PCE_ECO_ROUNDS_DONE)
 	@rm -f $@

@@ -50,6 +50,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(PCE_FLOW)/common/parasitics.tcl
+source $::env(PCE_FLOW)/common/legalize_changed.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PCE_SDC)
 set_propagated_clock [all_clocks]
@@ -1152,6 +1153,7 @@ if {$eco_step eq "apply"} {
         set before_shapes [eco_net_shapes]
 
         remove_fillers
+        set eco_masters [pce_masters]
         global_route -start_incremental
 
         # Apply the changes, the larger parents first
@@ -1180,7 +1182,7 @@ if {$eco_step eq "apply"} {
         }
 
         # Legalize, then route the nets whose pins changed or moved
-        detailed_placement
+        puts "clock eco: [pce_legalize_changed $eco_masters] cells held in place while the new and resized ones were legalized"
         global_connect
         set changed 0
         set after_shapes [eco_net_shapes]

@@ -27,6 +27,7 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
     }
 } elseif {$::env(PCE_FINISH_STEP) eq "repair"} {
     source $::env(PCE_FLOW)/common/parasitics.tcl
+    source $::env(PCE_FLOW)/common/legalize_changed.tcl
     set ::clock_tree_built 1
     read_sdc $::env(PCE_SDC)
     set_propagated_clock [all_clocks]
@@ -512,6 +513,7 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
             dict set before [$net getName] [lsort $pins]
         }
         remove_fillers
+        set finish_masters [pce_masters]
         global_route -start_incremental
         if {$dangling > 0} {
             puts "finish: [pce_finish_dangling 1] buffers and inverters that drove nothing removed"
@@ -563,7 +565,7 @@ if {$::env(PCE_FINISH_STEP) eq "extract"} {
             pce_finish_buffer_slow_drivers [pce_finish_slow_drivers $slew_limit]
             pce_finish_buffer_slow_drivers $critical_drivers
         }
-        detailed_placement
+        puts "finish: [pce_legalize_changed $finish_masters] cells held in place while the new and resized ones were legalized"
         global_connect
         puts [format "finish: after repair, worst setup %.3f ns and hold %.3f ns estimated with derating" \
             [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
