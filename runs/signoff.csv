@@ -16,23 +16,25 @@ pce_port,setup_slack_ns,0.355894
 pce_port,synth_cells,17408
 pce_port,timed_endpoints,18458
 pce_port,wire_length_um,1.46508e+06
-pce_port_eco,bench_cycles,18206
-pce_port_eco,bench_load_from_ns,31305
-pce_port_eco,bench_load_to_ns,80805
+pce_port_eco,bench_cycles,116808
+pce_port_eco,bench_load_from_ns,31462.5
+pce_port_eco,bench_load_to_ns,80962.5
 pce_port_eco,bench_lost_frames,0
 pce_port_eco,bench_merge_load_pct,66.9
-pce_port_eco,cell_area_um2,430666
+pce_port_eco,bench_stall_drain_load_pct,81.44
+pce_port_eco,bench_stall_recovery_cycles,28500
+pce_port_eco,cell_area_um2,434429
 pce_port_eco,core_area_um2,918741
 pce_port_eco,die_area_um2,946288
 pce_port_eco,excepted_endpoints,0
 pce_port_eco,exceptions,4
-pce_port_eco,hold_slack_ns,0.021449
+pce_port_eco,hold_slack_ns,0.034059
 pce_port_eco,period_ns,7.5
-pce_port_eco,power_mw,13.1372
-pce_port_eco,setup_slack_ns,0.334103
-pce_port_eco,synth_cells,14664
+pce_port_eco,power_mw,16.4802
+pce_port_eco,setup_slack_ns,0.323205
+pce_port_eco,synth_cells,14697
 pce_port_eco,timed_endpoints,19470
-pce_port_eco,wire_length_um,1.54699e+06
+pce_port_eco,wire_length_um,1.58323e+06
 pce_top,bench_cycles,18281
 pce_top,bench_load_from_ns,31305
 pce_top,bench_load_to_ns,80805

@@ -30,8 +30,10 @@ throughout, and carries the port partition's RTL mends. The goals stand as
 `[[goal]]` rows on `power_mw` in `signoff/pce_top.common.toml` and
 `signoff/pce_port.common.toml`. Both levels of run `mend_6` pass the
 sign-off command (SIGNOFF PASS), but the block clock skew misses its
-target, so the release is not complete: `signoff/pending` lists what is
-open.
+target, and that layout carries the RTL from before the line-rate mend of
+cc844e0, whose own layout (run `mend_7`) has so far passed sign-off at the
+partition only, so the release is not complete: `signoff/pending` and the
+run records list what is open.
 
 - Synthesis gates every group of eight flops or more that share a load
   enable (specification, section *Scan and clock gating*), and wide
@@ -49,6 +51,15 @@ open.
   SOF, a drain read that lost to a staging write goes first at its next
   try, and the record path counts room one cycle ahead so that a frame cut
   by a SOF no longer drops its successor. The interface states each rule.
+- The merge and staging keep up with four ports at line rate at every
+  legal length and word cadence (cc844e0): a drain read goes ahead of a
+  staging write, the merge sends a port's tokens at least two cycles apart,
+  and after a stream that needs one more token it serves the stream that
+  owes the fewest. Before, four ports of 65-byte frames lost frames with
+  the host always ready, and so did long frames on two ports beside short
+  ones on the other two. The run record *Line rate mend and the layout that
+  carries it* holds the causes, the bench parts that fail on the earlier
+  RTL and the layout run `mend_7`.
 - The count `BUS_ERRORS` keeps a flag that it is full, so that its clock
   gate enable no longer holds a 32-bit compare (9834385);
   `make bus-errors-proof` proves the registers' outputs equal to those
@@ -65,10 +76,11 @@ holds each layout run with the mended RTL (`mend_1` to `mend_6`) and what
 is open; *Power recovery toward release 3.0* holds the gating runs
 (`gate_1` to `gate_7`).
 
-The last layout run, `mend_6` (run record section *Layout run mend_6*),
-built the top with make at a1f995b from the detailed route of run `mend_5`
-and ran `make -j2 signoff` at 7b074e8 on it and on `mend_5`'s partition
-(the same database as `mend_4`'s):
+The last complete layout run, `mend_6` (run record section *Layout run
+mend_6*), carries the RTL of 7b074e8, before the line-rate mend. It built
+the top with make at a1f995b from the detailed route of run `mend_5` and
+ran `make -j2 signoff` at 7b074e8 on it and on `mend_5`'s partition (the
+same database as `mend_4`'s):
 
 | Figure | Release 3.0 goal or limit | `mend_6` |
 |---|---|---|
@@ -86,12 +98,26 @@ and ran `make -j2 signoff` at 7b074e8 on it and on `mend_5`'s partition
 The top's databases of `mend_6` are the same files as those of `mend_5`,
 whose route repair ran by hand with the script of 0139647 (same checksums
 of both `6_final.odb`); the routed top is `runs/mend_5_top_route.png`.
-`runs/signoff.csv` holds both levels' figures of `mend_6`. `make -j2
-signoff` at the head builds the whole release, but has not run end to end
-from an empty build folder at the head: `mend_6` took its partition and
-the top's stages up to the detailed route from runs at earlier commits,
-whose changes since do not reach those stages (run record section *Layout
-run mend_6*).
+`make -j2 signoff` at the head builds the whole release, but has not run
+end to end from an empty build folder at the head: `mend_6` took its
+partition and the top's stages up to the detailed route from runs at
+earlier commits (run record section *Layout run mend_6*).
+
+Run `mend_7` carries the mended RTL (run record *Line rate mend and the
+layout that carries it*, section *Layout run mend_7*). It is `make -j2
+signoff` from an empty build folder, with the partition's stages at
+cc844e0 and its clock ECO at cfc2798, after two changes to the ECO that
+the run needed: incremental routes allow overflow, and each round holds
+every unchanged cell in place while the new and resized ones are legalized
+(088387e, cfc2798). The partition passes: `pce_port_eco` SIGNOFF PASS, 30
+checks, setup +0.323 ns, hold +0.034 ns, DRC and LVS clean
+(`runs/mend_7_port_signoff.txt`, picture `runs/mend_7_port_route.png`).
+Its power at the workload is 16.480 mW, within the 20 mW goal but above
+`mend_6`'s 13.137 mW, for a reason not yet known. The top of `mend_7` has
+not been laid out past its clock tree, so none of the top's figures,
+including the block clock skew (at most the 0.786 ns listed before), is
+yet shown for the mended RTL. `runs/signoff.csv` holds the partition's
+figures of `mend_7` and the top's of `mend_6`.
 
 ## Release 2.1
 
@@ -169,8 +195,8 @@ Every flow figure below comes from release 2.1 (`port_eco`, `top_eco` in
 | Static IR drop | 1.5% a level, 3% in all | partition 0.108% on VDD and 0.093% on VSS; top 0.207% and 0.223%; together 0.315% and 0.315% | `make ir-share` on the ECO |
 | DRC and LVS | clean | clean at both levels (KLayout main rules, LVS), with the partitions and memories as black boxes in the top | `port_eco`, `top_eco` |
 | Slew, load and fanout | the kit's limits | met at both levels; the worst clock slew 147.6 ps at the typical corner against 150 ps | `port_eco`, `top_eco` |
-| Merge load at four ports of 64-byte frames | under 70% | 67.0% | bench run `workload` |
-| Lost frames at line rate | 0 | 0 | bench run `workload` |
+| Merge load at four ports of 64-byte frames | under 70% | 66.9% | bench run `workload` at dead247 (RTL, seed 1) |
+| Lost frames at line rate | 0 | 0 at four ports of 64-byte frames; 0 at 65-byte frames, the worst length, with words back to back or 12.8 ns apart, where with a backlog W carries a beat in 81.1% to 81.5% of cycles against the 77.2% that the frames need (about 5% margin); 0 with 1,518-byte frames on two ports beside 65-byte or 81-byte frames | bench runs `workload` and `overload` at dead247 (RTL, seeds 1 to 5) |
 | Stamp latency, time base to stamp register | at most 4 cycles, equal at all ports | 3 cycles at every port | `make latency` in `release_2_1` |
 | Drain latency, staging read address to partition output | at most 4 cycles | 3 cycles | `make latency` in `release_2_1` |
 | Partition size | about 16,000 cells | 15,968 logic cells | `port_eco` |
