@@ -625,7 +625,8 @@ and 7 cycles, 29 of its 36.27, before any wait for a token that another port
 takes. A token that met a staging write would cost its port another 7 cycles,
 but a drain read has priority over a staging write and a port's reads are two
 cycles apart (see Staging manager), so in traffic of legal frames the tokens
-are the frames' beats alone.
+are the frames' beats alone: that follows from the staging rule, and the
+port retry bench, with tokens two cycles apart, saw no invalid beat.
 
 The merge gives each token first to a stream that needs only one more, then
 to the stream that owes the fewest tokens, and of streams that owe as many to
@@ -646,7 +647,8 @@ holds a backlog, and W then carries a beat in 81.1% to 81.5% of the cycles,
 3.9 to 4.3 points or about 5% more than the frames need, so the backlog of
 about 150 frames drains in 26,500 to 29,500 cycles. No frame is lost. With
 1,518-byte frames on two ports and 65-byte or 81-byte frames on the other
-two, the ``workload`` run loses none and has at most 27 frames in flight.
+two, the ``workload`` run loses none and has at most 27 frames in flight
+(seeds 1 to 5).
 
 By beat count alone, four ports exceed the merge only with frames of 17 bytes
 or less. With the stream times counted as well, a 48-byte frame leaves its
