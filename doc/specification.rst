@@ -647,7 +647,7 @@ holds a backlog, and W then carries a beat in 81.1% to 81.5% of the cycles,
 3.9 to 4.3 points or about 5% more than the frames need, so the backlog of
 about 150 frames drains in 26,500 to 29,500 cycles. No frame is lost. With
 1,518-byte frames on two ports and 65-byte or 81-byte frames on the other
-two, the ``workload`` run loses none and has at most 27 frames in flight
+two, the ``long`` run loses none and has at most 25 frames in flight
 (seeds 1 to 5).
 
 By beat count alone, four ports exceed the merge only with frames of 17 bytes
@@ -980,10 +980,7 @@ to the sign-off limits of each level.
      - What it drives and checks
    * - ``workload``
      - Four ports at line rate with 64-byte frames. Prints the merge load and
-       the lost frames, and gives the activity for power. After core resets,
-       1,518-byte frames on ports 0 and 1 and 65-byte, then 81-byte, frames
-       on ports 2 and 3, all at line rate with the host always ready, none
-       lost.
+       the lost frames, and gives the activity for power.
    * - ``overload``
      - One word a cycle on every port with mixed lengths. Order, data, no
        stall, counted overflow. The storm with slow responses starts with
@@ -1010,7 +1007,10 @@ to the sign-off limits of each level.
        that this ring allows, so its frames take all 255 free lines. After a
        core reset, ``MAX_LENGTH`` raised from 64 to 1536 during 1,200-byte and
        4,000-byte frames, and then 5,000-byte frames whose words come at staging
-       write periods of 2 to 9 and 14 cycles, each stored whole.
+       write periods of 2 to 9 and 14 cycles, each stored whole. After further
+       core resets, 1,518-byte frames on ports 0 and 1 and 65-byte, then
+       81-byte, frames on ports 2 and 3, all at line rate with the host
+       always ready, none lost.
    * - ``sof_abort``
      - A SOF inside open frames of 1 to 20 words. After a core reset, a frame
        ended by the SOF of the next one two cycles after an EOF, on every port,

@@ -35,14 +35,17 @@ bench of cc844e0 built once on each RTL.
        frames in flight 45,000 cycles after it, against 20.5 before it
      - PASS: W 81.4% from 1,000 to 15,000 cycles after the stall, back to
        the level before the stall after 28,500 cycles
-   * - ``mixed_65`` and ``mixed_81`` (``workload``): 1,518-byte frames on
+   * - ``mixed_65`` and ``mixed_81`` (``long``): 1,518-byte frames on
        ports 0 and 1, 65-byte or 81-byte frames on ports 2 and 3
      - FAIL: 528 and 246 frames dropped or truncated
      - PASS: at most 21 and 16 frames in flight
 
 Over seeds 1 to 5 the mended RTL passes every part; W carries 81.1% to
 81.5% while the backlog drains, which takes 26,500 to 29,500 cycles, and the
-mixed parts have at most 27 frames in flight.
+mixed parts have at most 27 frames in flight. The mixed parts first stood in
+the ``workload`` run, whose whole activity gives the sign-off's power, and
+moved to ``long`` so that the power workload stays the 64-byte traffic;
+there they have at most 25 frames in flight (seeds 1 to 5).
 
 Causes
 ------

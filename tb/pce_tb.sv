@@ -3406,13 +3406,7 @@ module pce_tb;
     $display("run %s, core clock %0.2f ns", test_name, core_period);
     steps.start_run();
     case (test_name)
-      "workload": begin
-        steps.run_workload();
-        steps.next_part("workload");
-        steps.run_mixed_line_rate(65);
-        steps.next_part("workload");
-        steps.run_mixed_line_rate(81);
-      end
+      "workload":   steps.run_workload();
       "overload": begin
         steps.run_overload();
         steps.next_part("overload");
@@ -3432,6 +3426,10 @@ module pce_tb;
         steps.run_max_length_write();
         steps.next_part("long");
         steps.run_drain_cadence();
+        steps.next_part("long");
+        steps.run_mixed_line_rate(65);
+        steps.next_part("long");
+        steps.run_mixed_line_rate(81);
       end
       "sof_abort": begin
         steps.run_sof_abort();

@@ -196,7 +196,7 @@ Every flow figure below comes from release 2.1 (`port_eco`, `top_eco` in
 | DRC and LVS | clean | clean at both levels (KLayout main rules, LVS), with the partitions and memories as black boxes in the top | `port_eco`, `top_eco` |
 | Slew, load and fanout | the kit's limits | met at both levels; the worst clock slew 147.6 ps at the typical corner against 150 ps | `port_eco`, `top_eco` |
 | Merge load at four ports of 64-byte frames | under 70% | 66.9% | bench run `workload` at cc844e0 and dead247 (RTL, seed 1) |
-| Lost frames at line rate | 0 | 0 at four ports of 64-byte frames; 0 at 65-byte frames, the worst length, with words back to back or 12.8 ns apart, where with a backlog W carries a beat in 81.1% to 81.5% of cycles against the 77.2% that the frames need (about 5% margin); 0 with 1,518-byte frames on two ports beside 65-byte or 81-byte frames | bench runs `workload` and `overload` at cc844e0 (RTL, seeds 1 to 5) |
+| Lost frames at line rate | 0 | 0 at four ports of 64-byte frames; 0 at 65-byte frames, the worst length, with words back to back or 12.8 ns apart, where with a backlog W carries a beat in 81.1% to 81.5% of cycles against the 77.2% that the frames need (about 5% margin); 0 with 1,518-byte frames on two ports beside 65-byte or 81-byte frames | bench runs `workload`, `overload` and `long` (RTL, seeds 1 to 5) |
 | Stamp latency, time base to stamp register | at most 4 cycles, equal at all ports | 3 cycles at every port | `make latency` in `release_2_1` |
 | Drain latency, staging read address to partition output | at most 4 cycles | 3 cycles | `make latency` in `release_2_1` |
 | Partition size | about 16,000 cells | 15,968 logic cells | `port_eco` |
