@@ -151,8 +151,12 @@ Partition clock ECO, third try (cfc2798)
    minutes after it started, and the partition's views and GDS were
    written again.
 
-Partition sign-off (``pce_port_eco``, in the same make)
-   SIGNOFF PASS, 30 checks, with ``--record`` (excerpt in
+Partition sign-off (``pce_port_eco``)
+   The make's own sign-off step at 70860b0: SIGNOFF PASS, 30 checks, with
+   ``--record``, but its power figure came from a ``workload`` run that
+   then held the mixed-length parts (116,808 cycles; 16.480 mW). With those
+   parts moved to ``long`` (c94a05d), ``make signoff-eco-port`` on the same
+   databases: SIGNOFF PASS, 30 checks, with ``--record`` (excerpt in
    ``runs/mend_7_port_signoff.txt``, picture ``runs/mend_7_port_route.png``
    from ``flow/common/image.tcl``). Setup +0.323 ns and hold +0.034 ns at
    sign-off, DRC and LVS clean, 14,697 synthesized cells, 434,429 um2 of
@@ -169,16 +173,17 @@ Partition sign-off (``pce_port_eco``, in the same make)
         - +0.323 ns, +0.034 ns
       * - Power at the workload (goal at most 20 mW)
         - 13.137 mW
-        - 16.480 mW
+        - 13.851 mW
       * - Cell area, wire length
         - 430,666 um2, 1.547 m
         - 434,429 um2, 1.583 m
 
-   The power rose by 3.3 mW. Summed from the sign-off's instance report by
-   kind, it is 5.90 mW in the clock network, 4.99 mW in the registers, 3.81
-   mW in the memories and 1.78 mW in the rest; that was not compared with
-   ``mend_6``, whose instance report is not on this machine, and the cause
-   is not known. It meets the goal but not the figure stated before.
+   The power rose by 0.714 mW. Summed from the sign-off's instance report
+   by kind (names and cells), it is 5.57 mW in the clock network, 4.38 mW
+   in the registers, 2.80 mW in the memories and 1.10 mW in the rest; that
+   was not compared with ``mend_6``, whose instance report is not on this
+   machine, and the cause is not known. It meets the goal but not the
+   figure stated before.
 
 The top
    The top's synthesis, floorplan and placement ran in the same make
@@ -192,7 +197,7 @@ What is open
 ------------
 
 - The top of ``mend_7`` and the release steps after it, as above.
-- The partition's power at the workload, 16.480 mW against 13.137 mW in
+- The partition's power at the workload, 13.851 mW against 13.137 mW in
   ``mend_6``: the cause is not known.
 - The merge's margin at 65-byte frames is about 5% (see above); frames under
   about 48 bytes can exceed the merge by the specification's reckoning,

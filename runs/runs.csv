@@ -87,5 +87,5 @@ mend_6_port,2026-12-24,pce_port,6 GDS and clock ECO with four clean-up rounds,0.
 mend_6_top,2026-12-24,pce_top,6 GDS and clock ECO with two clean-up rounds,0.046,n/a,0.015,0,0,553960,"make clock-eco at a1f995b from mend_5's detailed route (stage keys written by make, done files of the unchanged stages set after them): route repair, final stage and clock ECO gave 6_final.odb identical to mend_5's; make -j2 signoff at 7b074e8: pce_top_eco SIGNOFF PASS with --record (31 checks, drc 3 of 3; setup +0.046 ns, hold +0.015 ns, 90.186 mW; mutants 26 of 30 and 16 of 20); flat timing PASS 4 of 4; IR share PASS; clock tree FAIL on skew only (0.763 ns, memory advance 0.039 ns, insertion 3.484 ns); every other release step passed"
 mend_7_port_try1,2026-12-26,pce_port,clock ECO round 1 (failed),n/a,n/a,n/a,n/a,n/a,n/a,"cc844e0 (line-rate mend), make -j2 signoff from an empty build: partition to GDS in 34 min (route repair -0.133 -> +0.170 ns setup estimated); clock ECO round 1 legalized the whole partition (2.2 um average move), 3,411 nets routed again, GRT-0232; with the overflow allowed by hand the detailed route reached 0 violations and the antenna repair stopped on DRT-0352"
 mend_7_port_try2,2026-12-26,pce_port,clock ECO clean-up (stopped),-1.541,n/a,-0.024,allowed,n/a,n/a,"088387e: overflow allowed, memory clock pins may hang on a nearby clock net; three rounds ran; first clean-up read -1.684 ns setup with derating on four drain endpoints, the worst the net _00722_ at 0.418 pF routed round the allowed overflow; second clean-up read -1.541 ns; stopped"
-mend_7_port,2026-12-26,pce_port,6 GDS and clock ECO with four clean-up rounds,0.323,0.000,0.034,0,0,434429,"cfc2798: each ECO round and clean-up legalizes only new and resized cells (633 nets routed again in round 1); ECO 47 min; pce_port_eco SIGNOFF PASS with --record (30 checks; setup +0.323 ns, hold +0.034 ns, 16.480 mW against 13.137 mW in mend_6)"
+mend_7_port,2026-12-26,pce_port,6 GDS and clock ECO with four clean-up rounds,0.323,0.000,0.034,0,0,434429,"cfc2798: each ECO round and clean-up legalizes only new and resized cells (633 nets routed again in round 1); ECO 47 min; pce_port_eco SIGNOFF PASS with --record (30 checks; setup +0.323 ns, hold +0.034 ns); power 16.480 mW on a workload run that held the mixed-length parts, 13.851 mW by make signoff-eco-port at c94a05d with the 64-byte workload alone, against 13.137 mW in mend_6"
 mend_7_top,2026-12-26,pce_top,4 clock tree (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"synthesis of cc844e0's top, floorplan and placement against mend_7_port's views in the same make (check-floorplan-top passed); stopped in the clock tree step when the session's work was committed"

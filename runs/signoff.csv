@@ -16,7 +16,7 @@ pce_port,setup_slack_ns,0.355894
 pce_port,synth_cells,17408
 pce_port,timed_endpoints,18458
 pce_port,wire_length_um,1.46508e+06
-pce_port_eco,bench_cycles,116808
+pce_port_eco,bench_cycles,18227
 pce_port_eco,bench_load_from_ns,31462.5
 pce_port_eco,bench_load_to_ns,80962.5
 pce_port_eco,bench_lost_frames,0
@@ -30,7 +30,7 @@ pce_port_eco,excepted_endpoints,0
 pce_port_eco,exceptions,4
 pce_port_eco,hold_slack_ns,0.034059
 pce_port_eco,period_ns,7.5
-pce_port_eco,power_mw,16.4802
+pce_port_eco,power_mw,13.8505
 pce_port_eco,setup_slack_ns,0.323205
 pce_port_eco,synth_cells,14697
 pce_port_eco,timed_endpoints,19470

@@ -112,7 +112,7 @@ every unchanged cell in place while the new and resized ones are legalized
 (088387e, cfc2798). The partition passes: `pce_port_eco` SIGNOFF PASS, 30
 checks, setup +0.323 ns, hold +0.034 ns, DRC and LVS clean
 (`runs/mend_7_port_signoff.txt`, picture `runs/mend_7_port_route.png`).
-Its power at the workload is 16.480 mW, within the 20 mW goal but above
+Its power at the workload is 13.851 mW, within the 20 mW goal but above
 `mend_6`'s 13.137 mW, for a reason not yet known. The top of `mend_7` has
 not been laid out past its clock tree, so none of the top's figures,
 including the block clock skew (at most the 0.786 ns listed before), is
