@@ -829,9 +829,8 @@ Where requests meet
        unaffected.
    * - Staging bank
      - A MAC word written and a drain read
-     - The write goes first, except over a drain read whose last attempt
-       lost, which goes ahead while the write waits one cycle. Data are
-       unaffected.
+     - A drain read goes first; the write waits in the held write register
+       for at most two cycles. Data are unaffected.
    * - Filter rules
      - A rule write and a frame in the filter
      - The write waits until the filter is between frames.

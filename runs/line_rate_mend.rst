@@ -80,7 +80,7 @@ The port retry bench adds tokens two cycles apart with no refused beat
 allowed: on the staging of 8a32c48 it fails (beats refused from cycle
 151,242), on cc844e0 it passes.
 
-The token-order fault of issue 35, ``first_choice`` with ``wants_token |
+The token-order fault in the merge, ``first_choice`` with ``wants_token |
 last_token``, fails no part after the mend. It now lets a stream's last
 token follow the port's previous token in the next cycle; the held write
 yields to that read in nearly every case, so the fault moves beats in time
