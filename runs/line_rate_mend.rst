@@ -193,10 +193,97 @@ The top
    most the 0.786 ns listed before; ``mend_6`` measured 0.763 ns) and the
    IR share have not run on the mended RTL. The make was stopped there.
 
+Layout run mend_8
+-----------------
+
+Run ``mend_8`` is ``make -j2 signoff`` at f0f3782 (RTL of cc844e0, flow of
+cfc2798) from an empty build folder on a new machine, the whole release in
+one make. Stage times are wall clock at eight threads.
+
+The partition
+   Every figure that the partition's logs print came out as in ``mend_7``:
+   route repair from -0.133 ns setup to an estimated +0.170 ns (99 hold
+   buffers, 1,609 nets routed again), the clock ECO's first round with
+   330 planned changes and register groups predicted at 1.821 to 2.310 ns,
+   the third round's sinks at 1.613 to 2.174 ns. The stages took longer
+   than in ``mend_7``: GDS 65 minutes after the start (the detailed route
+   35 minutes, the route repair 22), the clock ECO 63 minutes.
+   ``pce_port_eco``: SIGNOFF PASS, 30 checks, setup +0.323 ns, hold
+   +0.034 ns, 13.851 mW; its ``--record`` left ``runs/signoff.csv``
+   unchanged.
+
+   Power by kind from the sign-off's figures, against ``gate_7``'s (the
+   last partition whose figures by kind are in ``runs/runs.csv``; RTL
+   before the port mends): clock 5.568 mW (5.012), sequential 4.381
+   (4.110), combinational 1.098 (1.055), memories 2.804 (2.795). The rise
+   is in the clock network and the registers. ``make power-units`` on the
+   run puts 5.341 mW in the clock tree's cells, of which 0.616 mW in the
+   594 buffers that the clock ECO and its clean-up added (``clock_*``:
+   388 buf_4, 185 buf_8, 18 buf_2, 3 buf_16) and 0.817 mW in the tree's 54
+   delay buffers (buf_8). The same count on ``mend_6`` was not made (its
+   tables are not on this machine), so the cause of the rise from
+   13.137 mW is still not shown. Earlier layouts of nearly the same RTL
+   spread from 13.137 to 13.535 mW (``mend_1`` to ``mend_4``).
+
+The top
+   Floorplan and placement against the partition's ECO views in three
+   minutes (``check-floorplan-top`` passed). The tree step (32 minutes)
+   inserted 592 delay cells at the memories' inputs and 338 hold buffers,
+   and left core_clk at 1.691 to 3.720 ns at the slow corner before the
+   clock ECO. Global route without overflow (Metal2 44%, Metal3 19% of
+   their resources); its repair took setup from -0.432 ns to an estimated
+   +0.034 ns. The detailed route reached no violation, eight antenna diodes
+   followed and a second detailed route, 41 minutes in all. The route
+   repair read -0.076 ns setup and -0.004 ns hold and estimated +0.219 ns
+   and +0.050 ns after it (1,322 nets routed again, and 1,577 nets on
+   partition pins routed again whole).
+
+The top's clock ECO
+   The first round took five delay buffers off every path from the clock
+   pin (44 changes) with the register sinks at 3.487 to 3.858 ns; the second
+   read 2.989 to 3.350 ns and planned 569 changes, predicting 3.006 to
+   3.291 ns; the third read 2.989 to 3.359 ns and planned 233, predicting
+   3.028 to 3.291 ns with the four burst buffer memories within 0.034 ns of
+   their interface registers (``mend_6``: 3.149 to 3.338 ns predicted). The
+   rounds took 11, 23 and 17 minutes.
+
+The top's first clean-up
+   It read setup at +0.089 ns and hold at -0.074 ns with derating, removed
+   751 buffers and inverters that drove nothing, split seven wide clock
+   nets, gave 16 slow clock pins a twin driver or moved their buffer beside
+   its one load (four buffers moved), and estimated +0.100 ns and
+   +0.020 ns after repair (622 nets routed again). Its detailed route
+   reached no violation and no antenna, but the placement check after the
+   fill failed (DPL-0033: three overlaps, three padding misses, one cell
+   off its site), and the make stopped there, five hours after its start.
+   The legalization held every cell whose master was unchanged, so the
+   four moved buffers stayed where the move had put them, off the rows'
+   sites. It now holds only cells whose master and origin are both
+   unchanged (26ad899); the partition's rounds and clean-ups moved no cell,
+   so its databases do not depend on the change.
+
+   The same step, run by hand with the script of 26ad899 on the same
+   databases (the make's command for it, eight threads), held 29,739
+   cells, four fewer, gave the same estimates, routed clean with one
+   antenna round (five nets), and passed the placement check; it wrote
+   its database in 12 minutes. The steps after it were not run.
+
+What did not run
+   The top's second clean-up, its report and GDS, ``pce_top_eco``, flat
+   timing, the block clock tree, the IR share over both levels, and the
+   four-state, scan shift, clock gating and withdrawn memory checks on the
+   final databases did not run on the mended RTL. Run ``mend_8`` was
+   stopped there, since the rest (about 1.5 hours by the stage times above)
+   could not end within the session.
+
 What is open
 ------------
 
-- The top of ``mend_7`` and the release steps after it, as above.
+- The top of the mended RTL from its first clean-up on, and the release
+  steps after it: not run (``mend_8``, What did not run). ``make -j2
+  signoff`` at the head reruns the partition's clock ECO, whose key holds
+  the changed legalization script, and the top from its floorplan on:
+  about 4.5 hours from an empty build folder by ``mend_8``'s stage times.
 - The partition's power at the workload, 13.851 mW against 13.137 mW in
   ``mend_6``: the cause is not known.
 - The merge's margin at 65-byte frames is about 5% (see above); frames under

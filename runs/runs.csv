@@ -89,3 +89,5 @@ mend_7_port_try1,2026-12-26,pce_port,clock ECO round 1 (failed),n/a,n/a,n/a,n/a,
 mend_7_port_try2,2026-12-26,pce_port,clock ECO clean-up (stopped),-1.541,n/a,-0.024,allowed,n/a,n/a,"088387e: overflow allowed, memory clock pins may hang on a nearby clock net; three rounds ran; first clean-up read -1.684 ns setup with derating on four drain endpoints, the worst the net _00722_ at 0.418 pF routed round the allowed overflow; second clean-up read -1.541 ns; stopped"
 mend_7_port,2026-12-26,pce_port,6 GDS and clock ECO with four clean-up rounds,0.323,0.000,0.034,0,0,434429,"cfc2798: each ECO round and clean-up legalizes only new and resized cells (633 nets routed again in round 1); ECO 47 min; pce_port_eco SIGNOFF PASS with --record (30 checks; setup +0.323 ns, hold +0.034 ns); power 16.480 mW on a workload run that held the mixed-length parts, 13.851 mW by make signoff-eco-port at c94a05d with the 64-byte workload alone, against 13.137 mW in mend_6"
 mend_7_top,2026-12-26,pce_top,4 clock tree (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"synthesis of cc844e0's top, floorplan and placement against mend_7_port's views in the same make (check-floorplan-top passed); stopped in the clock tree step when the session's work was committed"
+mend_8_port,2026-12-26,pce_port,6 GDS and clock ECO with four clean-up rounds,0.323,0.000,0.034,0,0,434429,"f0f3782 (RTL of cc844e0, flow of cfc2798), make -j2 signoff from an empty build folder on a new machine: every figure in the partition's logs as mend_7_port (route repair -0.133 -> +0.170 ns estimated, round 1 330 changes, round 3 sinks 1.613 - 2.174 ns); GDS 65 min, clock ECO 63 min; pce_port_eco SIGNOFF PASS with --record (30 checks; setup +0.323 ns, hold +0.034 ns, 13.851 mW: clock 5.568, sequential 4.381, combinational 1.098, macro 2.804; runs/signoff.csv unchanged)"
+mend_8_top,2026-12-26,pce_top,clock ECO first clean-up (failed),0.100,n/a,0.020,0,0,n/a,"f0f3782: tree 592 delay cells at memory inputs and 338 hold buffers, core_clk 1.691 - 3.720 ns slow before the ECO; global route without overflow, repair -0.432 -> +0.034 ns; detailed route clean with 8 antenna diodes (41 min); route repair -0.076 -> +0.219 ns estimated; clock ECO sinks 3.487 - 3.858 ns at round 1, 2.989 - 3.359 ns read and 3.028 - 3.291 ns predicted at round 3; first clean-up estimated +0.100 ns setup and +0.020 ns hold, routed clean, then failed its placement check (DPL-0033: 3 overlaps, 1 cell off its site) on 4 clock buffers that it had moved and held; legalization mended in 26ad899; the rest of the top and the release steps did not run"

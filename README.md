@@ -31,9 +31,9 @@ throughout, and carries the port partition's RTL mends. The goals stand as
 `signoff/pce_port.common.toml`. Both levels of run `mend_6` pass the
 sign-off command (SIGNOFF PASS), but the block clock skew misses its
 target, and that layout carries the RTL from before the line-rate mend of
-cc844e0, whose own layout (run `mend_7`) has so far passed sign-off at the
-partition only, so the release is not complete: `signoff/pending` and the
-run records list what is open.
+cc844e0, whose own layouts (runs `mend_7` and `mend_8`) have so far
+passed sign-off at the partition only, so the release is not complete:
+`signoff/pending` and the run records list what is open.
 
 - Synthesis gates every group of eight flops or more that share a load
   enable (specification, section *Scan and clock gating*), and wide
@@ -113,11 +113,25 @@ every unchanged cell in place while the new and resized ones are legalized
 checks, setup +0.323 ns, hold +0.034 ns, DRC and LVS clean
 (`runs/mend_7_port_signoff.txt`, picture `runs/mend_7_port_route.png`).
 Its power at the workload is 13.851 mW, within the 20 mW goal but above
-`mend_6`'s 13.137 mW, for a reason not yet known. The top of `mend_7` has
-not been laid out past its clock tree, so none of the top's figures,
-including the block clock skew (at most the 0.786 ns listed before), is
-yet shown for the mended RTL. `runs/signoff.csv` holds the partition's
-figures of `mend_7` and the top's of `mend_6`.
+`mend_6`'s 13.137 mW, for a reason not yet known.
+
+Run `mend_8` (same run record, section *Layout run mend_8*) is `make -j2
+signoff` at f0f3782 from an empty build folder. Its partition came out
+with every figure of `mend_7`'s, SIGNOFF PASS again. Its top was laid out
+through the tree, route, route repair and the three rounds of the clock
+ECO; the first clean-up after them failed its placement check (DPL-0033),
+since its legalization held in place four clock buffers that it had moved.
+The legalization now holds only cells that are unchanged in master and
+place (26ad899). So the mended RTL is laid out and signed off at the
+partition only. The last finished layout, `mend_6`, is of the RTL of
+7b074e8, before the line-rate mend. These steps of the top have not run on
+the mended RTL, each a listed miss, not a pass: the top's clean-ups (the
+first ended in that check), its GDS, its sign-off (`pce_top_eco`), flat
+timing, the block clock tree (skew target 0.6 ns, at most the 0.786 ns
+listed before), the IR share over both levels, and the four-state, scan
+shift, clock gating and withdrawn memory checks on the final databases.
+`runs/signoff.csv` holds the partition's figures of `mend_7` and `mend_8`
+(the same) and the top's of `mend_6`.
 
 ## Release 2.1
 
