@@ -197,8 +197,9 @@ Layout run mend_8
 -----------------
 
 Run ``mend_8`` is ``make -j2 signoff`` at f0f3782 (RTL of cc844e0, flow of
-cfc2798) from an empty build folder on a new machine, the whole release in
-one make. Stage times are wall clock at eight threads.
+cfc2798) from an empty build folder on a new machine, meant to build the
+whole release in one make; it stopped in the top's first clean-up (below).
+Stage times are wall clock at eight threads.
 
 The partition
    Every figure that the partition's logs print came out as in ``mend_7``:
